@@ -1,0 +1,97 @@
+psync interface
+===============
+
+This document gives what is seen at psync's ports and registers. The
+function behind them is in the specification, and the port list in the unit
+description.
+
+Forwarded stream
+----------------
+
+``fwd_valid``, ``fwd_first``, ``fwd_type`` and ``fwd_data`` repeat
+``fft_valid``, ``fft_first``, ``fft_type`` and ``fft_data`` exactly three
+clk_core cycles later, in every cycle, whatever the engine does. While core
+reset is asserted and in the cycles after its release until the pipeline has
+refilled, ``fwd_valid`` and ``fwd_first`` are low. ``fwd_type`` and
+``fwd_data`` are not reset.
+
+Result port
+-----------
+
+A search ends with nine beats on ``res_valid`` and ``res_data``. A beat is
+taken in a cycle with ``res_valid`` and ``res_ready`` both high, and
+``res_data`` holds until then. ``res_ready`` may stay low for any time: the
+engine stays busy, stores no symbol and starts no search until the last beat
+is taken. Core reset drops ``res_valid`` and discards the beats not taken.
+
+AHB-Lite
+--------
+
+The slave supports single aligned 32-bit transfers. A transfer is taken in
+an address phase with ``ahb_hsel``, ``ahb_htrans`` NONSEQ or SEQ and
+``ahb_hready`` high. IDLE and BUSY get the zero-wait OKAY response. Each
+access crosses to clk_core and back, so ``ahb_hreadyout`` is low for several
+clk_ahb cycles. ERROR takes two cycles: ``ahb_hresp`` high with
+``ahb_hreadyout`` low, then both high.
+
+A transfer gets ERROR when
+
+* ``ahb_hsize`` is not 3'b010 or ``ahb_haddr[1:0]`` is not 0,
+* its address is outside the map, or an unmapped register offset,
+* it writes the metric store,
+* it reaches the table or the metric store while a search is busy,
+* the core is in reset (the AHB side's synchronized copy of rst_core_n is
+  low), including a transfer in flight when the core reset asserts, or
+* it was accepted while the AHB side itself was in reset.
+
+Address map
+~~~~~~~~~~~
+
+=============== =============== ================================================
+address         target          access
+=============== =============== ================================================
+0x0000-0x7FFF   table           word = haddr[14:3], haddr[2] selects bits 63:32
+0x8000-0x8FFF   metric store    word = haddr[11:2], read only
+0x9000-0x90FF   registers       below
+0x9100-0xFFFF   none            ERROR
+=============== =============== ================================================
+
+Registers
+~~~~~~~~~
+
+Offsets from 0x9000. Writes to read-only registers are ignored and answered
+OKAY. Core reset restores the reset values.
+
+====== ============ ==== ========== ==============================================
+offset name         type reset      fields
+====== ============ ==== ========== ==============================================
+0x00   CTRL         RW   0x00004800 [0] enable, [11:8] prod_shift, [15:12] acc_shift
+0x04   STATUS       RO   0          [0] busy, [1] SA stored, [2] PA stored,
+                                    [3] result valid, [31:16] dropped symbols
+0x08   SEARCHES     RO   0          [15:0] searches completed, wraps
+0x0C   ENERGY       RO   0          [15:0] R_SA, [31:16] R_PA
+0x10   PA_RESULT    RO   0          result beat 0
+0x20   SURVIVOR0    RO   0          result beat 1
+...    ...          ...  ...        ...
+0x3C   SURVIVOR7    RO   0          result beat 8
+====== ============ ==== ========== ==============================================
+
+Bits not listed read as 0. STATUS.result valid is set when a search ends and
+cleared when the next one starts. STATUS.dropped saturates at 65535.
+
+When requests meet
+------------------
+
+=============================================== ==================================================
+case                                            outcome
+=============================================== ==================================================
+table or metric store access while busy         ERROR, table unchanged, search unaffected
+table or metric store access accepted in the    the access completes and the search starts in a
+cycle a search would start                      later cycle
+register access while busy                      performed; CTRL shifts apply from the next search
+preamble symbol while busy                      forwarded, not stored, counted in STATUS.dropped
+res_ready held low                              busy stays high, later symbols are dropped
+core reset during an AHB transfer               the transfer ends with ERROR
+AHB reset during an AHB transfer                the core completes it and drops the response
+table write in the cycle of a core reset        may be lost, never answered OKAY
+=============================================== ==================================================

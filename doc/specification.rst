@@ -1,0 +1,383 @@
+psync specification
+===================
+
+psync finds the serving cell of a terminal modem in the IEEE 802.16m advanced
+preambles. It stores one SA-preamble symbol and one PA-preamble symbol taken
+from the FFT output, correlates them against sequence tables that firmware
+loads over AHB-Lite, and returns the PA result (carrier class, bandwidth and
+integer frequency offset) and the eight strongest cell IDs on a valid/ready
+port. The FFT stream is forwarded east unchanged with a fixed latency of three
+cycles.
+
+The block is hardened flat on IHP SG13G2 and runs at 100 MHz (clk_core) with
+a 50 MHz AHB-Lite clock (clk_ahb) that is asynchronous to it. Ports,
+registers and the outcome of every conflict are given in the interface
+description. This document gives the function bit for bit, the pipeline, the
+memories, the clocks and resets, and the floorplan.
+
+Input stream
+------------
+
+A symbol is 512 beats in increasing subcarrier order. ``fft_first`` marks
+subcarrier 0, ``fft_valid`` qualifies each beat, and the stream has no
+backpressure. Beats with ``fft_valid`` low are gaps and are not counted.
+``fft_data`` holds two antennas, 12-bit two's complement each:
+
+========== =====================
+bits       field
+========== =====================
+11:0       antenna 0, I
+23:12      antenna 0, Q
+35:24      antenna 1, I
+47:36      antenna 1, Q
+========== =====================
+
+``fft_type`` is sampled with ``fft_first`` and holds for the symbol:
+
+======= ====================
+code    symbol
+======= ====================
+2'b01   SA-preamble
+2'b10   PA-preamble
+2'b00   other, not stored
+2'b11   other, not stored
+======= ====================
+
+A preamble symbol is stored when its 512 beats arrive with no new
+``fft_first`` in between. A new ``fft_first`` before the 512th beat abandons
+the symbol, and beats after the 512th are ignored until the next
+``fft_first``. Starting to store a symbol clears the stored flag of its type.
+Every beat, stored or not, leaves on ``fwd_*`` exactly three cycles after it
+entered, and core reset holds ``fwd_valid`` low.
+
+Symbol buffer
+-------------
+
+Three 256x48 macros hold the symbols, one subcarrier k per word:
+
+========= ============================ ==================
+macro     content                      address
+========= ============================ ==================
+SB0       SA symbol, k = 0 to 255      k
+SB1       SA symbol, k = 256 to 511    k - 256
+PB        PA symbol, k = 128 to 383    k - 128
+========= ============================ ==================
+
+PA subcarriers outside 128 to 383 are not stored.
+
+Sequence table
+--------------
+
+Four 1024x64 macros (T0 to T3) form a table of 4096 words of 64 bits. The
+bank is word address bits 11:10 and the row is bits 9:0. Each word holds one
+2-bit QPSK phase index c (the element is j^c) for each of 32 sequences, with
+sequence i in bits 2i+1:2i.
+
+* SA-preamble: 768 cell IDs in three segments n = 0 to 2. Group g (0 to 23)
+  holds IDs 256n + 32b + i with n = g div 8, b = g mod 8 and i = 0 to 31.
+  Element m (0 to 143) of group g is word 144g + m.
+* PA-preamble: eight sequences p = 0 to 7. Element m (0 to 123) is word
+  3584 + m, sequence p in bits 2p+1:2p. Bits 63:16 of these words are not
+  read.
+
+Words 3456 to 3583 and 3708 to 4095 are not read by the engine. The table is
+loaded over AHB-Lite. Its content survives both resets.
+
+Subcarrier maps
+---------------
+
+The SA-preamble of segment n uses every third subcarrier and steps over DC:
+
+  sa(n, m) = 40 + n + 3m + [m >= 72],  m = 0 to 143
+
+The PA-preamble uses every second subcarrier and steps over DC:
+
+  pa(m) = 132 + 2m + [m >= 62],  m = 0 to 123
+
+[x] is 1 when x holds and 0 otherwise. With an integer frequency offset f
+(-2 to +2) element m is read from subcarrier sa(n, m) + f or pa(m) + f, which
+always lies in the stored range.
+
+Arithmetic
+----------
+
+Every narrowing is an arithmetic right shift (truncation towards minus
+infinity) followed by saturation to the target range. sat16 clamps to -32768
+to 32767, and usat16 clamps to 0 to 65535.
+
+Differential product
+~~~~~~~~~~~~~~~~~~~~
+
+Two consecutive reads Y[m] and Y[m+1] at offset f give one product, summed
+over both antennas a:
+
+  Re D(m) = sum over a of I_a[m+1] I_a[m] + Q_a[m+1] Q_a[m]
+
+  Im D(m) = sum over a of Q_a[m+1] I_a[m] - I_a[m+1] Q_a[m]
+
+D is exact in 26 bits. The product register holds
+
+  P(m) = sat16(D(m) >>> prod_shift)
+
+for I and Q separately, with prod_shift from CTRL (0 to 15). A pass of L
+reads gives L - 1 products.
+
+Lane accumulation
+~~~~~~~~~~~~~~~~~
+
+Lane i reads its element e from bits 2i+1:2i of each table word in step with
+the buffer read. With the differential code d = (e[m+1] - e[m]) mod 4, the
+lane adds P(m) rotated by -d quarter turns:
+
+===== ================
+d     rotated product
+===== ================
+0     ( I,  Q)
+1     ( Q, -I)
+2     (-I, -Q)
+3     (-Q,  I)
+===== ================
+
+The rotated value is 17 bits wide, since the negation of -32768 is kept. The
+24-bit I and Q accumulators start at zero with each pass. At most 143
+products of magnitude at most 2^15 are added, and 143 x 2^15 < 2^23, so the
+accumulator can never overflow and has no saturation.
+
+Metric
+~~~~~~
+
+A finished accumulator pair (A_I, A_Q) gives the metric
+
+  a_I = sat16(A_I >>> acc_shift),  a_Q = sat16(A_Q >>> acc_shift)
+
+  S = a_I^2 + a_Q^2  (32 bits, at most 2^31)
+
+  s = usat16(S >> 15)
+
+  M = usat16((s x R) >> 12)
+
+with acc_shift from CTRL (0 to 15) and R the reciprocal energy of the symbol
+that was correlated.
+
+Symbol energy
+~~~~~~~~~~~~~
+
+While a preamble symbol is stored, its energy over all 512 beats and both
+antennas is summed:
+
+  E = sum over k and a of I_a[k]^2 + Q_a[k]^2  (34 bits)
+
+When the symbol is complete a serial divider gives
+
+  R = usat16(floor(2^40 / E)),  R = 65535 for E = 0
+
+The symbol counts as stored only once R is ready, which takes at most 48
+cycles. R_SA and R_PA are kept separately.
+
+Search
+------
+
+A search starts when search is enabled (CTRL.enable), an SA and a PA symbol
+are both stored with their reciprocals, the result port is idle and no
+accepted AHB memory access is in progress. It uses the shifts that CTRL held
+in the cycle it started. While it runs the buffer is frozen: preamble symbols
+are forwarded but not stored, and STATUS.dropped counts each one whose
+``fft_first`` arrives while busy. At the end both stored flags are cleared.
+
+PA pass
+~~~~~~~
+
+For each offset f = -2, -1, 0, +1, +2 in this order, the pass reads the 124 PA
+subcarriers pa(m) + f with table words 3584 + m. Lanes 0 to 7 correlate PA
+sequences 0 to 7 and the other lanes are idle. Each offset gives eight
+metrics M(p, f), normalized by R_PA.
+
+* The PA result is the first largest M(p, f) in the order f, then p. It
+  gives the PA index p*, the first offset f1 and the PA metric.
+* The second offset f2 has the largest max over p of M(p, f) among the other
+  four offsets, the lowest f on a tie.
+
+The PA index gives the carrier class (bit 2) and the bandwidth code (bits
+1:0) as the standard's PA-preamble table assigns them (IEEE 802.16m,
+Advanced Air Interface, PA-Preamble).
+
+SA partial pass
+~~~~~~~~~~~~~~~
+
+For offset index o = 0 (f1), then o = 1 (f2), and for group g = 0 to 23, all
+32 lanes correlate the IDs of group g over elements m = 0 to 48 (49 reads, 48
+products) at subcarriers sa(g div 8, m) + f_o. The metrics, normalized by
+R_SA, are
+
+* written to the metric store, word ID, bits 15:0 for o = 0 and 31:16 for
+  o = 1, and
+* offered to the survivor list as candidates (M, ID, o), in the order o, g,
+  lane.
+
+Survivor list
+~~~~~~~~~~~~~
+
+The list holds up to eight entries in non-increasing order of metric. A
+candidate goes in right after the last entry whose metric is at least its
+own, and a ninth entry falls off the end. An equal metric therefore never
+displaces an earlier entry, and a candidate that ties the eighth entry is not
+taken.
+
+SA full pass
+~~~~~~~~~~~~
+
+The eight partial survivors are taken in list order. The first one not yet
+covered starts a pass with its group and offset index, and covers every
+survivor of the same group and offset index. A pass reads elements m = 0 to
+143 (144 reads, 143 products) with only the covered survivors' lanes enabled.
+Its metrics go into a second survivor list, cleared at the start of the full
+pass, in the order of the passes and, within a pass, of the lanes. The second
+list is the result.
+
+Results
+-------
+
+A search ends with nine beats on ``res_valid``/``res_data``, each held until
+``res_ready`` takes it. The search stays busy until the last beat is taken.
+The same words are kept in the registers PA_RESULT and SURVIVOR0 to
+SURVIVOR7, which change when a search ends.
+
+Beat 0 (PA result):
+
+======= ==============================================
+bits    field
+======= ==============================================
+31:28   beat number, 0
+27      0
+26:24   PA index p*
+23      0
+22:20   f1, two's complement
+19      0
+18:16   f2, two's complement
+15:0    PA metric M(p*, f1)
+======= ==============================================
+
+Beats 1 to 8 (entry 0 to 7 of the final list):
+
+======= ==============================================
+bits    field
+======= ==============================================
+31:28   beat number, 1 to 8
+27      0
+26      offset index o (0: f1, 1: f2)
+25:16   cell ID
+15:0    full metric
+======= ==============================================
+
+Search time
+~~~~~~~~~~~
+
+================ ============================== =========
+phase            work                           cycles
+================ ============================== =========
+PA               5 offsets x 124 reads          620
+SA partial       2 x 24 groups x 49 reads       2,352
+SA full          up to 8 passes x 144 reads     1,152
+other            reciprocal, drains, beats      about 170
+================ ============================== =========
+
+A group's drain takes 32 cycles and overlaps the next group's reads. The
+testbench's workload run measures the time from the last subcarrier of the
+later preamble symbol to the last result beat, with ``res_ready`` held high,
+and prints it as FIGURE search_cycles. The limit is 4,600 cycles at 32 lanes.
+
+Pipeline
+--------
+
+Every SRAM output is registered next to the macro before any logic. A
+wrapper registers the address, data, mask and enables (none of them reset),
+the macro reads on the next edge, and the capture register loads on the edge
+after, so that read data is available three cycles after the request.
+
+Correlation path, counted from the buffer macro's read edge:
+
+==== =======================================================================
+edge work
+==== =======================================================================
++0   buffer read; table read two cycles later
++1   buffer capture
++2   buffer select, previous word, Booth partial products, first compression
++3   rest of compression, final add, antenna sum; table capture
++4   narrow into the product register copies; bank mux and element code
++5   lane rotate and accumulate
+==== =======================================================================
+
+Metric path, counted from the cycle in which a finished sum is selected onto
+the drain bus:
+
+==== =======================================================================
+edge work
+==== =======================================================================
++0   shadow selected onto the drain bus
++1   drain register, narrow to 16 bits
++2   squares: partial products and three compression levels
++3   rest of the compression, sum, narrow
++4   reciprocal multiply: partial products and two compression levels
++5   rest of compression, final add, narrow, saturate
++6   survivor insert, metric store write
+==== =======================================================================
+
+Buffer read to lane accumulator is 5 cycles (limit 7) and drain to survivor
+list is 6 cycles (limit 8). Assertions in the RTL hold both. At the end of a
+pass every lane moves its accumulator to a shadow register in one cycle and
+clears it, and the shadows are then drained one lane per cycle, so the
+shadow's wait is not part of the drain latency.
+
+Clocks and resets
+-----------------
+
+=========== ========= ====================================================
+clock       frequency registers
+=========== ========= ====================================================
+clk_core    100 MHz   everything except the AHB slave
+clk_ahb     50 MHz    AHB slave, its half of the handshake
+=========== ========= ====================================================
+
+rst_core_n and rst_ahb_n are active low, asserted asynchronously and released
+through two flops (psync_reset_sync) in their own domain. The AHB side also
+synchronizes rst_core_n as data through two clk_ahb flops, and while that
+copy is low every transfer gets the ERROR response.
+
+Core reset clears the engine, the stored flags, the forward pipeline's valid,
+the result port, the registers and the core half of the handshake. It does
+not clear the macros' contents or the wrappers' pin registers: the wrappers
+take the reset as data and turn their enables off at the next clock edge. A
+table write in the cycle of a core reset may be lost and is never answered
+OKAY.
+
+AHB reset idles the slave, holds HREADYOUT low until its synchronized release
+and answers a transfer accepted meanwhile with ERROR. The address, data and
+write flag registers of the handshake have no reset and load only when the
+slave's state machine, which the AHB reset clears, accepts a transfer. The
+core finishes a request that it has already seen from its own copy and drops
+the response.
+
+Minimum reset length is 80 ns (4 clk_ahb cycles) for each reset. This covers
+the two-flop synchronizers in both domains, a core access in flight (at most
+3 clk_core cycles after the core sees the request) and the AHB side's view of
+the core reset.
+
+Modes
+-----
+
+========= ======================================================
+mode      setting
+========= ======================================================
+func      test_mode low, scan_en low, clk_core 100 MHz, clk_ahb 50 MHz
+shift     test_mode and scan_en high, both clocks 25 MHz
+========= ======================================================
+
+In test mode the reset synchronizers are bypassed, every clock gate is
+forced open and every macro's A_MEN is held low. Eight scan chains of mux-D
+flops (sg13g2_sdfrbp_1) are inserted after synthesis.
+
+Sizes
+-----
+
+LANES is 32. The plan allows 16 if the 32-lane design is far over the cell
+estimate at the first synthesis.
