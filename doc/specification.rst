@@ -154,6 +154,8 @@ A finished accumulator pair (A_I, A_Q) gives the metric
 
   s = usat16(S >> 15)
 
+(s saturates only for a_I = a_Q = -32768.)
+
   M = usat16((s x R) >> 12)
 
 with acc_shift from CTRL (0 to 15) and R the reciprocal energy of the symbol
@@ -197,6 +199,9 @@ metrics M(p, f), normalized by R_PA.
 * The second offset f2 has the largest max over p of M(p, f) among the other
   four offsets, the lowest f on a tie.
 
+With every PA metric at 0 this gives p* = 0, f1 = -2 and f2 = -1. PA metrics
+are neither written to the metric store nor offered to the survivor lists.
+
 The PA index gives the carrier class (bit 2) and the bandwidth code (bits
 1:0) as the standard's PA-preamble table assigns them (IEEE 802.16m,
 Advanced Air Interface, PA-Preamble).
@@ -214,6 +219,9 @@ R_SA, are
 * offered to the survivor list as candidates (M, ID, o), in the order o, g,
   lane.
 
+Metric store words 768 to 1023 are never written by the engine and hold
+whatever they held before.
+
 Survivor list
 ~~~~~~~~~~~~~
 
@@ -221,7 +229,9 @@ The list holds up to eight entries in non-increasing order of metric. A
 candidate goes in right after the last entry whose metric is at least its
 own, and a ninth entry falls off the end. An equal metric therefore never
 displaces an earlier entry, and a candidate that ties the eighth entry is not
-taken.
+taken. A list with fewer than eight entries takes every candidate, so both
+lists are always full at the end of their passes. Candidates are (ID, offset
+index) pairs, so one cell ID can hold two entries, one at each offset.
 
 SA full pass
 ~~~~~~~~~~~~

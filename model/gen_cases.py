@@ -1,0 +1,525 @@
+#!/usr/bin/env python3
+import argparse
+import cmath
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import psync_model as model
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(REPOSITORY, "tests", "cases")
+
+
+# random source
+# only random() is drawn on, because its sequence for an integer seed is the
+# same in every Python 3 release, so the files regenerate identically
+
+class Source:
+
+    def __init__(self, seed):
+        self.generator = random.Random(seed)
+
+    def uniform(self, low, high):
+        return low + (high - low) * self.generator.random()
+
+    def index(self, count):
+        return min(count - 1, int(self.generator.random() * count))
+
+    def bits(self, count):
+        value = 0
+        for _ in range(0, count, 16):
+            value = (value << 16) | self.index(1 << 16)
+        return value & ((1 << count) - 1)
+
+    def gauss(self, sigma):
+        radius = math.sqrt(-2.0 * math.log(1.0 - self.generator.random()))
+        angle = 2.0 * math.pi * self.generator.random()
+        return sigma * radius * math.cos(angle), sigma * radius * math.sin(angle)
+
+    def phase(self):
+        return cmath.exp(2j * math.pi * self.generator.random())
+
+
+# sequence table
+
+def random_table(source):
+    table = [0] * model.TABLE_WORDS
+    for word in range(model.SA_GROUPS * model.SA_ELEMENTS):
+        table[word] = source.bits(64)
+    for m in range(model.PA_ELEMENTS):
+        table[model.pa_word(m)] = source.bits(16)
+    return table
+
+
+def sa_sequence(table, identity):
+    group = model.group_of(identity)
+    lane = identity % model.LANES
+    return [model.element(table[model.sa_word(group, m)], lane) for m in range(model.SA_ELEMENTS)]
+
+
+def set_sa_sequence(table, identity, codes, count=model.SA_ELEMENTS):
+    group = model.group_of(identity)
+    lane = identity % model.LANES
+    for m in range(count):
+        word = model.sa_word(group, m)
+        table[word] = (table[word] & ~(3 << (2 * lane))) | (codes[m] << (2 * lane))
+
+
+def pa_sequence(table, index):
+    return [model.element(table[model.pa_word(m)], index) for m in range(model.PA_ELEMENTS)]
+
+
+def set_pa_sequence(table, index, codes):
+    for m in range(model.PA_ELEMENTS):
+        word = model.pa_word(m)
+        table[word] = (table[word] & ~(3 << (2 * index))) | (codes[m] << (2 * index))
+
+
+# received symbols
+
+QPSK = (1, 1j, -1, -1j)
+
+
+def blank_symbol():
+    return [[0j] * model.SUBCARRIERS for _ in range(2)]
+
+
+def add_sequence(symbol, subcarriers, codes, gains, amplitude, slope):
+    for k, code in zip(subcarriers, codes):
+        rotation = cmath.exp(1j * slope * (k - model.SUBCARRIERS // 2))
+        for antenna, gain in enumerate(gains):
+            symbol[antenna][k] += amplitude * gain * rotation * QPSK[code]
+
+
+def add_sa(symbol, table, identity, f, gains, amplitude, slope):
+    segment = model.group_of(identity) // 8
+    subcarriers = [model.sa_subcarrier(segment, m) + f for m in range(model.SA_ELEMENTS)]
+    add_sequence(symbol, subcarriers, sa_sequence(table, identity), gains, amplitude, slope)
+
+
+def add_pa(symbol, table, index, f, gains, amplitude, slope):
+    subcarriers = [model.pa_subcarrier(m) + f for m in range(model.PA_ELEMENTS)]
+    add_sequence(symbol, subcarriers, pa_sequence(table, index), gains, amplitude, slope)
+
+
+def add_noise(symbol, source, sigma):
+    for antenna in symbol:
+        for k in range(model.SUBCARRIERS):
+            re, im = source.gauss(sigma)
+            antenna[k] += complex(re, im)
+
+
+def quantize_component(value):
+    return max(-2048, min(2047, int(math.floor(value + 0.5))))
+
+
+def quantize(symbol):
+    words = []
+    clipped = 0
+    for k in range(model.SUBCARRIERS):
+        antennas = []
+        for antenna in symbol:
+            sample = antenna[k]
+            i = quantize_component(sample.real)
+            q = quantize_component(sample.imag)
+            clipped += (i != math.floor(sample.real + 0.5)) + (q != math.floor(sample.imag + 0.5))
+            antennas.append((i, q))
+        words.append(model.pack_beat(antennas))
+    return words, clipped
+
+
+def full_scale(value):
+    return 2047 if value > 0 else -2048
+
+
+def ctrl_value(prod_shift, acc_shift):
+    return 1 | (prod_shift << 8) | (acc_shift << 12)
+
+
+def channel(source, low, high):
+    return [source.phase() * source.uniform(low, high) for _ in range(2)]
+
+
+# cases
+
+class Case:
+
+    def __init__(self, name):
+        self.name = name
+        self.table = None
+        self.sa = None
+        self.pa = None
+        self.ctrl = None
+        self.true = None
+        self.note = ""
+        self.expect = None
+        self.result = None
+
+
+def case_typical():
+    case = Case("typical")
+    source = Source(0x7007)
+    case.table = random_table(source)
+
+    true_id = source.index(model.SA_IDS)
+    pa_index = source.index(model.PA_SEQUENCES)
+    f = source.index(5) - 2
+    segment = model.group_of(true_id) // 8
+    other_segment = (segment + 1 + source.index(2)) % 3
+    interferer = 256 * other_segment + source.index(256)
+    slope = source.uniform(-0.01, 0.01)
+    gains = channel(source, 0.8, 1.2)
+    weak_gains = [0.7 * gain for gain in channel(source, 0.8, 1.2)]
+
+    sa = blank_symbol()
+    add_sa(sa, case.table, true_id, f, gains, 700.0, slope)
+    add_sa(sa, case.table, interferer, f, weak_gains, 700.0, slope)
+    add_noise(sa, source, 120.0)
+    pa = blank_symbol()
+    add_pa(pa, case.table, pa_index, f, gains, 700.0, slope)
+    add_pa(pa, case.table, pa_index, f, weak_gains, 700.0, slope)
+    add_noise(pa, source, 120.0)
+    case.sa, sa_clipped = quantize(sa)
+    case.pa, pa_clipped = quantize(pa)
+    case.ctrl = ctrl_value(8, 5)
+
+    case.true = (true_id, pa_index, f)
+    case.note = (
+        "Random table. Cell %d and PA-preamble %d at offset %+d, each antenna "
+        "with its own complex gain, a linear phase of %.4f rad per subcarrier "
+        "and Gaussian noise. Cell %d in segment %d arrives 3 dB weaker with the "
+        "same PA-preamble. %d samples clipped at the 12-bit range."
+        % (true_id, pa_index, f, slope, interferer, other_segment, sa_clipped + pa_clipped))
+
+    def expect(result):
+        assert result.pa[:2] == (pa_index, f), "PA decision missed the true PA index or offset"
+        assert result.final_list[0][1:] == (true_id, 0), "true cell is not first"
+        assert interferer in [entry[1] for entry in result.final_list], "interfering cell not in the list"
+    case.expect = expect
+    return case
+
+
+def case_offset():
+    case = Case("offset")
+    source = Source(0x7002)
+    case.table = random_table(source)
+
+    true_id = source.index(model.SA_IDS)
+    pa_index = source.index(model.PA_SEQUENCES)
+    other_pa = (pa_index + 1 + source.index(7)) % 8
+    f = -1 - source.index(2)
+    strong_f = f + 1
+    slope = source.uniform(-0.01, 0.01)
+    gains = channel(source, 0.8, 1.2)
+    strong_gains = [1.6 * gain for gain in channel(source, 0.8, 1.2)]
+
+    sa = blank_symbol()
+    add_sa(sa, case.table, true_id, f, gains, 700.0, slope)
+    add_noise(sa, source, 120.0)
+    pa = blank_symbol()
+    add_pa(pa, case.table, pa_index, f, gains, 700.0, slope)
+    add_pa(pa, case.table, other_pa, strong_f, strong_gains, 700.0, slope)
+    add_noise(pa, source, 120.0)
+    case.sa, sa_clipped = quantize(sa)
+    case.pa, pa_clipped = quantize(pa)
+    case.ctrl = ctrl_value(8, 5)
+
+    case.true = (true_id, pa_index, f)
+    case.note = (
+        "Random table. Cell %d and PA-preamble %d at offset %+d with noise. The "
+        "PA symbol also carries PA-preamble %d 4 dB stronger at offset %+d, so "
+        "the PA decision takes f1 = %+d and the cell is found only in the pass "
+        "at f2 = %+d (offset index 1). %d samples clipped."
+        % (true_id, pa_index, f, other_pa, strong_f, strong_f, f, sa_clipped + pa_clipped))
+
+    def expect(result):
+        assert result.pa[:3] == (other_pa, strong_f, f), "PA decision is not the planned one"
+        assert result.final_list[0][1:] == (true_id, 1), "true cell is not first at offset index 1"
+    case.expect = expect
+    return case
+
+
+def case_saturate():
+    case = Case("saturate")
+    source = Source(0x7003)
+    case.table = random_table(source)
+
+    true_id = source.index(model.SA_IDS)
+    pa_index = source.index(model.PA_SEQUENCES)
+    f = source.index(5) - 2
+    elements = 7
+    segment = model.group_of(true_id) // 8
+
+    # full-scale samples on the first elements only, zero elsewhere
+    sa_codes = sa_sequence(case.table, true_id)
+    pa_codes = pa_sequence(case.table, pa_index)
+    sa = [[(0, 0)] * 2 for _ in range(model.SUBCARRIERS)]
+    pa = [[(0, 0)] * 2 for _ in range(model.SUBCARRIERS)]
+    for m in range(elements):
+        for symbol, k, code in ((sa, model.sa_subcarrier(segment, m) + f, sa_codes[m]),
+                                (pa, model.pa_subcarrier(m) + f, pa_codes[m])):
+            value = QPSK[code] * (1 + 1j)
+            symbol[k] = [(full_scale(value.real), full_scale(value.imag)),
+                         (full_scale(-value.imag), full_scale(value.real))]
+    case.sa = [model.pack_beat(beat) for beat in sa]
+    case.pa = [model.pack_beat(beat) for beat in pa]
+    case.ctrl = ctrl_value(0, 0)
+
+    case.true = (true_id, pa_index, f)
+    case.note = (
+        "Random table, shifts of 0. Cell %d and PA-preamble %d at offset %+d "
+        "with full-scale samples (-2048 or 2047 in I and Q, both antennas) on "
+        "their first %d elements and zero elsewhere. The energy is low, so the "
+        "reciprocals are large, and every narrowing saturates: the products, "
+        "the accumulator narrowing, the sum of squares (both components at "
+        "-32768) and the reciprocal multiply. The generator checks that each "
+        "of these clamps at least once. Most metrics are 65535, so the tie "
+        "rules also decide the PA result and both lists."
+        % (true_id, pa_index, f, elements))
+
+    def expect(result):
+        counts = result.monitor.saturations
+        for kind in ("product", "accumulator", "square sum", "metric"):
+            assert counts[kind] > 0, "no %s saturation" % kind
+    case.expect = expect
+    return case
+
+
+def case_ties():
+    case = Case("ties")
+    source = Source(0x7004)
+    case.table = random_table(source)
+
+    # pa sequences 2 and 5 both constant, so their metrics are equal at
+    # every offset, and offsets -2 and +2 see the same 120 products
+    constant = [0] * model.PA_ELEMENTS
+    set_pa_sequence(case.table, 2, constant)
+    set_pa_sequence(case.table, 5, constant)
+    pa_gains = channel(source, 0.8, 1.2)
+    pa = blank_symbol()
+    add_pa(pa, case.table, 5, 0, pa_gains, 700.0, 0.0)
+
+    # ten copies of one sa sequence in segment 1, the last five only over
+    # the partial length
+    codes = [source.index(4) for _ in range(model.SA_ELEMENTS)]
+    full_copies = [256 + 3, 256 + 17, 256 + 64 + 5, 256 + 96 + 5, 256 + 160 + 30]
+    partial_copies = [256 + 9, 256 + 64 + 8, 256 + 128, 256 + 160 + 31, 256 + 224 + 1]
+    for identity in full_copies:
+        set_sa_sequence(case.table, identity, codes)
+    for identity in partial_copies:
+        set_sa_sequence(case.table, identity, codes, model.PARTIAL_READS)
+    slope = source.uniform(-0.01, 0.01)
+    gains = channel(source, 0.8, 1.2)
+    sa = blank_symbol()
+    add_sa(sa, case.table, full_copies[0], 0, gains, 700.0, slope)
+    add_noise(sa, source, 120.0)
+    case.sa, _ = quantize(sa)
+    case.pa, _ = quantize(pa)
+    case.ctrl = ctrl_value(8, 5)
+
+    case.true = (full_copies[0], 5, 0)
+    case.note = (
+        "Random table with repeated sequences. PA-preambles 2 and 5 are both "
+        "constant, and the PA symbol carries sequence 5 at offset 0 without "
+        "noise or phase slope, so M(2, f) = M(5, f) at every offset and the "
+        "offsets -2 and +2 see the same 120 products. Cells %s share one "
+        "sequence, and cells %s share its first %d elements only. Cell %d is "
+        "received at offset 0 with noise. All ten tie in the partial pass, the "
+        "last two tie the eighth entry and are not taken, and the five full "
+        "copies tie again in the full pass."
+        % (", ".join(map(str, full_copies)), ", ".join(map(str, partial_copies)),
+           model.PARTIAL_READS, full_copies[0]))
+
+    def expect(result):
+        ties = result.monitor.ties
+        metrics = result.pa_metrics
+        zero = model.OFFSETS.index(0)
+        assert metrics[zero][2] == metrics[zero][5] == max(max(row) for row in metrics), \
+            "PA sequences 2 and 5 do not tie for the maximum"
+        assert max(metrics[0]) == max(metrics[4]), "offsets -2 and +2 do not tie"
+        assert result.pa[:3] == (2, 0, -2), "PA tie rules not exercised as planned"
+        copies = sorted(full_copies + partial_copies)
+        assert [entry[1:] for entry in result.partial_list] == [(i, 0) for i in copies[:8]], \
+            "partial list is not the first eight copies"
+        assert len({entry[0] for entry in result.partial_list}) == 1, "partial metrics differ"
+        for identity in copies[8:]:
+            assert result.metric_store[identity] & 0xFFFF == result.partial_list[7][0], \
+                "dropped copy does not tie the eighth entry"
+        assert [entry[1] for entry in result.final_list[:5]] == full_copies, "full copies out of order"
+        assert len({entry[0] for entry in result.final_list[:5]}) == 1, "full metrics differ"
+        for kind in ("PA decision", "second offset", "partial list", "full list"):
+            assert ties[kind] > 0, "no tie in the %s" % kind
+    case.expect = expect
+    return case
+
+
+def case_silent():
+    case = Case("silent")
+    source = Source(0x7005)
+    case.table = random_table(source)
+
+    pa_index = source.index(model.PA_SEQUENCES)
+    f = source.index(5) - 2
+    slope = source.uniform(-0.01, 0.01)
+    gains = channel(source, 0.8, 1.2)
+    pa = blank_symbol()
+    add_pa(pa, case.table, pa_index, f, gains, 90.0, slope)
+    add_noise(pa, source, 10.0)
+    case.sa = [0] * model.SUBCARRIERS
+    case.pa, _ = quantize(pa)
+    case.ctrl = ctrl_value(0, 9)
+
+    case.true = (None, pa_index, f)
+    case.note = (
+        "Random table. The SA symbol is all zeros, so E = 0 and R_SA = 65535, "
+        "every SA metric is 0 and the list keeps the first eight candidates "
+        "(cells 0 to 7 at offset index 0). The PA symbol carries PA-preamble "
+        "%d at offset %+d at a low level, so its energy is below 2^24 and "
+        "R_PA saturates at 65535." % (pa_index, f))
+
+    def expect(result):
+        assert result.energy_register & 0xFFFF == 65535, "R_SA is not 65535"
+        assert result.monitor.saturations["reciprocal"] == 1, "R_PA does not saturate"
+        assert result.pa[:2] == (pa_index, f), "PA decision missed"
+        assert [entry[1:] for entry in result.final_list] == [(i, 0) for i in range(8)], \
+            "list is not cells 0 to 7 at offset index 0"
+        assert all(entry[0] == 0 for entry in result.final_list), "an SA metric is not 0"
+    case.expect = expect
+    return case
+
+
+CASE_BUILDERS = (case_typical, case_offset, case_saturate, case_ties, case_silent)
+
+
+# output
+
+def write_case(case, folder):
+    os.makedirs(folder, exist_ok=True)
+    result = case.result
+    model.write_hex(os.path.join(folder, "table.hex"), case.table, 16)
+    model.write_hex(os.path.join(folder, "sa.hex"), case.sa, 12)
+    model.write_hex(os.path.join(folder, "pa.hex"), case.pa, 12)
+    model.write_hex(os.path.join(folder, "ctrl.hex"), [case.ctrl], 8)
+    model.write_hex(os.path.join(folder, "results.hex"), result.beats, 8)
+    model.write_hex(os.path.join(folder, "metric.hex"), result.metric_store, 8)
+    model.write_hex(os.path.join(folder, "energy.hex"), [result.energy_register], 8)
+
+
+def counts_text(counter, kinds):
+    return ", ".join("%s %d" % (kind, counter[kind]) for kind in kinds)
+
+
+SATURATION_KINDS = ("product", "accumulator", "square sum", "metric", "reciprocal")
+TIE_KINDS = ("PA decision", "second offset", "partial list", "full list")
+
+
+def summary(case):
+    result = case.result
+    true_id, pa_index, f = case.true
+    found = " ".join("%d/%d" % entry[1:] for entry in result.final_list)
+    return ("%s: true cell %s PA %d f %+d | found PA %d f1 %+d f2 %+d, list %s | "
+            "saturations: %s | ties: %s"
+            % (case.name, "none" if true_id is None else true_id, pa_index, f,
+               result.pa[0], result.pa[1], result.pa[2], found,
+               counts_text(result.monitor.saturations, SATURATION_KINDS),
+               counts_text(result.monitor.ties, TIE_KINDS)))
+
+
+README_HEAD = """Test cases
+==========
+
+Each folder below holds the inputs and the expected outputs of one whole
+search. The files are generated by model/gen_cases.py from fixed seeds, and
+running it again gives identical files. The expected outputs come from the
+reference model in model/psync_model.py, which also checks a folder on its
+own (``python3 model/psync_model.py tests/cases/NAME --check``).
+
+Every file is plain hexadecimal for ``$readmemh``, one word per line and
+without comments.
+
+=============== ======= ====== ====================================================
+file            lines   digits content
+=============== ======= ====== ====================================================
+table.hex       4096    16     sequence table, word 0 first, unread words 0
+sa.hex          512     12     SA-preamble symbol, fft_data of subcarrier 0 to 511
+pa.hex          512     12     PA-preamble symbol, fft_data of subcarrier 0 to 511
+ctrl.hex        1       8      CTRL value to write, enable set
+results.hex     9       8      result beats 0 to 8
+metric.hex      768     8      metric store words 0 to 767 after the search
+energy.hex      1       8      ENERGY after both symbols are stored
+=============== ======= ====== ====================================================
+
+The counts after each case are those of the model run that made the files.
+A saturation is counted once for each value that the narrowing clamps (I and
+Q separately for products and accumulators), and a tie once for each
+candidate that meets an equal metric already in the list, or for each metric
+equal to the winner in the PA decision and the choice of f2.
+
+Cases
+-----
+"""
+
+
+def readme(cases):
+    lines = [README_HEAD]
+    for case in cases:
+        result = case.result
+        lines.append(case.name)
+        lines.append("~" * len(case.name))
+        lines.append("")
+        lines.append(wrap(case.note))
+        lines.append("")
+        lines.append(wrap("CTRL is 0x%08x. The model finds PA-preamble %d with f1 = %+d and "
+                          "f2 = %+d, and the list %s (cell ID/offset index)."
+                          % (case.ctrl, result.pa[0], result.pa[1], result.pa[2],
+                             ", ".join("%d/%d" % entry[1:] for entry in result.final_list))))
+        lines.append("")
+        lines.append(wrap("Saturations: %s. Ties: %s."
+                          % (counts_text(result.monitor.saturations, SATURATION_KINDS),
+                             counts_text(result.monitor.ties, TIE_KINDS))))
+        lines.append("")
+    return "\n".join(lines)
+
+
+def wrap(text, width=78):
+    lines = []
+    line = ""
+    for word in text.split():
+        if line and len(line) + 1 + len(word) > width:
+            lines.append(line)
+            line = word
+        else:
+            line = word if not line else line + " " + word
+    lines.append(line)
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the testbench cases into tests/cases.")
+    parser.add_argument("--output", default=CASES, help="cases folder (default tests/cases)")
+    args = parser.parse_args()
+
+    cases = []
+    failed = False
+    for builder in CASE_BUILDERS:
+        case = builder()
+        case.result = model.search(case.table, case.sa, case.pa, case.ctrl)
+        try:
+            case.expect(case.result)
+        except AssertionError as error:
+            print("FAIL %s: %s" % (case.name, error))
+            failed = True
+        write_case(case, os.path.join(args.output, case.name))
+        print(summary(case))
+        cases.append(case)
+
+    with open(os.path.join(args.output, "README.rst"), "w") as stream:
+        stream.write(readme(cases))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
