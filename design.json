@@ -60,7 +60,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=cases",
+      "+test=busy",
+      "+test=race",
+      "+test=core_reset",
+      "+test=core_reset +seed=2",
+      "+test=ahb_reset",
+      "+test=ahb_reset +seed=2",
+      "+test=both",
+      "+test=bus"
     ]
   },
   "spec": "doc/specification.rst",
