@@ -391,7 +391,48 @@ def case_silent():
     return case
 
 
-CASE_BUILDERS = (case_typical, case_offset, case_saturate, case_ties, case_silent)
+def case_faint():
+    case = Case("faint")
+    source = Source(0x7006)
+    case.table = random_table(source)
+
+    true_id = source.index(model.SA_IDS)
+    pa_index = source.index(model.PA_SEQUENCES)
+    f = source.index(5) - 2
+    slope = source.uniform(-0.01, 0.01)
+    gains = channel(source, 0.9, 1.1)
+
+    sa = blank_symbol()
+    add_sa(sa, case.table, true_id, f, gains, 200.0, slope)
+    add_noise(sa, source, 70.0)
+    pa = blank_symbol()
+    add_pa(pa, case.table, pa_index, f, gains, 200.0, slope)
+    add_noise(pa, source, 70.0)
+    case.sa, _ = quantize(sa)
+    case.pa, _ = quantize(pa)
+    case.ctrl = ctrl_value(3, 8)
+
+    energies = (model.energy(case.sa), model.energy(case.pa))
+    case.true = (true_id, pa_index, f)
+    case.note = (
+        "Random table. Cell %d and PA-preamble %d at offset %+d at a low level "
+        "with noise. The symbol energies are %d (SA) and %d (PA), a little above "
+        "2^24, so both reciprocals lie near the top of their range without "
+        "saturating. There one step of R is a few hundred units of energy, and "
+        "an error of a few units in the square of a single sample shows in "
+        "ENERGY." % (true_id, pa_index, f, energies[0], energies[1]))
+
+    def expect(result):
+        for name, e in zip(("SA", "PA"), energies):
+            assert (1 << 24) < e < (1 << 25), "%s energy is not between 2^24 and 2^25" % name
+        assert result.monitor.saturations["reciprocal"] == 0, "a reciprocal saturates"
+        assert result.pa[:2] == (pa_index, f), "PA decision missed the true PA index or offset"
+        assert result.final_list[0][1:] == (true_id, 0), "true cell is not first"
+    case.expect = expect
+    return case
+
+
+CASE_BUILDERS = (case_typical, case_offset, case_saturate, case_ties, case_silent, case_faint)
 
 
 # output
