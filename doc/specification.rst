@@ -209,15 +209,18 @@ Advanced Air Interface, PA-Preamble).
 SA partial pass
 ~~~~~~~~~~~~~~~
 
-For offset index o = 0 (f1), then o = 1 (f2), and for group g = 0 to 23, all
-32 lanes correlate the IDs of group g over elements m = 0 to 48 (49 reads, 48
-products) at subcarriers sa(g div 8, m) + f_o. The metrics, normalized by
-R_SA, are
+The engine has LANES = 16 lanes, so a lane group is half of a table group:
+lane group h (0 to 47) holds IDs 16h + i (i = 0 to 15), the IDs of table group
+h div 2 whose elements sit in bits 32(h mod 2) + 2i + 1 to 32(h mod 2) + 2i of
+each word. For offset index o = 0 (f1), then o = 1 (f2), and for lane group
+h = 0 to 47, the 16 lanes correlate the IDs of lane group h over elements
+m = 0 to 48 (49 reads, 48 products) at subcarriers sa(h div 16, m) + f_o. The
+metrics, normalized by R_SA, are
 
 * written to the metric store, word ID, bits 15:0 for o = 0 and 31:16 for
   o = 1, and
-* offered to the survivor list as candidates (M, ID, o), in the order o, g,
-  lane.
+* offered to the survivor list as candidates (M, ID, o), in the order o, h,
+  lane, which is the order of increasing ID at each offset.
 
 Metric store words 768 to 1023 are never written by the engine and hold
 whatever they held before.
@@ -237,8 +240,8 @@ SA full pass
 ~~~~~~~~~~~~
 
 The eight partial survivors are taken in list order. The first one not yet
-covered starts a pass with its group and offset index, and covers every
-survivor of the same group and offset index. A pass reads elements m = 0 to
+covered starts a pass with its lane group and offset index, and covers every
+survivor of the same lane group and offset index. A pass reads elements m = 0 to
 143 (144 reads, 143 products) with only the covered survivors' lanes enabled.
 Its metrics go into a second survivor list, cleared at the start of the full
 pass, in the order of the passes and, within a pass, of the lanes. The second
@@ -286,15 +289,18 @@ Search time
 phase            work                           cycles
 ================ ============================== =========
 PA               5 offsets x 124 reads          620
-SA partial       2 x 24 groups x 49 reads       2,352
+SA partial       2 x 48 lane groups x 49 reads  4,704
 SA full          up to 8 passes x 144 reads     1,152
 other            reciprocal, drains, beats      about 170
 ================ ============================== =========
 
-A group's drain takes 32 cycles and overlaps the next group's reads. The
+A lane group's drain takes 16 cycles and overlaps the next group's reads, so
+the partial length of 49 reads leaves the drain well hidden. The
 testbench's workload run measures the time from the last subcarrier of the
 later preamble symbol to the last result beat, with ``res_ready`` held high,
-and prints it as FIGURE search_cycles. The limit is 4,600 cycles at 32 lanes.
+and prints it as FIGURE search_cycles, with FIGURE lanes beside it. The limit
+is search_cycles - 150 x (32 - lanes) at most 4,600, which is about 7,000
+cycles at 16 lanes.
 
 Pipeline
 --------
@@ -389,5 +395,17 @@ flops (sg13g2_sdfrbp_1) are inserted after synthesis.
 Sizes
 -----
 
-LANES is 32. The plan allows 16 if the 32-lane design is far over the cell
-estimate at the first synthesis.
+LANES is 16. The plan allows 16 or 32, chosen after the first synthesis to
+come nearest to the estimate of 31,000 cells. ORFS synthesis (ABC area
+script, flat) gave these counts, where logic cells exclude the buffers that
+the flow removes at the floorplan:
+
+====== =========== ============ ==============
+LANES  all cells   buffers      logic cells
+====== =========== ============ ==============
+32     95,017      49,897       45,120
+16     43,693      9,177        34,516
+====== =========== ============ ==============
+
+Both counts include the eight macros. 16 lanes come nearer, and the search
+then takes about 6,500 cycles.

@@ -56,13 +56,13 @@ def random_table(source):
 
 def sa_sequence(table, identity):
     group = model.group_of(identity)
-    lane = identity % model.LANES
+    lane = identity % model.WORD_IDS
     return [model.element(table[model.sa_word(group, m)], lane) for m in range(model.SA_ELEMENTS)]
 
 
 def set_sa_sequence(table, identity, codes, count=model.SA_ELEMENTS):
     group = model.group_of(identity)
-    lane = identity % model.LANES
+    lane = identity % model.WORD_IDS
     for m in range(count):
         word = model.sa_word(group, m)
         table[word] = (table[word] & ~(3 << (2 * lane))) | (codes[m] << (2 * lane))

@@ -4,7 +4,9 @@ import os
 import sys
 from collections import Counter
 
-LANES = 32
+WORD_IDS = 32
+# lanes of the engine: a full pass covers the survivors that share a lane group
+LANES = 16
 SUBCARRIERS = 512
 TABLE_WORDS = 4096
 SA_GROUPS = 24
@@ -39,6 +41,10 @@ def pa_word(m):
 
 
 def group_of(cell_id):
+    return cell_id // WORD_IDS
+
+
+def pass_group_of(cell_id):
     return cell_id // LANES
 
 
@@ -367,8 +373,8 @@ def search(table, sa_symbol, pa_symbol, ctrl, monitor=None):
             segment = group // 8
             subcarriers = [sa_subcarrier(segment, m) + f for m in range(PARTIAL_READS)]
             words = [table[sa_word(group, m)] for m in range(PARTIAL_READS)]
-            accumulators = correlate(sa_symbol, subcarriers, words, range(LANES), prod_shift, monitor)
-            for lane in range(LANES):
+            accumulators = correlate(sa_symbol, subcarriers, words, range(WORD_IDS), prod_shift, monitor)
+            for lane in range(WORD_IDS):
                 identity = cell_id(group, lane)
                 value = lane_metric(accumulators[lane], acc_shift, r_sa, monitor, "id=%d" % identity)
                 shift = 16 * offset_index
@@ -388,9 +394,9 @@ def search(table, sa_symbol, pa_symbol, ctrl, monitor=None):
         lanes = []
         for index in range(first, len(survivors)):
             other = survivors[index]
-            if group_of(other[1]) == group and other[2] == offset_index:
+            if pass_group_of(other[1]) == pass_group_of(identity) and other[2] == offset_index:
                 covered[index] = True
-                lanes.append(other[1] % LANES)
+                lanes.append(other[1] % WORD_IDS)
         lanes.sort()
         monitor.begin("full_pass%d" % passes)
         monitor.write("group=%d o=%d lanes=%s" % (group, offset_index, lanes))
