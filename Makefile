@@ -81,3 +81,8 @@ xcheck-bad:
 	grep -q "^XCHECK unknown at .* fwd_valid x" $(XCHECK_DIR)/bad/xcheck.log
 	grep -q "^XCHECK FAIL" $(XCHECK_DIR)/bad/xcheck.log
 	@echo "xcheck rejects the bad case"
+
+# the checks of every landing, as .ci/run calls them
+.PHONY: ci
+ci:
+	NUM_CORES=$(NUM_CORES) scripts/ci.sh
