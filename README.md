@@ -1,0 +1,63 @@
+# psync
+
+psync is the IEEE 802.16m advanced-preamble cell search and superframe
+synchronizer of a terminal modem. It stores one SA-preamble and one
+PA-preamble symbol from the FFT, correlates them against sequence tables that
+firmware loads over AHB-Lite, and returns the carrier class, bandwidth and
+integer frequency offset with the eight strongest cell IDs. The FFT stream is
+forwarded east with a fixed latency of three cycles. The block is hardened
+flat on IHP SG13G2 at 100 MHz with eight SRAM macros.
+
+![placed layout](runs/trial_placed.png)
+
+**Status: not signed off.** The RTL, model, testbench and the flow through
+placement are in place. Clock tree, routing and the whole sign-off run are
+not done yet, and RTL freeze has not been declared.
+
+## Targets and results
+
+| target | limit | measured | run |
+|---|---|---|---|
+| clk_core | 100 MHz at slow, hold at fast | placed WNS -0.49 ns, scan enable only (32 lanes) | runs/trial_place32.rst |
+| clk_ahb | 50 MHz, asynchronous | met at placement (32 lanes) | runs/trial_place32.rst |
+| search time | 4,600 - 150 x (32 - lanes) cycles | 6,454 at 16 lanes (goal value 4,054) | testbench workload, signoff --only bench |
+| forwarded stream | at most 4 cycles, fixed | 3 cycles, every beat checked | testbench, every run |
+| buffer read to lane accumulator | at most 7 cycles | 5 cycles, RTL assertion | testbench, every run |
+| drain to survivor list | at most 8 cycles | 6 cycles, RTL assertion | testbench, every run |
+| stage balance | spread at most 4.0 ns | 2.09 ns correlation, 2.13 ns metric, placed (32 lanes) | scripts/stage_report.tcl |
+| cells | about 31,000 | 34,516 logic cells at 16 lanes | runs/trial_lanes.rst |
+| starting utilization | 52% | 54% at the floorplan (32 lanes) | runs/trial_place32.rst |
+| static IR drop | 3% per rail | 0.26% estimate at placement (32 lanes) | runs/trial_place32.rst |
+| sign-off | SIGNOFF PASS | not run whole yet | |
+
+Figures come from the commits that added the records under runs/.
+
+## Tools
+
+The project needs the `signoff` command, which is the project's sign-off,
+and OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD, Yosys (with
+read_slang), the IHP SG13G2 kit in `$PDK_ROOT`, Verilator 5, Icarus Verilog,
+KLayout and Python 3.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: model self-checks, regenerated cases, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan, stage and four-state checks |
+| `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages into build/flow |
+| `make xcheck` | four-state reset check in Icarus |
+| `python3 model/gen_cases.py` | writes the testbench vectors into tests/cases |
+
+## Contents
+
+| folder | content |
+|---|---|
+| rtl/ | SystemVerilog, one module per file |
+| tb/ | the top-level testbench and the four-state check's top |
+| model/ | the bit-exact reference model and the case generator |
+| tests/cases/ | vectors and bad inputs that the project writes |
+| flow/ | ORFS configuration, SDC by mode, floorplan, pins, power grid, scan, replication, hooks |
+| scripts/ | checks of the placed design, stage report, CI |
+| signoff/ | sign-off configuration, locked limits, pending items |
+| doc/ | specification, interface, units, integration notes, design review |
+| runs/ | run table, run records, layout pictures |
