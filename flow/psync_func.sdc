@@ -53,6 +53,13 @@ set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$core_clock -max 4.0 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out*]
 
+# The flow leaves test_mode free (see above) and times it like scan_en, so
+# that the clock gates' test enables are constrained endpoints there too.
+if {[info exists ::env(SCAN_CONTROLS_FREE)] && $::env(SCAN_CONTROLS_FREE)} {
+  set_input_delay {*}$core_clock -max 4.0 [get_ports test_mode]
+  set_input_delay {*}$core_clock -min 0.0 [get_ports test_mode]
+}
+
 # ahb-lite, north
 set ahb_clock [at_mean_arrival clk_ahb]
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]

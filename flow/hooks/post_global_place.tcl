@@ -1,5 +1,5 @@
-# scan stitching and register replication follow the placement
-foreach step {scan_stitch replicate} {
+# register replication, then scan stitching, so that every copy is a chain cell
+foreach step {replicate scan_stitch} {
   set script $::env(REPO_DIR)/flow/$step.tcl
   if { [file exists $script] } {
     source $script
