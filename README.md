@@ -8,7 +8,7 @@ integer frequency offset with the eight strongest cell IDs. The FFT stream is
 forwarded east with a fixed latency of three cycles. The block is hardened
 flat on IHP SG13G2 at 100 MHz with eight SRAM macros.
 
-![placed layout](runs/trial_placed.png)
+![placed layout](runs/placed.png)
 
 **Status: not signed off.** The RTL, model, testbench and the flow through
 placement are in place. Clock tree, routing and the whole sign-off run are
