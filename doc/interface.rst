@@ -79,6 +79,37 @@ offset name         type reset      fields
 Bits not listed read as 0. STATUS.result valid is set when a search ends and
 cleared when the next one starts. STATUS.dropped saturates at 65535.
 
+Resets
+------
+
+Each reset is active low and is asserted asynchronously. Either may be
+asserted alone, and both may be asserted together in any order. Each must
+stay low for at least 80 ns (4 clk_ahb cycles). That length covers the two
+flops of each reset synchronizer (two clk_core edges, 20 ns, or two clk_ahb
+edges, 40 ns), the two clk_ahb flops through which the AHB side sees the
+core reset (a pulse must span at least one clk_ahb edge with setup to be
+seen, 20 ns, and it takes two more edges to act), and a core access in
+flight, which the core finishes within three clk_core cycles of seeing its
+request.
+
+=================== =================================================================
+reset               effect while asserted and after release
+=================== =================================================================
+rst_core_n alone    the engine, stored flags, registers, result port and the core
+                    half of the handshake are cleared; ``fwd_valid`` and
+                    ``res_valid`` are low; every AHB transfer, registers included,
+                    gets ERROR until the AHB side's copy of the reset is released,
+                    two clk_ahb edges after the core reset ends; the table and
+                    metric store keep their contents
+rst_ahb_n alone     ``ahb_hreadyout`` is low until two clk_ahb edges after release;
+                    a transfer taken meanwhile gets ERROR after release; a core
+                    access already seen by the core completes and its response is
+                    dropped; the engine and the streams carry on
+both                as both rows above; the first access after both are released
+                    and the AHB side's copy of the core reset is released completes
+                    OKAY
+=================== =================================================================
+
 When requests meet
 ------------------
 

@@ -378,6 +378,31 @@ the two-flop synchronizers in both domains, a core access in flight (at most
 3 clk_core cycles after the core sees the request) and the AHB side's view of
 the core reset.
 
+Timing budgets
+~~~~~~~~~~~~~~
+
+The setup uncertainty is 3% of the period (0.3 ns on clk_core, 0.6 ns on
+clk_ahb) and the hold uncertainty 50 ps, with 5% derates early and late on
+cells and nets. A clk_core stage therefore has about 8.4 ns for logic and
+wire after clock-to-output and setup at the slow corner. The 1024-word
+macros take 7.3 ns from clock to data at the slow corner and the 256-word
+ones 5.3 ns, so every macro output goes straight into a capture register
+next to the macro.
+
+============== =========== ==========================================================
+ports          budget      what is left inside the block
+============== =========== ==========================================================
+fft_*          4.0 ns in   about 5.7 ns into the input register at the west edge
+fwd_*          4.0 ns out  about 5.7 ns from the output register at the east edge
+res_*          5.5 ns      about 4.2 ns each way, registered at the east edge
+ahb_*          9.0 ns      about 10.4 ns each way on clk_ahb
+============== =========== ==========================================================
+
+Port budgets count from the mean clock arrival at the block's registers. The
+crossings between clk_core and clk_ahb and the paths from the reset inputs
+are bounded by set_max_delay -ignore_clock_latency of 10 ns with their hold
+checks false, and each is listed with its scheme in the func SDC.
+
 Modes
 -----
 
@@ -391,6 +416,76 @@ shift     test_mode and scan_en high, both clocks 25 MHz
 In test mode the reset synchronizers are bypassed, every clock gate is
 forced open and every macro's A_MEN is held low. Eight scan chains of mux-D
 flops (sg13g2_sdfrbp_1) are inserted after synthesis.
+
+Floorplan
+---------
+
+The block is a rectangle with its long side west to east, so that the FFT
+stream enters on the west edge and the forwarded stream and results leave on
+the east edge.
+
+Outline
+~~~~~~~
+
+The core is 5,086 sites of 0.48 um by 429 rows of 3.78 um, 2,441.28 x
+1,621.62 um (3.959 mm2, 1.51:1), so that every macro lies on the site and row
+grid inside the rows. The die adds 16 sites and 2 rows on each side
+(7.68 um and 7.56 um), which hold the signal pins and keep the routing
+tracks, which start at the die origin, on the cells' grid; the grid needs no
+ring. The die is 2,456.64 x 1,636.74 um.
+
+The eight macros take 1.409 mm2: four 1024x64 banks of 784.48 x 336.46 um,
+three 256x48 buffers of 596.48 x 118.78 um and the 1024x32 store of
+416.64 x 336.46 um. The outline was sized for the planned 0.62 mm2 of cells
+at a starting utilization of 52%. The 16-lane netlist gives 49.2% at the
+floorplan (scripts/check_floorplan.tcl, CI run of commit "Constrain
+test_mode"), and the outline is set again from the frozen netlist.
+
+Macros
+~~~~~~
+
+========= =============== ============== ========== ===========
+macro     instance        lower left um  orient.    pins face
+========= =============== ============== ========== ===========
+T0        u_table.u_bank0 640.32 1281.42 R0         south
+T1        u_table.u_bank1 1624.80 1281.42 R0        south
+T2        u_table.u_bank2 640.32 3.78    MX         north
+T3        u_table.u_bank3 1624.80 3.78   MX         north
+SB0       u_buffer.u_sb0  2.40 1500.66   R0         south
+PB        u_buffer.u_pb   2.40 899.64    R0         south
+SB1       u_buffer.u_sb1  2.40 3.78      MX         north
+MS        u_metric_store  1984.32 642.60 R0         south
+========= =============== ============== ========== ===========
+
+Corners are in the core. The table banks form two rows whose pin edges face
+the central channel of 941 um, in which the lanes, the product datapath and
+the metric path are placed. Each macro has a 40 um halo, and narrow channels
+between macros and the core edge are placement blockages.
+
+Pins
+~~~~
+
+========================= ======= ==============================================
+ports                     edge    place
+========================= ======= ==============================================
+fft_*                     west    mid-height, below PB's halo
+fwd_*                     east    between MS and T1
+res_*                     east    between T3 and MS
+ahb_*, clk_*, rst_*       north   between T0 and T1
+scan_*, test_mode         south   between T2 and T3
+========================= ======= ==============================================
+
+Signal pins are on Metal2 to Metal5, and signals route on Metal1 to Metal5.
+
+Power grid
+~~~~~~~~~~
+
+VDD and VSS run as Metal1 rails (0.44 um) under TopMetal1 straps of 2.2 um at
+a pitch of 75.6 um, which are the block's supply pins. Over each macro,
+Metal5 straps of 2.0 um at a pitch of 40 um cross the macro's Metal4 pins
+(VDD!, VDDARRAY!, VSS!) and join TopMetal1. TopMetal2 is left to the modem
+top. The placed 32-lane design drew about 75 mW in the flow's estimate, for a
+worst static drop of 2.9 mV (0.26% of 1.08 V), well inside the 3% limit.
 
 Sizes
 -----
