@@ -11,4 +11,5 @@ run                 stage         WNS ns   TNS ns    hold ns  overflow   DRC   a
 =================== ============= ======== ========= ======== ========== ===== ============ ==========================
 trial synthesis     synthesis     -        -         -        -          -     -            trial_lanes.rst
 32 lanes placed     placement     -0.49    -4.73     -        4,361      -     2.31         trial_place32.rst
+16 lanes, CI        global place  0.79 r2r -        -        -          -     -            gpl16.rst
 =================== ============= ======== ========= ======== ========== ===== ============ ==========================

@@ -18,15 +18,16 @@ not done yet, and RTL freeze has not been declared.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core | 100 MHz at slow, hold at fast | placed WNS -0.49 ns, scan enable only (32 lanes) | runs/trial_place32.rst |
+| clk_core | 100 MHz at slow, hold at fast | +0.79 ns worst register-to-register slack of the arithmetic stages at global placement; hold not yet measured | runs/gpl16.rst |
 | clk_ahb | 50 MHz, asynchronous | met at placement (32 lanes) | runs/trial_place32.rst |
 | search time | 4,600 - 150 x (32 - lanes) cycles | 6,454 at 16 lanes (goal value 4,054) | testbench workload, signoff --only bench |
 | forwarded stream | at most 4 cycles, fixed | 3 cycles, every beat checked | testbench, every run |
 | buffer read to lane accumulator | at most 7 cycles | 5 cycles, RTL assertion | testbench, every run |
 | drain to survivor list | at most 8 cycles | 6 cycles, RTL assertion | testbench, every run |
-| stage balance | spread at most 4.0 ns | 2.09 ns correlation, 2.13 ns metric, placed (32 lanes) | scripts/stage_report.tcl |
+| stage balance | spread at most 4.0 ns | 3.79 ns correlation, 3.37 ns metric, global placement | runs/gpl16.rst |
+| register replication | no register drives more than 8 lanes | 35 registers split into 70 drivers of 8 lanes | runs/gpl16.rst |
 | cells | about 31,000 | 34,516 logic cells at 16 lanes | runs/trial_lanes.rst |
-| starting utilization | 52% | 54% at the floorplan (32 lanes) | runs/trial_place32.rst |
+| starting utilization | 52% | 49.2% at the floorplan, outline of the plan | runs/gpl16.rst |
 | static IR drop | 3% per rail | 0.26% estimate at placement (32 lanes) | runs/trial_place32.rst |
 | sign-off | SIGNOFF PASS | not run whole yet | |
 
