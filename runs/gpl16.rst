@@ -34,6 +34,13 @@ worst register-to-register slack, stages     0.79 ns (lane accumulate, +5)
 signoff --early                              constrained, exceptions, sdc pass
 ============================================ ===========================
 
+The copies are the 32 product register bits (prod_i, prod_q), lane_clear,
+lane_step and shadow_load, each split into one driver for lanes 0 to 7 and
+one for lanes 8 to 15 (flow/replicate.tcl's record, replication.rpt). The
+bank select drives only the element register of the table path, and the
+drain select and lane enables are one bit a lane, so the query finds no
+load of theirs in more than eight lanes.
+
 The stage figures use placement parasitics at the slow corner with ideal
 clocks. The lane accumulate stage (+5) is the longest, from the element
 code register in the table path to the accumulators, and sets the
