@@ -99,3 +99,13 @@ set_input_delay {*}$ahb_clock 0.0 [get_ports rst_ahb_n]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_ahb_n}]
 # asynchronous assertion has no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_core_n rst_ahb_n}]
+
+# The flow's free-scan variant only: test_mode selects the AHB reset bypass,
+# so it reaches ahb_hreadyout and ahb_hresp through the slave's reset pins
+# under the 10 ns crossing bound, which its 4.0 ns input and the 9.0 ns
+# output budget can never meet. test_mode is static in operation, and
+# sign-off holds it by case analysis in both modes, where this path is gone.
+if {[info exists ::env(SCAN_CONTROLS_FREE)] && $::env(SCAN_CONTROLS_FREE)} {
+  set_false_path -from [get_ports test_mode] -to [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+}
+
