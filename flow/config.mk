@@ -57,6 +57,19 @@ export GPL_TIMING_DRIVEN ?= 1
 export GPL_ROUTABILITY_DRIVEN ?= 1
 export POST_GLOBAL_PLACE_TCL = $(REPO_DIR)/flow/hooks/post_global_place.tcl
 
+# clock tree
+# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most
+# 8 sinks and the trunk is buffered every 100 um.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(REPO_DIR)/flow/hooks/post_cts.tcl
+export FUNC_SDC_FILE = $(REPO_DIR)/flow/psync_func.sdc
+
+# timing repair, at the tree and at global route
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05
+
 # routing
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
