@@ -62,6 +62,40 @@ picture:
 	  PLACED_ODB=$(PLACED) PICTURE_DATA=$(PICTURE:.png=.txt)
 	$(PYTHON_EXE) scripts/placement_picture.py $(PICTURE:.png=.txt) $(PICTURE)
 
+# clock tree, routing and the final database, each from the stage before
+.PHONY: cts route final routed-picture views
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+# routed layout with macros and signal wires, without the grid and fill
+ROUTED_PICTURE = $(FLOW_WORK)/pictures/routed.png
+
+routed-picture:
+	mkdir -p $(dir $(ROUTED_PICTURE))
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/layout_picture.tcl RUN_LOG_NAME_STEM=routed_picture \
+	  PICTURE_ODB=$(FLOW_RESULTS)/6_final.odb PICTURE=$(ROUTED_PICTURE) PICTURE_WIDTH=1200
+
+# hand-off views from the final database, one openroad session a corner
+VIEWS = $(CURDIR)/build/views
+VIEW_SDC = $(VIEWS)/psync_func_views.sdc
+VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl VIEWS_DIR=$(VIEWS) VIEW_SDC=$(VIEW_SDC)
+
+views:
+	mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/psync.gds
+	cp flow/psync_func.sdc flow/psync_shift.sdc $(VIEWS)/
+	sed '/^ *set_driving_cell /d' flow/psync_func.sdc > $(VIEW_SDC)
+	$(VIEW_RUN) VIEW_STEP=layout RUN_LOG_NAME_STEM=views_layout
+	$(VIEW_RUN) VIEW_STEP=slow RUN_LOG_NAME_STEM=views_slow
+	$(VIEW_RUN) VIEW_STEP=fast RUN_LOG_NAME_STEM=views_fast
+
 clean-flow:
 	$(ORFS) clean_all
 
@@ -86,3 +120,51 @@ xcheck-bad:
 .PHONY: ci
 ci:
 	NUM_CORES=$(NUM_CORES) scripts/ci.sh
+
+# scan flush, lane copies and clock arrivals on CHECK_DB, the final database unless given
+CHECKS = $(CURDIR)/build/checks
+CHECK_DB ?= $(FLOW_RESULTS)/6_final.odb
+CHECK_THREADS ?= 3
+SCAN_REPORT ?= $(FLOW_WORK)/reports/ihp-sg13g2/psync/base/scan_chains.rpt
+CHECK_RUN = openroad -no_init -exit -threads $(CHECK_THREADS)
+SCAN_FLUSH = SCAN_DB=$(CHECK_DB) SCAN_REPORT=$(SCAN_REPORT) SCAN_THREADS=$(CHECK_THREADS) scripts/scan_flush.sh
+
+.PHONY: scan-flush scan-flush-bad check-clones check-clones-bad clock-report clock-report-bad
+
+scan-flush:
+	SCAN_DIR=$(CHECKS)/scan $(SCAN_FLUSH)
+
+# chain 5 bypasses its middle flop, so its pattern must come out a cycle early
+scan-flush-bad:
+	mkdir -p $(CHECKS)
+	if SCAN_DIR=$(CHECKS)/scan_bad SCAN_CUT=5 $(SCAN_FLUSH) > $(CHECKS)/scan_flush_bad.log 2>&1; \
+	  then echo "scan_flush passed the bad case"; exit 1; fi
+	grep -q "^SCAN chain 5: .* the pattern comes out after [0-9]* cycles, not [0-9]*$$" $(CHECKS)/scan_flush_bad.log
+	grep -q "^scan_flush: .* hangs off chain 5$$" $(CHECKS)/scan_flush_bad.log
+	grep -q "^scan_flush: FAIL" $(CHECKS)/scan_flush_bad.log
+	@echo "scan_flush rejects the bad case"
+
+check-clones:
+	CLONE_DB=$(CHECK_DB) $(CHECK_RUN) scripts/check_clones.tcl
+
+# one load in a further lane moves onto a copy, which then drives nine lanes
+check-clones-bad:
+	mkdir -p $(CHECKS)
+	if CLONE_DB=$(CHECK_DB) CLONE_FAULT=1 $(CHECK_RUN) scripts/check_clones.tcl > $(CHECKS)/check_clones_bad.log 2>&1; \
+	  then echo "check_clones passed the bad case"; exit 1; fi
+	grep -q "^over: .*_copy[0-9]* (9 lanes" $(CHECKS)/check_clones_bad.log
+	grep -q "^check_clones: FAIL: 1 register drives" $(CHECKS)/check_clones_bad.log
+	@echo "check_clones rejects the bad case"
+
+clock-report:
+	CLOCK_DB=$(CHECK_DB) CLOCK_CORNER=slow $(CHECK_RUN) scripts/clock_report.tcl
+	CLOCK_DB=$(CHECK_DB) CLOCK_CORNER=fast $(CHECK_RUN) scripts/clock_report.tcl
+
+# a port register limit of 1 ps must fail on the spread of both clocks
+clock-report-bad:
+	mkdir -p $(CHECKS)
+	if CLOCK_DB=$(CHECK_DB) CLOCK_SPREAD_PS=1 $(CHECK_RUN) scripts/clock_report.tcl > $(CHECKS)/clock_report_bad.log 2>&1; \
+	  then echo "clock_report passed the bad case"; exit 1; fi
+	grep -q "^over: clk_core port registers spread .* over 1 ps" $(CHECKS)/clock_report_bad.log
+	grep -q "^over: clk_ahb port registers spread .* over 1 ps" $(CHECKS)/clock_report_bad.log
+	@echo "clock_report rejects the bad case"
