@@ -105,7 +105,10 @@ set_false_path -hold -from [get_ports {rst_core_n rst_ahb_n}]
 # under the 10 ns crossing bound, which its 4.0 ns input and the 9.0 ns
 # output budget can never meet. test_mode is static in operation, and
 # sign-off holds it by case analysis in both modes, where this path is gone.
+# The same bypass passes rst_ahb_n straight to those outputs while test_mode
+# is free (global route: -0.50 ns against the 1.0 ns that the bound leaves).
 if {[info exists ::env(SCAN_CONTROLS_FREE)] && $::env(SCAN_CONTROLS_FREE)} {
   set_false_path -from [get_ports test_mode] -to [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+  set_false_path -from [get_ports rst_ahb_n] -to [get_ports {ahb_hreadyout ahb_hresp}]
 }
 
