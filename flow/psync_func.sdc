@@ -93,10 +93,13 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ahb]
 # rst_core_n and rst_ahb_n assert asynchronously at every flop and release
 # through psync_reset_sync in their own domain (reset). The input delay only
 # anchors them to their own clock. The bound below replaces the clock edge and
-# keeps the assertion within one clk_core period of every flop.
+# keeps the assertion within one clk_core period of every flop. Paths that
+# go on through a reset arc to an output stay timed on the reset's own clock
+# from the input delay, since a bound of 10 ns less a 9.0 ns output budget
+# would leave the AHB outputs 1 ns.
 set_input_delay {*}$core_clock 0.0 [get_ports rst_core_n]
 set_input_delay {*}$ahb_clock 0.0 [get_ports rst_ahb_n]
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_ahb_n}]
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_ahb_n}] -to [all_registers]
 # asynchronous assertion has no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_core_n rst_ahb_n}]
 
@@ -105,10 +108,7 @@ set_false_path -hold -from [get_ports {rst_core_n rst_ahb_n}]
 # under the 10 ns crossing bound, which its 4.0 ns input and the 9.0 ns
 # output budget can never meet. test_mode is static in operation, and
 # sign-off holds it by case analysis in both modes, where this path is gone.
-# The same bypass passes rst_ahb_n straight to those outputs while test_mode
-# is free (global route: -0.50 ns against the 1.0 ns that the bound leaves).
 if {[info exists ::env(SCAN_CONTROLS_FREE)] && $::env(SCAN_CONTROLS_FREE)} {
   set_false_path -from [get_ports test_mode] -to [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
-  set_false_path -from [get_ports rst_ahb_n] -to [get_ports {ahb_hreadyout ahb_hresp}]
 }
 
