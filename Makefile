@@ -168,3 +168,15 @@ clock-report-bad:
 	grep -q "^over: clk_core port registers spread .* over 1 ps" $(CHECKS)/clock_report_bad.log
 	grep -q "^over: clk_ahb port registers spread .* over 1 ps" $(CHECKS)/clock_report_bad.log
 	@echo "clock_report rejects the bad case"
+
+# every result from a clean checkout to GDS and the hand-off views, the
+# project's own checks on the final database, then the sign-off run, whose
+# verdict ends the target
+.PHONY: signoff
+signoff: final views
+	$(MAKE) --no-print-directory scan-flush check-clones clock-report \
+	  CHECK_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_SPEF=$(VIEWS)/psync.spef
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(VIEWS)/psync.v
+	STAGE_DB=$(FLOW_RESULTS)/6_final.odb STAGE_SPEF=$(VIEWS)/psync.spef \
+	  $(OPENROAD) scripts/stage_report.tcl
+	signoff run signoff/psync.toml -j $(NUM_CORES) --out build/signoff/psync

@@ -4,7 +4,9 @@ Runs
 One row for each run that decided something. Timing is at the slow corner
 (setup) and the fast corner (hold); overflow is the global router's total;
 DRC is the router's violation count; area is the design area that the flow
-reports.
+reports, macros included. The placement row's -4.50 ns is the flow's free
+test_mode path that the SDC now excludes; r2r marks a register-to-register
+figure.
 
 =================== ============= ======== ========= ======== ========== ===== ============ ==========================
 run                 stage         WNS ns   TNS ns    hold ns  overflow   DRC   area mm2     record
@@ -12,4 +14,7 @@ run                 stage         WNS ns   TNS ns    hold ns  overflow   DRC   a
 trial synthesis     synthesis     -        -         -        -          -     -            trial_lanes.rst
 32 lanes placed     placement     -0.49    -4.73     -        4,361      -     2.31         trial_place32.rst
 16 lanes, CI        global place  0.79 r2r -        -        -          -     -            gpl16.rst
+16 lanes, pass 1    placement     -4.50    -11.81    -0.25    0          -     2.08         first_pass.rst
+16 lanes, pass 1    clock tree    -0.372   -0.734    +0.096   -          -     -            first_pass.rst
+16 lanes, pass 1    global route  -0.465   -0.9      -        0          -     -            first_pass.rst
 =================== ============= ======== ========= ======== ========== ===== ============ ==========================
