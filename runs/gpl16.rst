@@ -45,3 +45,9 @@ The stage figures use placement parasitics at the slow corner with ideal
 clocks. The lane accumulate stage (+5) is the longest, from the element
 code register in the table path to the accumulators, and sets the
 correlation spread. Not run: clock tree and routing.
+
+A separate run of ``signoff run --only size,gatesim`` on the synthesized
+netlist of the same flow gave ``PASS size`` (synth_cells 43,685) and every
+gatesim run passing on files.synth; gatesim ended in ERROR only on its
+final-netlist half: ``files.odb: there is no file
+build/flow/results/ihp-sg13g2/psync/base/6_final.odb``.

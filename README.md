@@ -10,16 +10,20 @@ flat on IHP SG13G2 at 100 MHz with eight SRAM macros.
 
 ![placed layout](runs/placed.png)
 
-**Status: not signed off.** The RTL, model, testbench and the flow through
-placement are in place. Clock tree, routing and the whole sign-off run are
-not done yet, and RTL freeze has not been declared.
+**Status: not signed off.** The RTL, model, testbench, constraints and the
+flow through placement, clock tree and global route are in place, and CI
+runs the function checks and the flow through global placement. The first
+detailed route had not converged (29,941 violations after its first
+iteration, mostly Metal2 shorts), so there is no routed database, GDS or
+whole sign-off run yet, and RTL freeze has not been declared. The records
+are in runs/.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core | 100 MHz at slow, hold at fast | +0.79 ns worst register-to-register slack of the arithmetic stages at global placement; hold not yet measured | runs/gpl16.rst |
-| clk_ahb | 50 MHz, asynchronous | met at placement (32 lanes) | runs/trial_place32.rst |
+| clk_core | 100 MHz at slow, hold at fast | after the tree and repair: setup -0.372 ns at slow, hold +0.096 ns at fast (placement parasitics); global route -0.465 ns on a reset-to-output path that the SDC no longer bounds | runs/first_pass.rst |
+| clk_ahb | 50 MHz, asynchronous | +7.22 ns after the tree | runs/first_pass.rst |
 | search time | 4,600 - 150 x (32 - lanes) cycles | 6,454 at 16 lanes (goal value 4,054) | testbench workload, signoff --only bench |
 | forwarded stream | at most 4 cycles, fixed | 3 cycles, every beat checked | testbench, every run |
 | buffer read to lane accumulator | at most 7 cycles | 5 cycles, RTL assertion | testbench, every run |
@@ -29,9 +33,14 @@ not done yet, and RTL freeze has not been declared.
 | cells | about 31,000 | 34,516 logic cells at 16 lanes | runs/trial_lanes.rst |
 | starting utilization | 52% | 49.2% at the floorplan, outline of the plan | runs/gpl16.rst |
 | static IR drop | 3% per rail | 0.26% estimate at placement (32 lanes) | runs/trial_place32.rst |
-| sign-off | SIGNOFF PASS | not run whole yet | |
+| port register spread | 2% of the period or 300 ps | 127 ps (clk_core), 13 ps (clk_ahb) at slow after the tree | runs/first_pass.rst |
+| global route overflow | none | 0 | runs/first_pass.rst |
+| sign-off | SIGNOFF PASS | not run whole yet; lock, design, bench, coverage, mutants and the early checks pass in CI; size passes and every gatesim run passes on the synthesized netlist (its final-netlist half needs the routed database) | CI, runs/gpl16.rst |
 
-Figures come from the commits that added the records under runs/.
+Figures come from the commits that added the records under runs/. The
+function checks' figures come from `make ci`. The SRAM timing rests on the
+kit's Liberty views of the macros, whose fast view is characterized at
+-55 C against the cells' -40 C.
 
 ## Tools
 
@@ -46,7 +55,10 @@ KLayout and Python 3.
 |---|---|
 | `make ci` | the test command: model self-checks, regenerated cases, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan, stage and four-state checks |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages into build/flow |
+| `make cts`, `make route`, `make final`, `make views` | the later stages and the hand-off views into build/views |
+| `make signoff` | everything to GDS and views, the project's own checks on the final database, then `signoff run` |
 | `make xcheck` | four-state reset check in Icarus |
+| `make scan-flush`, `make check-clones`, `make clock-report` | scan flush through all eight chains, lane copies, clock arrivals, on CHECK_DB |
 | `python3 model/gen_cases.py` | writes the testbench vectors into tests/cases |
 
 ## Contents
