@@ -65,3 +65,32 @@ The reset bound covered paths on through a reset arc to an output, where
 the 9.0 ns output budget left 1 ns. The bound now ends at the registers,
 and such paths are timed on the reset's own clock from its input delay;
 the early sign-off run passed constrained, exceptions and sdc with it.
+
+Detailed route
+--------------
+
+The first detailed route started from this global route with every register
+path met (clk_core +0.08 ns at global route). It had not converged when it
+was stopped:
+
+::
+
+  [INFO DRT-0195] Start 0th optimization iteration.
+  [INFO DRT-0199]   Number of violations = 29941.
+  Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+  Metal Spacing      896      0   5350      0    254      0     56      0      2
+  Short              860    155  12165     91   2002      7    461      1     94
+  [INFO DRT-0267] cpu time = 03:04:31, elapsed time = 00:25:45
+
+The first optimization iteration was at 19,922 violations at 90% after
+about 17 minutes. Most violations are Metal2 shorts and spacing, where the
+global route had used 35% of Metal2 with an adjustment of only 0.3. The
+closing notes of the sign-off tool found that 0.65 on Metal2, 0.5 on Metal3
+and 0.15 above halved detailed routing on this kit; that change, judged again
+at global route for overflow, is the next run. The run was stopped when the
+reset bound of the func SDC changed, because the flow takes the SDC as a
+synthesis input and starts again from synthesis.
+
+Not run in this pass: detailed route to the end, fill, GDS, the hand-off
+views, the whole sign-off run, and the project's own checks on a routed
+database.
