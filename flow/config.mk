@@ -71,6 +71,7 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(REPO_DIR)/flow/hooks/pre_global_route.tcl
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

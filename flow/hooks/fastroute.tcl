@@ -1,9 +1,9 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Metal1 is kept for pin access. Metal2 takes the pin escapes as well, so the
-# global router leaves it a third of its tracks; with 0.3 the detailed router
-# still had 10,678 Metal2 shorts after its second pass. The macros block
-# Metal1 to Metal4, so Metal4 carries the long vertical wires.
+# The flow sources this at the floorplan only, so these figures steer the
+# placer's routability estimate. Global routing sets its own in
+# pre_global_route.tcl. Metal2 counts as scarce here because the cells' pins
+# escape on it, which spreads the cells at the macros' pin edges.
 set_global_routing_layer_adjustment Metal1 0.9
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
