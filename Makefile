@@ -8,6 +8,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 PLACED ?= $(FLOW_RESULTS)/3_place.odb
 
+# the routed database that the views, checks and sign-off read: the timing ECO's
+FINAL_VARIANT ?= eco
+FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/psync/$(FINAL_VARIANT)
+
 PICTURE = $(FLOW_WORK)/pictures/placed.png
 
 .PHONY: synth floorplan gpl place picture check-placed check-placed-bad check-floorplan check-floorplan-bad clean-flow
@@ -80,21 +84,36 @@ ROUTED_PICTURE = $(FLOW_WORK)/pictures/routed.png
 routed-picture:
 	mkdir -p $(dir $(ROUTED_PICTURE))
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/layout_picture.tcl RUN_LOG_NAME_STEM=routed_picture \
-	  PICTURE_ODB=$(FLOW_RESULTS)/6_final.odb PICTURE=$(ROUTED_PICTURE) PICTURE_WIDTH=1200
+	  PICTURE_ODB=$(FINAL_RESULTS)/6_final.odb PICTURE=$(ROUTED_PICTURE) PICTURE_WIDTH=1200
 
 # hand-off views from the final database, one openroad session a corner
 VIEWS = $(CURDIR)/build/views
 VIEW_SDC = $(VIEWS)/psync_func_views.sdc
-VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl VIEWS_DIR=$(VIEWS) VIEW_SDC=$(VIEW_SDC)
+VIEW_RUN = $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl VIEWS_DIR=$(VIEWS) VIEW_SDC=$(VIEW_SDC)
 
 views:
 	mkdir -p $(VIEWS)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/psync.gds
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/psync.gds
 	cp flow/psync_func.sdc flow/psync_shift.sdc $(VIEWS)/
 	sed '/^ *set_driving_cell /d' flow/psync_func.sdc > $(VIEW_SDC)
 	$(VIEW_RUN) VIEW_STEP=layout RUN_LOG_NAME_STEM=views_layout
 	$(VIEW_RUN) VIEW_STEP=slow RUN_LOG_NAME_STEM=views_slow
 	$(VIEW_RUN) VIEW_STEP=fast RUN_LOG_NAME_STEM=views_fast
+
+# timing ECO on the routed database, as the flow variant eco
+# The final report and the GDS of the variant are the flow's own steps.
+ECO_ODB ?= $(FLOW_RESULTS)/6_final.odb
+ECO_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/psync/eco
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
+
+.PHONY: eco
+eco: final
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_ODB=$(ECO_ODB) ECO_SPEF=$(ECO_SPEF) \
+	  ECO_DRC_REPORT=$(FLOW_WORK)/reports/ihp-sg13g2/psync/base/5_route_drc.rpt
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report do-gds
 
 clean-flow:
 	$(ORFS) clean_all
@@ -123,7 +142,7 @@ ci:
 
 # scan flush, lane copies and clock arrivals on CHECK_DB, the final database unless given
 CHECKS = $(CURDIR)/build/checks
-CHECK_DB ?= $(FLOW_RESULTS)/6_final.odb
+CHECK_DB ?= $(FINAL_RESULTS)/6_final.odb
 CHECK_THREADS ?= 3
 SCAN_REPORT ?= $(FLOW_WORK)/reports/ihp-sg13g2/psync/base/scan_chains.rpt
 CHECK_RUN = openroad -no_init -exit -threads $(CHECK_THREADS)
@@ -173,10 +192,15 @@ clock-report-bad:
 # project's own checks on the final database, then the sign-off run, whose
 # verdict ends the target
 .PHONY: signoff
-signoff: final views
-	$(MAKE) --no-print-directory scan-flush check-clones clock-report \
-	  CHECK_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_SPEF=$(VIEWS)/psync.spef
-	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(VIEWS)/psync.v
-	STAGE_DB=$(FLOW_RESULTS)/6_final.odb STAGE_SPEF=$(VIEWS)/psync.spef \
-	  $(OPENROAD) scripts/stage_report.tcl
-	signoff run signoff/psync.toml -j $(NUM_CORES) --out build/signoff/psync
+signoff: eco
+	$(MAKE) --no-print-directory views
+	failed=""; \
+	for check in scan-flush check-clones clock-report; do \
+	  $(MAKE) --no-print-directory $$check CHECK_DB=$(FINAL_RESULTS)/6_final.odb \
+	    CLOCK_SPEF=$(VIEWS)/psync.spef || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(VIEWS)/psync.v || failed="$$failed xcheck"; \
+	STAGE_DB=$(FINAL_RESULTS)/6_final.odb STAGE_SPEF=$(VIEWS)/psync.spef \
+	  $(CHECK_RUN) scripts/stage_report.tcl || failed="$$failed stage-report"; \
+	signoff run signoff/psync.toml -j $(NUM_CORES) --out build/signoff/psync || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

@@ -1,0 +1,181 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+proc report_figures { stage } {
+  # max_fanout_violation_count crashes until a fanout check has run
+  sta::max_fanout_check_slack
+  puts [format "eco %s: setup wns %.3f tns %.3f (slow), hold wns %.3f (fast) %.3f (slow),\
+    max slew %d, max cap %d, max fanout %d" $stage \
+    [sta::worst_slack -scene slow -max] [sta::total_negative_slack -scene slow -max] \
+    [sta::worst_slack -scene fast -min] [sta::worst_slack -scene slow -min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
+}
+
+proc net_pins { block } {
+  set pins {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+# routed database and its extracted parasitics
+# Extraction reorders the wires, and the router then misreads a turn next to
+# a wire extension as a diagonal (DRT-1010). The SPEF of the flow's final
+# report is read here, and extraction waits until the result is written.
+read_db $::env(ECO_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+# The port budgets follow the tree, so the SDC is read again against the
+# routed clock arrivals.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# figures of the flow's result
+report_figures before
+set drc_report [open $::env(ECO_DRC_REPORT)]
+set drc_before [regexp -all -line {^\s*violation type} [read $drc_report]]
+close $drc_report
+puts "eco before: $drc_before router violations, [check_antennas] antenna nets"
+
+# cells and pins ahead of repair
+remove_fillers
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [net_pins $block]
+
+# repair on extracted parasitics
+# Nets that repair changes get estimates from their global routes, and the
+# rest keep their extracted networks.
+grt::have_routes
+est::set_parasitics_src global_routing
+repair_design -match_cell_footprint
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+  -match_cell_footprint -verbose
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+report_figures repaired
+
+# legalize new and resized cells only
+global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+       && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of nets whose pins changed or moved
+set pins_after [net_pins $block]
+set rerouted 0
+dict for {name terms} $pins_after {
+  if { [dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms } {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets to route"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# detailed route
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+if { [catch { detailed_route {*}$route_args } message] } {
+  if { ![string match "*DRT-1231*" $message] } {
+    error $message
+  }
+  # A pin without access point can stop the router on a net that the ECO
+  # left alone. Every signal net is then routed again from its guide.
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$route_args
+}
+
+# antennas on the rerouted nets
+set rounds 0
+while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+set drc_after [drt::detailed_route_num_drvs]
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# cells that the ECO added, resized or removed
+set changes [open $::env(REPORTS_DIR)/eco_cells.txt w]
+set counts {added 0 resized 0 removed 0}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if { ![dict exists $masters $name] } {
+    puts $changes "added $name $master"
+    dict incr counts added
+  } elseif { [dict get $masters $name] ne $master } {
+    puts $changes "resized $name [dict get $masters $name] $master"
+    dict incr counts resized
+  }
+  dict unset masters $name
+}
+dict for {name master} $masters {
+  puts $changes "removed $name $master"
+  dict incr counts removed
+}
+close $changes
+puts "eco: [dict get $counts added] cells added, [dict get $counts resized] resized,\
+  [dict get $counts removed] removed"
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+if { ![design_is_routed] } {
+  error "eco: the design has unrouted nets"
+}
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# figures of the patched database
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef
+}
+report_figures after
+puts "eco after: $drc_after router violations, [check_antennas] antenna nets"
