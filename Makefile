@@ -104,6 +104,7 @@ views:
 # The final report and the GDS of the variant are the flow's own steps.
 ECO_ODB ?= $(FLOW_RESULTS)/6_final.odb
 ECO_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+ECO_DRC_REPORT ?= $(FLOW_WORK)/reports/ihp-sg13g2/psync/base/5_route_drc.rpt
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/psync/eco
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 
@@ -111,7 +112,7 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 eco: final
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_ODB=$(ECO_ODB) ECO_SPEF=$(ECO_SPEF) \
-	  ECO_DRC_REPORT=$(FLOW_WORK)/reports/ihp-sg13g2/psync/base/5_route_drc.rpt
+	  ECO_DRC_REPORT=$(ECO_DRC_REPORT)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds
 

@@ -52,7 +52,9 @@ First review
      - high
      - Every multiplier and square is cut in the middle of its compression
        tree.
-     - scripts/stage_report.tcl at placement and on the routed design
+     - scripts/stage_report.tcl at placement (CI) and on the routed design
+       with extracted parasitics (runs/full_pass.rst: spread 3.58 ns and
+       3.18 ns)
    * - DR5
      - Macros lie outside the rows that OpenROAD builds, so macro placement
        stops.
@@ -67,14 +69,16 @@ First review
      - medium
      - Lanes are placed between the bank columns and stage +4 is budgeted
        for about 1 mm of table wire. MS stands 40 um off the east edge.
-     - scripts/stage_report.tcl at placement, placed layout picture
+     - scripts/stage_report.tcl at placement and on the routed design
+       (runs/full_pass.rst), placed and routed layout pictures
    * - DR7
      - The clone list left out bank select and drain select, each of which
        drives all 32 lanes.
      - medium
      - The replication stage finds by query every register whose loads
        fall in more than eight lanes and clones it.
-     - flow/replicate.tcl and its clone record after global placement
+     - flow/replicate.tcl and its clone record after global placement,
+       scripts/check_clones.tcl on the routed database (runs/full_pass.rst)
    * - DR8
      - A table access can race the start of a search and meet a sequencer
        read on one bank.

@@ -504,3 +504,28 @@ LANES  all cells   buffers      logic cells
 
 Both counts include the eight macros. 16 lanes come nearer, and the search
 then takes about 6,500 cycles.
+
+RTL freeze
+----------
+
+The RTL is frozen at 16 lanes from the full pass through routing, GDS and a
+whole sign-off run (runs/full_pass.rst). Later RTL changes need a reason
+from a report, a review or a failing test, and are listed with it in
+runs/runs.rst.
+
+The frozen netlist gives a floorplan-stage design area of 1,948,865 um2,
+macros included. At the starting utilization of 52% the outline becomes:
+
+============ =========================== ====================
+             sites x rows                um
+============ =========================== ====================
+core         4,942 x 418                 2,372.16 x 1,580.04
+die          4,974 x 422                 2,387.52 x 1,595.16
+============ =========================== ====================
+
+This is 52.00% at 1.50:1 with the present margin of 16 sites and 2 rows, a
+die area of 3,808,476 um2. The core is then 69.12 um narrower, so T1, T3
+and MS move west. The gap between the bank columns falls from 200 um to at
+most about 160 um with T1 and T3 2 um inside the east edge, and MS keeps its
+40 um from that edge at x = 1,915.20 um. Until that outline joins the
+specification's limits, the flow keeps the outline above.

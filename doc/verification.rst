@@ -122,3 +122,13 @@ Known weaknesses
   connection of the chains and the lockup latch, not their timing.
 * The SRAMs' fast Liberty views are characterized at -55 C, the cells' at
   -40 C.
+* On the routed netlist the four-state check fails: every scan_out bit stays
+  unknown after reset, because each chain ends on a flop without reset. The
+  functional control outputs are known from the release
+  (runs/full_pass.rst).
+* The guard in the shift SDC that stops when no scan input heads a clk_ahb
+  chain has not been seen to fail on a bad database.
+* signoff's netlist-to-RTL comparison finds 17 registers and 144 SRAM mask
+  inputs that differ, where synthesis removed registers that the RTL keeps
+  (signoff/pending). The bench passes on the synthesized and the routed
+  netlists.

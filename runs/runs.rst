@@ -17,4 +17,9 @@ trial synthesis     synthesis     -        -         -        -          -     -
 16 lanes, pass 1    placement     -4.50    -11.81    -0.25    0          -     2.08         first_pass.rst
 16 lanes, pass 1    clock tree    -0.372   -0.734    +0.096   -          -     -            first_pass.rst
 16 lanes, pass 1    global route  -0.465   -0.9      -        0          -     -            first_pass.rst
+16 lanes, pass 2    global route  +0.07    0         -0.07    0          -     -            full_pass.rst
+16 lanes, pass 2    finish        -0.45    -2.80     -0.07    -          0     2.18         full_pass.rst
+16 lanes, pass 2    sign-off      -1.349   -23.28    -0.071   -          0     2.18         full_pass.rst
+timing ECO          finish        -0.106   -0.330    +0.066   -          0     2.18         full_pass.rst
+timing ECO          sign-off      -0.510   -13.39    met      -          0     2.18         full_pass.rst
 =================== ============= ======== ========= ======== ========== ===== ============ ==========================
