@@ -145,11 +145,15 @@ slack         setup -1.349 ns (86 endpoints) slow;        setup -0.510 ns (65 en
               hold -0.071 ns fast; shift hold -1.162 ns   every hold item passes
 electrical    slew 113 pins, capacitance 99 pins (slow)   slew 48 pins, capacitance 70 pins (slow)
 clocks        slew 337.9 ps at typ, 3 pins                slew 305.5 ps at typ, 3 pins
-rtl           17 registers, 144 macro inputs differ       see signoff/pending
+rtl           17 registers, 144 macro inputs differ       the same
 drc           had not ended after two hours               not run
-lvs           pass                                        see signoff/pending
+lvs           pass                                        pass
 other checks  pass                                        pass
 ============= =========================================== ===========================================
+
+The workload drew 18.7 mW after the ECO (11.5 mW of it in the clock
+network), for a static drop of 1.09 mV (0.09%). The goals check needs the
+bench's figures and so errors in a run without the bench.
 
 The shift hold misses were scan inputs of clk_core chains timed against the
 clk_ahb tree. The shift SDC now times each scan input against the clock of

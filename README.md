@@ -27,7 +27,7 @@ unless another run is named.
 | target | limit | measured | run |
 |---|---|---|---|
 | clk_core setup | 100 MHz at slow | -0.510 ns, 65 endpoints (sign-off, after the ECO; -1.349 ns before it) | runs/full_pass.rst, sign-off |
-| hold, func and shift | 0 at every corner | every hold item met after the ECO | runs/full_pass.rst, sign-off |
+| hold, func and shift | 0 at every corner | +0.044 ns worst, every hold item met after the ECO | runs/full_pass.rst, sign-off |
 | clk_ahb | 50 MHz, asynchronous | met in sign-off | runs/full_pass.rst, sign-off |
 | search time | 4,600 - 150 x (32 - lanes) cycles | 6,454 at 16 lanes (goal value 4,054) | testbench workload, signoff --only bench |
 | forwarded stream | at most 4 cycles, fixed | 3 cycles, every beat checked | testbench, every run |
@@ -37,11 +37,11 @@ unless another run is named.
 | register replication | no register drives more than 8 lanes | at most 8 on the routed database, 35 copies | runs/full_pass.rst, clone report |
 | cells | about 31,000 | 34,516 logic cells at 16 lanes | runs/trial_lanes.rst |
 | starting utilization | 52% | 49.2% at the floorplan, outline of the plan; 52% outline derived in the specification | runs/gpl16.rst |
-| static IR drop | 3% per rail | ir check passes (sign-off, first routed database) | runs/full_pass.rst, sign-off |
+| static IR drop | 3% per rail | 0.09% (1.09 mV) at the workload's 18.7 mW, after the ECO | runs/full_pass.rst, sign-off |
 | port register spread | 2% of the period or 300 ps | sign-off's clocks check passes its port items; own report 225.5 ps clk_core (over 200 ps), 19.1 ps clk_ahb | runs/full_pass.rst |
 | clock slew | 150 ps at typ | 305.5 ps on 3 of 4,658 pins | runs/full_pass.rst, sign-off |
 | routing | no DRC, no antenna | router 0 violations, antenna check passes | runs/full_pass.rst |
-| DRC and LVS | clean | LVS passes on the first routed database; DRC had not ended after two hours | runs/full_pass.rst, sign-off |
+| DRC and LVS | clean | LVS passes on both routed databases; DRC had not ended after two hours | runs/full_pass.rst, sign-off |
 | sign-off | SIGNOFF PASS | not reached; open items in signoff/pending | runs/full_pass.rst |
 
 The function checks' figures come from `make ci`. The SRAM timing rests on
