@@ -38,6 +38,7 @@ read_db $::env(ECO_ODB)
 source $::env(REPO_DIR)/flow/rc.tcl
 source $::env(REPO_DIR)/flow/hooks/repair.tcl
 source $::env(REPO_DIR)/flow/hooks/clock_leaves.tcl
+source $::env(REPO_DIR)/flow/hooks/electrical.tcl
 set block [ord::get_db_block]
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
@@ -68,12 +69,18 @@ set pins_before [net_pins $block]
 set moved_leaves [psync_place_clock_leaves 60]
 
 # repair on extracted parasitics
-# Nets that repair changes get estimates from their global routes, and the
-# rest keep their extracted networks.
+# Nets that repair changes get estimates from their placement, and the rest
+# keep their extracted networks. Estimates from the stored global routes
+# stop repair on a database that an ECO has already patched (RSZ-0074: the
+# guide of a net whose cell was moved reaches 2 of its 3 pins).
 grt::have_routes
-est::set_parasitics_src global_routing
+est::set_parasitics_src placement
 repair_design -match_cell_footprint
 psync_hold_scan_controls 1
+# what repair_design left: clock pins over 0.15 ns at slow (sign-off's
+# limit is 150 ps at typ), and slew, capacitance and fanout at slow
+puts "eco: [psync_fix_clock_slew 0.15 100] clock nets split"
+puts "eco: [psync_fix_electrical] nets buffered"
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
   -match_cell_footprint -verbose
 psync_hold_scan_controls 0
@@ -197,4 +204,5 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
 }
 unset text
 report_figures after
+puts "eco after: violators at slow: [psync_violators]"
 puts "eco after: $drc_after router violations, [check_antennas] antenna nets"
