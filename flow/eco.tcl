@@ -65,6 +65,12 @@ foreach inst [$block getInsts] {
 }
 set pins_before [net_pins $block]
 
+# Global routing follows every edit from here on, so that each net that the
+# repair or the targeted fixes create or change gets a route at the end.
+# Started after the repair, nets that only the fixes had created were left
+# without a guide and without wires, since repair estimates from placement.
+global_route -start_incremental
+
 # clock leaves far from their flops
 set moved_leaves [psync_place_clock_leaves 60]
 
@@ -90,7 +96,6 @@ psync_hold_scan_controls 1
 report_figures repaired
 
 # legalize new and resized cells only
-global_route -start_incremental
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -179,7 +184,8 @@ puts "eco: [dict get $counts added] cells added, [dict get $counts resized] resi
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-if { ![design_is_routed] } {
+if { ![design_is_routed -verbose] } {
+  write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
   error "eco: the design has unrouted nets"
 }
 
