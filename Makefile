@@ -8,8 +8,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 PLACED ?= $(FLOW_RESULTS)/3_place.odb
 
-# the routed database that the views, checks and sign-off read: the timing ECO's
-FINAL_VARIANT ?= eco
+# the routed database that the views, checks and sign-off read: the last timing ECO round's
+FINAL_VARIANT ?= eco3
 FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/psync/$(FINAL_VARIANT)
 
 PICTURE = $(FLOW_WORK)/pictures/placed.png
@@ -134,22 +134,39 @@ check-views-bad:
 	grep -q "^MISS timing: fwd_data\[[0-9]*\] output max" $(VIEW_CHECK)/bad/view.log
 	@echo "check_views rejects the bad cases"
 
-# timing ECO on the routed database, as the flow variant eco
-# The final report and the GDS of the variant are the flow's own steps.
-ECO_ODB ?= $(FLOW_RESULTS)/6_final.odb
-ECO_SPEF_SLOW ?= $(FLOW_RESULTS)/6_final_slow.spef
-ECO_SPEF_FAST ?= $(FLOW_RESULTS)/6_final_fast.spef
-ECO_DRC_REPORT ?= $(FLOW_WORK)/reports/ihp-sg13g2/psync/base/5_route_drc.rpt
-ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/psync/eco
-ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
+# timing ECO on the routed database, in three rounds as the flow variants
+# eco, eco2 and eco3: each round reads the database and the parasitics that
+# the round before extracted, repairs, reroutes what it changed and extracts
+# again (flow/eco.tcl). A round's reroute moves the slack of the nets it
+# touches, so the next round repairs on the extracted result. The final
+# report and the GDS of the last round are the flow's own steps.
+ECO_WORK = $(FLOW_WORK)/%s/ihp-sg13g2/psync
+ECO_ROUND_SCRIPTS = flow/eco.tcl flow/hooks/electrical.tcl flow/hooks/repair.tcl flow/hooks/clock_leaves.tcl flow/rc.tcl
+ECO_ODB_1 = $(subst %s,results,$(ECO_WORK))/eco/6_1_fill.odb
+ECO_ODB_2 = $(subst %s,results,$(ECO_WORK))/eco2/6_1_fill.odb
+ECO_ODB_3 = $(subst %s,results,$(ECO_WORK))/eco3/6_1_fill.odb
 
-.PHONY: eco
+# $(1) variant, $(2) database, $(3) SPEF prefix of its slow and fast corners, $(4) router report
+eco_round = $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+  ECO_ODB=$(2) ECO_SPEF_SLOW=$(3)slow.spef ECO_SPEF_FAST=$(3)fast.spef ECO_DRC_REPORT=$(4)
+
+$(ECO_ODB_1): $(FLOW_RESULTS)/6_final.odb $(ECO_ROUND_SCRIPTS)
+	$(call eco_round,eco,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/6_final_,$(subst %s,reports,$(ECO_WORK))/base/5_route_drc.rpt)
+
+$(ECO_ODB_2): $(ECO_ODB_1)
+	$(call eco_round,eco2,$(ECO_ODB_1),$(subst %s,objects,$(ECO_WORK))/eco/eco_,$(subst %s,reports,$(ECO_WORK))/eco/eco_route_drc.rpt)
+
+$(ECO_ODB_3): $(ECO_ODB_2)
+	$(call eco_round,eco3,$(ECO_ODB_2),$(subst %s,objects,$(ECO_WORK))/eco2/eco_,$(subst %s,reports,$(ECO_WORK))/eco2/eco_route_drc.rpt)
+
+.PHONY: eco eco-report
 eco: final
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_ODB=$(ECO_ODB) ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
-	  ECO_DRC_REPORT=$(ECO_DRC_REPORT)
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_ORFS) do-6_report do-gds
+	$(MAKE) --no-print-directory $(ECO_ODB_3)
+	$(MAKE) --no-print-directory eco-report
+
+eco-report:
+	cp $(FINAL_RESULTS)/6_1_fill.sdc $(FINAL_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) do-6_report do-gds
 
 clean-flow:
 	$(ORFS) clean_all

@@ -70,7 +70,12 @@ proc psync_buffer_loads { net loads cell x y } {
       }
     }
   }
+  # names stay unique over several ECO rounds
   incr ::psync_fix_count
+  while { [$block findInst psync_eco_buf_$::psync_fix_count] ne "NULL"
+          || [$block findNet psync_eco_net_$::psync_fix_count] ne "NULL" } {
+    incr ::psync_fix_count
+  }
   set buffer [odb::dbInst_create $block $master psync_eco_buf_$::psync_fix_count]
   set out_net [odb::dbNet_create $block psync_eco_net_$::psync_fix_count]
   $out_net setSigType [$net getSigType]
@@ -141,18 +146,26 @@ proc psync_split_clock_buffer { inst limit } {
   return 1
 }
 
-# Clock pins over LIMIT_NS at slow: the sinks of their net that lie over
-# FAR_UM from its driver move behind a clock buffer at their centre.
+# Register clock pins over LIMIT_NS at slow: the sinks of their net that
+# lie over FAR_UM from its driver move behind a clock buffer at their
+# centre. SRAM clock pins are left to their Liberty limit: one buffer at the
+# centre of two SRAM clock pins 580 um apart raised their slew from 0.20 to
+# 0.25 ns at slow.
 proc psync_fix_clock_slew { limit_ns far_um } {
   set block [ord::get_db_block]
   set far [expr { $far_um * [$block getDbUnitsPerMicron] }]
   set nets {}
-  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */A_CLK]] {
+  foreach pin [get_pins -hierarchical */CLK] {
     set slew [get_property $pin slew_max]
     if { $slew <= $limit_ns } {
       continue
     }
-    set net [[sta::sta_to_db_pin $pin] getNet]
+    set db_pin [sta::sta_to_db_pin $pin]
+    if { $db_pin eq "NULL" } {
+      utl::warn FLW 319 "clock pin [get_full_name $pin] has no database pin, left as it is"
+      continue
+    }
+    set net [$db_pin getNet]
     if { $net ne "NULL" && [lsearch -exact $nets $net] < 0 } {
       lappend nets $net
       utl::info FLW 312 [format "clock pin %s slew %.3f ns on %s" [get_full_name $pin] $slew [$net getName]]
