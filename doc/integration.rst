@@ -3,8 +3,8 @@ Integration notes
 
 psync is delivered to the modem top as a hard macro with one instance. The
 views are built by ``make views`` from a routed database, by default the
-timing ECO's result (flow variant eco), and another database can be named
-with ``VIEW_DB``. ``make check-views`` reads them back and compares them with
+last timing ECO round's result (flow variant eco3), and another database
+can be named with ``VIEW_DB``. ``make check-views`` reads them back and compares them with
 the flat block. The views are generated and never committed.
 
 ============================ =====================================================
@@ -28,9 +28,12 @@ TopVia2 2.2 ohm). On the ECO database the three SPEF files are identical to
 those of the sign-off run apart from their date line, and the netlist is
 identical to the flow's final netlist.
 
-Unless another source is named, every figure below comes from the ECO
-database (build/flow/results/ihp-sg13g2/psync/eco/6_final.odb), from the
-views that ``make views`` built from it, or from the sign-off run on it.
+Unless another source is named, every figure below comes from the full
+pass's ECO database at the outline before the freeze, from the views that
+``make views`` built from it, or from the sign-off run on it. The figures
+have not yet been regenerated from the frozen outline's final database
+(variant eco3, runs/eco_rounds.rst); pin positions, insertion delays and
+port budgets will move with it.
 
 Outline
 -------

@@ -1,9 +1,9 @@
 Lane loads of replicated registers
 ==================================
 
-Database ``build/flow/results/ihp-sg13g2/psync/base/6_final.odb``, written 2026-12-24 09:31
-(md5 4f44850faada).
-Checked by scripts/check_clones.tcl at commit 4857969 with local changes.
+Database ``build/flow/results/ihp-sg13g2/psync/eco3/6_final.odb``, written 2026-12-24 16:03
+(md5 149c40b6b664).
+Checked by scripts/check_clones.tcl at commit 1a3b5a7 with local changes.
 The lane limit is 8.
 
 Lanes of a load
@@ -113,23 +113,25 @@ Registers by the number of lanes that they drive:
 ===== =========
 lanes registers
 ===== =========
+11    1
 8     70
 3     1
-1     1066
+1     1064
 ===== =========
 
 Registers that drive more than one lane and are neither copies nor originals:
 
-========================================== ===== ========= ===== =======
-register                                   lanes lane list loads span um
-========================================== ===== ========= ===== =======
-``u_sequencer.acc_shift\[0\]$_DFFE_PN0P_`` 3     6,8,15    82    97
-========================================== ===== ========= ===== =======
+============================================= ===== ================ ===== =======
+register                                      lanes lane list        loads span um
+============================================= ===== ================ ===== =======
+``u_sequencer.drain_select\[8\]$_DFFE_PN0P_`` 11    0,3-6,8-11,14-15 51    895
+``u_sequencer.acc_shift\[0\]$_DFFE_PN0P_``    3     6,8,15           82    97
+============================================= ===== ================ ===== =======
 
 Merged drain-mux gates
 ----------------------
 
-16 registers drive drain-mux gates merged across lanes. Counted on
+15 registers drive drain-mux gates merged across lanes. Counted on
 every lane that such a gate touches, they reach up to 11 lanes. The merged
 gates are sg13g2_a221oi_1.
 
@@ -150,20 +152,19 @@ register                                       lane loads lanes before merged wi
 ``u_sequencer.drain_select\[11\]$_DFFE_PN0P_`` 11   44    9            0,2-3,5,8-9,12,14   891      991     8          183
 ``u_sequencer.drain_select\[12\]$_DFFE_PN0P_`` 12   38    10           1-3,5,7,9,11,13-14  801      812     111        199
 ``u_sequencer.drain_select\[13\]$_DFFE_PN0P_`` 13   41    9            0-1,3,5-7,9,12      918      845     192        222
-``u_sequencer.drain_select\[14\]$_DFFE_PN0P_`` 14   43    11           0,3-4,7-12,15       831      874     82         179
+``u_sequencer.drain_select\[14\]$_DFFE_PN0P_`` 14   42    11           0,3-4,7-12,15       831      874     82         179
 ``u_sequencer.drain_select\[15\]$_DFFE_PN0P_`` 15   42    10           1,3-4,6-10,14       886      948     4          121
 ``u_sequencer.drain_select\[1\]$_DFFE_PN0P_``  1    45    9            0,2,4,6,10,12-13,15 779      848     34         198
 ``u_sequencer.drain_select\[2\]$_DFFE_PN0P_``  2    43    8            0-1,3,9-12          881      854     128        226
 ``u_sequencer.drain_select\[3\]$_DFFE_PN0P_``  3    41    11           0,2,5,8,10-15       916      944     18         178
 ``u_sequencer.drain_select\[4\]$_DFFE_PN0P_``  4    43    8            0-1,5,8-9,14-15     886      990     19         181
-``u_sequencer.drain_select\[5\]$_DFFE_PN0P_``  5    41    11           3-4,6-13            853      922     8          131
+``u_sequencer.drain_select\[5\]$_DFFE_PN0P_``  5    40    11           3-4,6-13            853      922     8          131
 ``u_sequencer.drain_select\[6\]$_DFFE_PN0P_``  6    45    10           0-1,5,7-10,13,15    869      908     26         146
 ``u_sequencer.drain_select\[7\]$_DFFE_PN0P_``  7    43    9            0,5-6,10,12-15      839      946     8          150
-``u_sequencer.drain_select\[8\]$_DFFE_PN0P_``  8    42    11           0,3-6,9-11,14-15    895      928     10         43
 ``u_sequencer.drain_select\[9\]$_DFFE_PN0P_``  9    43    11           2,4-6,8,11-15       800      880     0          143
 ============================================== ==== ===== ============ =================== ======== ======= ========== =========
 
-49 of 234 merged gates lie outside their own lane's outline, the
+44 of 214 merged gates lie outside their own lane's outline, the
 furthest by 192 um. No merged gate is further than 226 um from the
 nearest cell of its own lane that drives it, or 226 um from that of the
 other lane. Each lies within 148 um of a driving cell of one of its
@@ -188,7 +189,7 @@ stands between):
   0    4     _42223_    sg13g2_a221oi_1   1034.4   599.1       0     186      12
   0    8     _41513_    sg13g2_a221oi_1   1196.6   553.8     108     171      17
   0    7     _42559_    sg13g2_a221oi_1    846.2   878.9       0     157      12
-  0    14    _42663_    sg13g2_a221oi_1    952.3   924.2      30     135     171
+  0    14    _42663_    sg13g2_a221oi_1    952.3   924.2      30     135     172
   0    1     _41839_    sg13g2_a221oi_1    949.4   780.6       0      18      10
   0    11    _42002_    sg13g2_a221oi_1   1168.8   867.5      81      84      70
   0    6     _41789_    sg13g2_a221oi_1   1085.8   765.5       0      43     146
@@ -217,7 +218,6 @@ stands between):
   11   0     _42002_    sg13g2_a221oi_1   1168.8   867.5       0      70      84
   11   2     _41901_    sg13g2_a221oi_1   1165.9   825.9       0      10      69
   11   9     _41874_    sg13g2_a221oi_1   1229.3   803.2       8      12      31
-  11   8     _41256_    sg13g2_a221oi_1   1199.0   519.8       0      12      39
   11   5     _42640_    sg13g2_a221oi_1    880.8   950.7       0      44      33
   11   8     _42604_    sg13g2_a221oi_1    949.0   962.0       0     183      18
   11   2     _42584_    sg13g2_a221oi_1    788.2   916.6       0      43      81
@@ -249,7 +249,7 @@ stands between):
   13   5     _41721_    sg13g2_a221oi_1   1095.4   727.6      12      16      23
   13   3     _42085_    sg13g2_a221oi_1    848.2   576.5       0     131      16
   13   6     _41640_    sg13g2_a221oi_1   1274.9   674.7     192     205      11
-  14   0     _42663_    sg13g2_a221oi_1    952.3   924.2      81     171     135
+  14   0     _42663_    sg13g2_a221oi_1    952.3   924.2      81     172     135
   14   15    _42636_    sg13g2_a221oi_1    951.4   954.5      82     112      22
   14   4     _42497_    sg13g2_a221oi_1   1024.8   878.9       8      94      11
   14   8     _42463_    sg13g2_a221oi_1    981.6   814.6      51     133       9
@@ -378,25 +378,6 @@ stands between):
   7    6     _42318_    sg13g2_a221oi_1    951.4   663.4       0     110      35
   7    10    _42355_    sg13g2_a221oi_1    983.5   701.2       0     150      62
   7    12    _42073_    sg13g2_a221oi_1    835.7   568.9       0      19     107
-  8    6     _42644_    sg13g2_a221oi_1    977.8   950.7       0      36      22
-  8    11    _42604_    sg13g2_a221oi_1    949.0   962.0       0      18     183
-  8    14    _42463_    sg13g2_a221oi_1    981.6   814.6       0       9     133
-  8    9     _42437_    sg13g2_a221oi_1    999.8   780.6       0      14      12
-  8    14    _42410_    sg13g2_a221oi_1    981.6   735.2       0       7      58
-  8    9     _42347_    sg13g2_a221oi_1    979.7   686.1       0      12      66
-  8    6     _42715_    sg13g2_a221oi_1   1162.6   924.2       0      23      11
-  8    15    _41895_    sg13g2_a221oi_1   1217.8   825.9       0      17      11
-  8    10    _41793_    sg13g2_a221oi_1   1322.4   761.7      10      22      25
-  8    4     _41729_    sg13g2_a221oi_1   1250.9   712.5       0      11      29
-  8    3     _41664_    sg13g2_a221oi_1   1223.5   689.9       0       9      19
-  8    6     _41564_    sg13g2_a221oi_1   1223.0   610.5       0      43      82
-  8    0     _41513_    sg13g2_a221oi_1   1196.6   553.8       0      17     171
-  8    5     _41460_    sg13g2_a221oi_1   1226.4   538.6       0      25      16
-  8    11    _41256_    sg13g2_a221oi_1   1199.0   519.8       0      39      12
-  8    10    _41372_    sg13g2_a221oi_1   1315.2   557.5       2      18       8
-  8    9     _41342_    sg13g2_a221oi_1   1317.1   516.0       4      15      33
-  8    14    _41311_    sg13g2_a221oi_1   1315.7   534.9       3      11      84
-  8    10    _41276_    sg13g2_a221oi_1   1318.6   527.3       6      11      40
   9    4     _42473_    sg13g2_a221oi_1   1011.8   803.2       0      10      38
   9    8     _42437_    sg13g2_a221oi_1    999.8   780.6       0      12      14
   9    2     _42608_    sg13g2_a221oi_1    945.6   916.6       0      11     226
@@ -421,4 +402,5 @@ Result
 
 ::
 
-  check_clones: PASS: 1137 registers drive lane loads, at most 8 lanes each (limit 8), 35 copies (build/flow/results/ihp-sg13g2/psync/base/6_final.odb)
+  over: u_sequencer.drain_select\[8\]$_DFFE_PN0P_ (11 lanes: 0,3-6,8-11,14-15)
+  check_clones: FAIL: 1 register drives loads in more than 8 lanes (build/flow/results/ihp-sg13g2/psync/eco3/6_final.odb)

@@ -118,12 +118,5 @@ parasitics). They have not been run on the ECO's database.
 Open
 ----
 
-* One hold endpoint after the ECO (u_buffer.u_sb0.din_q[6] to A_DIN[6],
-  -0.073 ns at slow). The ECO moved the SB0 clock leaves and then repaired
-  hold with the moved leaves' nets still on their extracted parasitics.
-* Slew on eight table-bank data inputs, capacitance on 21 repair-buffer
-  outputs, a 16-pin clock root in the table, and two clock pins at 190 ps.
-* The whole make signoff from a clean checkout has not been run in one
-  piece. Its stages took 13.6 + 3.6 + 10.9 + 104.6 + 6 min to the routed
-  database and about an hour for the ECO, and sign-off about 35 min, so the
-  target needs about 3 h 40 min at 8 threads.
+The misses after this ECO were taken up by two more ECO rounds
+(runs/eco_rounds.rst), which also records the stopped clean-checkout pass.

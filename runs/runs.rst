@@ -28,4 +28,11 @@ frozen outline      finish        -1.553   -18.28    -0.023   -          0     2
 frozen outline      sign-off      -1.553   -18.28    -0.023   -          0     2.18         closure.rst
 closure ECO         finish        +0.094   0         -0.073   -          0     2.19         closure.rst
 closure ECO         sign-off      +0.094   0         -0.073   -          0     2.19         closure.rst
+clean checkout      global route  -        -         -        1          -     -            eco_rounds.rst
+clean checkout      global route  +0.072   0         -0.199   0          -     -            eco_rounds.rst
+clean checkout      detail route  -        -         -        -          3     -            eco_rounds.rst
+ECO round 2         finish        +0.179   0         -0.060   -          0     -            eco_rounds.rst
+ECO round 2         sign-off      +0.179   0         -0.060   -          0     -            eco_rounds.rst
+ECO round 3         finish        +0.078   0         +0.059   -          0     2.19         eco_rounds.rst
+ECO round 3         sign-off      +0.078   0         +0.045   -          0     2.19         eco_rounds.rst
 =================== ============= ======== ========= ======== ========== ===== ============ ==========================

@@ -10,16 +10,17 @@ flat on IHP SG13G2 at 100 MHz with eight SRAM macros.
 
 ![routed layout](runs/routed.png)
 
-**Status: not signed off. RTL frozen, outline frozen at 52%.** The block
-has been rebuilt at the frozen outline from the RTL changed since freeze
-(doc/specification.rst, changes since freeze), routed, and taken through a
-timing ECO. A whole sign-off run on the routed database before the ECO
-passed 26 checks, among them drc (main rules), lvs, rtl, equiv, mutants,
-crossings, ir and power, and failed slack, electrical and clocks. The ECO's
-own final report, which times the view that sign-off times and read the
-same -1.553 ns as sign-off before the ECO, gives +0.094 ns setup at slow and
--0.073 ns hold. What still fails is listed in signoff/pending. The records
-are in runs/, mainly runs/closure.rst and runs/correlation.rst.
+**Status: not signed off yet.** The block is built at the frozen outline
+from the RTL changed since freeze (doc/specification.rst, changes since
+freeze), routed, and taken through three timing ECO rounds on the routed
+database (flow variants eco, eco2 and eco3; records in runs/closure.rst and
+runs/eco_rounds.rst). The whole sign-off run on the last round's database
+passed 29 checks, among them slack, electrical, clocks, drc (main rules), lvs, rtl, equiv, mutants, gatesim, ir and power, and failed only record: runs/signoff.csv still held the full pass's figures, and a run with --record writes the new ones. The project's own checks on that database pass except the
+clone report and the view check, which stand in signoff/pending with their
+figures. `make signoff` has not yet run from a clean checkout in one piece:
+a clean-checkout pass was stopped in detailed routing (runs/eco_rounds.rst),
+and its measured stage times add up to about 5 h 55 min at 8 threads, over
+the five hours that the target allows.
 
 DRC runs the kit's main rules only, as a release of over 10,000 cells does:
 the extra rules had not ended after 2 h 45 min on this die (runs/drc.rst),
@@ -27,29 +28,34 @@ and the density rules are left to the modem top, which fills the die.
 
 ## Targets and results
 
-Figures are from runs/closure.rst (closure pass, commit "Repair at global
-routing runs once, in the hook") unless another run is named.
+Figures are from the sign-off run on the database of ECO round 3
+(runs/eco_rounds.rst, commit "ECO in three rounds"; sign-off at the commit
+that lands this table) unless another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core setup | 100 MHz at slow | -1.553 ns before the ECO (sign-off); +0.094 ns after it (flow's final report in sign-off's view) | closure.rst |
-| hold, func and shift | 0 at every corner | -0.023 ns at fast before the ECO (sign-off, 8 endpoints); -0.073 ns slow, -0.009 ns fast after it (flow) | closure.rst |
-| clk_ahb | 50 MHz, asynchronous | met in sign-off | closure.rst |
+| clk_core setup | 100 MHz at slow | +0.078 ns (func, slow) | eco_rounds.rst, sign-off |
+| hold, func and shift | 0 at every corner | +0.045 ns worst | eco_rounds.rst, sign-off |
+| clk_ahb | 50 MHz, asynchronous | met | eco_rounds.rst, sign-off |
 | search time | 4,600 - 150 x (32 - lanes) cycles | 6,454 at 16 lanes (goal value 4,054) | testbench workload, sign-off bench |
 | forwarded stream | at most 4 cycles, fixed | 3 cycles, every beat checked | testbench, every run |
 | buffer read to lane accumulator | at most 7 cycles | 5 cycles, RTL assertion | testbench, every run |
 | drain to survivor list | at most 8 cycles | 6 cycles, RTL assertion | testbench, every run |
-| stage balance | spread at most 4.0 ns | 3.093 ns correlation, 3.422 ns metric, routed and extracted at slow before the ECO | closure.rst, stage report |
-| register replication | no register drives more than 8 lanes | at most 8 on the routed database, 35 copies | runs/clones.rst |
-| cells | about 31,000 | 43,673 cells, 4,652 flops | closure.rst, sign-off |
+| stage balance | spread at most 4.0 ns | 3.842 ns correlation, 3.466 ns metric, routed and extracted at slow | eco_rounds.rst, make stage-report |
+| register replication | no register drives more than 8 lanes | fails: u_sequencer.drain_select[8] counted in 11 lanes on the final database (at most 8 on the closure pass's routed database) | runs/clones.rst, signoff/pending |
+| cells | about 31,000 | 43,673 cells after synthesis, 4,652 flops; 0.781 mm2 of cells | sign-off |
 | starting utilization | 52% | 52.04% at the floorplan, frozen outline 2,387.52 x 1,595.16 um | closure.rst, check_floorplan |
-| static IR drop | 3% per rail | 0.10% (1.14 mV) at the workload's 19.0 mW | closure.rst, sign-off |
-| clock slew | 150 ps at typ | 191.3 ps on 3 of 4,688 pins before the ECO | closure.rst, sign-off |
-| routing | no DRC, no antenna | router 0 violations, antenna check passes, also after the ECO | closure.rst |
-| DRC and LVS | clean | both pass on the routed database before the ECO (main rules) | closure.rst, sign-off |
-| netlist against RTL | rtl and equiv pass | both pass | closure.rst, sign-off |
-| four-state reset check | no control output unknown | passes on the routed netlist, scan_out included | closure.rst |
-| sign-off | SIGNOFF PASS | not reached; open items in signoff/pending | closure.rst |
+| static IR drop | 3% per rail | passes (static, both rails) | sign-off |
+| power at the workload | recorded | 19.01 mW | sign-off |
+| clock slew | 150 ps at typ | clocks check passes (16 of 16 items) | sign-off |
+| slew, capacitance, fanout | Liberty limits | electrical check passes (19 of 19 items) | sign-off |
+| routing | no DRC, no antenna | router 0 violations, antenna check passes after each round | eco_rounds.rst |
+| DRC and LVS | clean | both pass (main rules; SRAMs as the kit's black boxes) | sign-off |
+| netlist against RTL | rtl and equiv pass | both pass; rtl rests 4 of 17,413 points on 20,000 random cycles | sign-off |
+| four-state reset check | no control output unknown | passes on the final netlist, scan_out included | eco_rounds.rst, make xcheck |
+| scan | every chain shifts | 8 chains, 4,687 flops, 1 lockup latch on the final database | make scan-flush |
+| hand-off views | agree with the flat block | LEF passes; the Liberty views' earliest arrival on ahb_hreadyout and ahb_hresp is +0.876 ns (slow) and +0.296 ns (fast) later | make check-views, signoff/pending |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on record only (29 passed) | sign-off |
 
 The function checks' figures come from `make ci`. The SRAM timing rests on
 the kit's Liberty views of the macros, whose fast view is characterized at
@@ -69,8 +75,8 @@ KLayout and Python 3.
 | `make ci` | the test command: model self-checks, regenerated cases, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan, stage and four-state checks |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages into build/flow |
 | `make cts`, `make route`, `make final` | the later stages into build/flow |
-| `make eco` | the timing ECO on the routed database, as flow variant eco |
-| `make views` | the hand-off views of the ECO's database into build/views |
+| `make eco` | the timing ECO on the routed database in three rounds, flow variants eco, eco2 and eco3 |
+| `make views` | the hand-off views of the last ECO round's database into build/views |
 | `make signoff` | everything to GDS, the ECO and views, the project's own checks on the final database, then `signoff run`; names every check that failed |
 | `make xcheck` | four-state reset check in Icarus |
 | `make scan-flush`, `make check-clones`, `make clock-report`, `make stage-report` | scan flush through all eight chains, lane copies (runs/clones.rst), clock insertion and skew, stage spread, on CHECK_DB |
