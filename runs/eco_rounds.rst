@@ -190,3 +190,8 @@ only record, since runs/signoff.csv still held the full pass's figures
 A first start of that run had failed slack, electrical and clocks only on
 the signoff/pending rows that nothing failed under any more; the rows were
 removed.
+
+The run was then repeated with --record (signoff run signoff/psync.toml -j 12
+--record, 29 min 16 s), which wrote the figures to runs/signoff.csv: SIGNOFF PASS
+at psync, 29 checks passed (record not applicable), the figures equal to
+the run before.

@@ -1,13 +1,17 @@
 name,figure,value
-psync,cell_area_um2,774428
-psync,core_area_um2,3.95883e+06
-psync,die_area_um2,4.02088e+06
+psync,bench_lanes,16
+psync,bench_search_cycles,6454
+psync,cell_area_um2,780531
+psync,core_area_um2,3.74811e+06
+psync,die_area_um2,3.80848e+06
 psync,excepted_endpoints,182
 psync,exceptions,11
-psync,hold_slack_ns,0.044418
+psync,hold_slack_ns,0.045225
 psync,max_delays_ns,10
 psync,period_ns,10
-psync,power_mw,18.7227
-psync,setup_slack_ns,-0.509721
-psync,synth_cells,43685
-psync,timed_endpoints,16269
+psync,power_mw,19.0099
+psync,search_cycles_at_32_lanes,4054
+psync,setup_slack_ns,0.07766
+psync,synth_cells,43673
+psync,timed_endpoints,16357
+psync,wire_length_um,4.07067e+06

@@ -10,12 +10,12 @@ flat on IHP SG13G2 at 100 MHz with eight SRAM macros.
 
 ![routed layout](runs/routed.png)
 
-**Status: not signed off yet.** The block is built at the frozen outline
+**Status: SIGNOFF PASS at psync on the final database (ECO round 3); not a release.** The block is built at the frozen outline
 from the RTL changed since freeze (doc/specification.rst, changes since
 freeze), routed, and taken through three timing ECO rounds on the routed
 database (flow variants eco, eco2 and eco3; records in runs/closure.rst and
 runs/eco_rounds.rst). The whole sign-off run on the last round's database
-passed 29 checks, among them slack, electrical, clocks, drc (main rules), lvs, rtl, equiv, mutants, gatesim, ir and power, and failed only record: runs/signoff.csv still held the full pass's figures, and a run with --record writes the new ones. The project's own checks on that database pass except the
+gives SIGNOFF PASS: 29 checks pass (record is not applicable in a run that writes it), among them slack, electrical, clocks, drc (main rules), lvs, rtl, equiv, mutants, gatesim, ir and power (signoff run --record, 29 min 16 s, which wrote runs/signoff.csv). The project's own checks on that database pass except the
 clone report and the view check, which stand in signoff/pending with their
 figures. `make signoff` has not yet run from a clean checkout in one piece:
 a clean-checkout pass was stopped in detailed routing (runs/eco_rounds.rst),
@@ -29,8 +29,9 @@ and the density rules are left to the modem top, which fills the die.
 ## Targets and results
 
 Figures are from the sign-off run on the database of ECO round 3
-(runs/eco_rounds.rst, commit "ECO in three rounds"; sign-off at the commit
-that lands this table) unless another run is named.
+(runs/eco_rounds.rst, flow at commit "ECO in three rounds", sign-off with
+signoff/pending as of commit "Sign-off records", which lands this table)
+unless another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -55,7 +56,7 @@ that lands this table) unless another run is named.
 | four-state reset check | no control output unknown | passes on the final netlist, scan_out included | eco_rounds.rst, make xcheck |
 | scan | every chain shifts | 8 chains, 4,687 flops, 1 lockup latch on the final database | make scan-flush |
 | hand-off views | agree with the flat block | LEF passes; the Liberty views' earliest arrival on ahb_hreadyout and ahb_hresp is +0.876 ns (slow) and +0.296 ns (fast) later | make check-views, signoff/pending |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on record only (29 passed) | sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (signoff run --record) | eco_rounds.rst, sign-off |
 
 The function checks' figures come from `make ci`. The SRAM timing rests on
 the kit's Liberty views of the macros, whose fast view is characterized at
