@@ -1,4 +1,4 @@
-NUM_CORES ?= 8
+NUM_CORES ?= 12
 PYTHON_EXE ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := $(CURDIR)/build/flow

@@ -92,5 +92,5 @@ export PRE_FINAL_REPORT_TCL = $(REPO_DIR)/flow/hooks/pre_final_report.tcl
 export POST_FINAL_REPORT_TCL = $(REPO_DIR)/flow/hooks/post_final_report.tcl
 
 # run
-export NUM_CORES ?= 8
+export NUM_CORES ?= 12
 export OR_SEED = 7

@@ -132,7 +132,16 @@ a full pass for the first time.
   44 min to 0 in the closure pass), but then stayed at 7 and 3 from
   iteration 13 to 19. It was stopped after 1 h 48 min, since it would not
   have finished the routing, the ECO rounds and sign-off in the time left
-  in this session. The cause of the last three markers was not looked at.
+  in this session.
+* The last markers, read afterwards from the router's report of iteration
+  15 (5_route_drc.rpt-15.rpt in that build): all seven lay on clock nets
+  that carry the tree builder's double-spacing rule CTS_NDR_0: Metal2
+  spacing and short between the level-1 net of lane 11's shadow clock and
+  its neighbours (1035 to 1036, 717 um), a Metal2 spacing on lane 5's, and
+  two Metal4 shorts of lane 2's shadow-clock net with a VSS stripe (1004,
+  718 and 733 um). The rule (218 nets, double spacing, default widths) is
+  now taken off after the tree (flow/hooks/post_cts.tcl), since it carries
+  no width and the router could not place those nets within it.
 
 So make signoff has still not run in one piece. Its measured parts add up
 to about 13 + 11 + 110 (detailed route, closure pass) + 6 (finish) + 3 x 55
