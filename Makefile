@@ -92,7 +92,7 @@ VIEW_DB ?= $(FINAL_RESULTS)/6_final.odb
 VIEW_WORK = $(VIEWS)/work
 VIEW_SDC = $(VIEW_WORK)/psync_func_model.sdc
 VIEW_ENV = VIEWS_DIR=$(VIEWS) VIEW_DB=$(VIEW_DB) FLOW_HOME=$(FLOW_HOME)
-VIEW_WRITE = $(VIEW_ENV) VIEW_SDC=$(VIEW_SDC) RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+VIEW_WRITE = $(VIEW_ENV) VIEW_WORK=$(VIEW_WORK) VIEW_SDC=$(VIEW_SDC) RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 views:
 	mkdir -p $(VIEW_WORK)
@@ -102,6 +102,11 @@ views:
 	$(VIEW_WRITE) VIEW_STEP=layout $(CHECK_RUN) scripts/write_views.tcl > $(VIEW_WORK)/layout.log 2>&1 || { tail $(VIEW_WORK)/layout.log; exit 1; }
 	$(VIEW_WRITE) VIEW_STEP=slow $(CHECK_RUN) scripts/write_views.tcl > $(VIEW_WORK)/slow.log 2>&1 || { tail $(VIEW_WORK)/slow.log; exit 1; }
 	$(VIEW_WRITE) VIEW_STEP=fast $(CHECK_RUN) scripts/write_views.tcl > $(VIEW_WORK)/fast.log 2>&1 || { tail $(VIEW_WORK)/fast.log; exit 1; }
+	for corner in slow fast; do \
+	  $(PYTHON_EXE) scripts/view_min_arcs.py $(VIEW_WORK)/psync_$$corner.raw.lib $(VIEW_WORK)/psync_$$corner.arrivals \
+	    $(VIEWS)/psync_$$corner.lib > $(VIEW_WORK)/min_arcs_$$corner.log || { cat $(VIEW_WORK)/min_arcs_$$corner.log; exit 1; }; \
+	  cat $(VIEW_WORK)/min_arcs_$$corner.log; \
+	done
 	ls -l $(VIEWS)
 
 # the abstract against the database, and each Liberty in sta against the
@@ -132,6 +137,10 @@ check-views-bad:
 	if $(VIEW_ENV) CHECK_STEP=view CHECK_CORNER=slow CHECK_LIB=$(VIEWS)/psync_fast.lib sta -no_init -no_splash -exit \
 	  scripts/check_views.tcl > $(VIEW_CHECK)/bad/view.log 2>&1; then echo "check_views passed the bad Liberty"; exit 1; fi
 	grep -q "^MISS timing: fwd_data\[[0-9]*\] output max" $(VIEW_CHECK)/bad/view.log
+	printf 'no_such_port\tclk_core\trise\tmin\t0.1\n' > $(VIEW_CHECK)/bad/arrivals
+	if $(PYTHON_EXE) scripts/view_min_arcs.py $(VIEW_WORK)/psync_slow.raw.lib $(VIEW_CHECK)/bad/arrivals \
+	  $(VIEW_CHECK)/bad/psync.lib > $(VIEW_CHECK)/bad/min_arcs.log; then echo "view_min_arcs passed an unknown output"; exit 1; fi
+	grep -q "^view_min_arcs: FAIL: no clocked arc" $(VIEW_CHECK)/bad/min_arcs.log
 	@echo "check_views rejects the bad cases"
 
 # timing ECO on the routed database, in three rounds as the flow variants

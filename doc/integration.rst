@@ -184,11 +184,19 @@ the view's delay arcs but not to its setup and hold arcs, so at slow the view
 allows an input up to 0.17 ns later and 0.22 ns earlier than the flat block
 does, and up to 0.09 ns and 0.06 ns at fast.
 
-A clock-to-output arc has a single delay, that of the latest path. The
-earliest change of ahb_hresp and ahb_hreadyout comes through a shorter path
-from the AHB reset synchronizer, so the view gives them a later earliest
-arrival than the flat block, and the top's hold check on them must keep
-0.22 ns of margin at fast.
+write_timing_model gives a clock-to-output arc a single delay, that of the
+latest path. The earliest change of ahb_hresp and ahb_hreadyout comes
+through a shorter path from the AHB reset synchronizer (0.85 to 0.88 ns
+earlier at slow and 0.30 ns at fast on ECO round 3's database). make views
+therefore writes, in the same session as each model, the earliest and the
+latest arrival of every output, and scripts/view_min_arcs.py adds a second
+arc (min_delay_flag, sdf_cond "min_delay") to each output whose earliest
+arrival is more than 0.5 ps earlier than its latest: ahb_hreadyout and
+ahb_hresp at both corners. A timer that reads the two arcs in parallel
+takes the later for setup and the earlier for hold. Without the second arc
+the view gave them an earliest arrival 0.876/0.853 ns (slow) and
+0.296/0.297 ns (fast) later than the flat block, which would have hidden
+that much of a hold miss at the top.
 
 The model can't hold set_max_delay without clock latency, so the view times
 the reset inputs, and the scan input that heads the clk_ahb chain, against

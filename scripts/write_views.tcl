@@ -96,5 +96,27 @@ report_worst_slack -min
 foreach clock {clk_core clk_ahb} {
   puts [format "view $corner: mean arrival of $clock at the registers %.3f ns from the pin" [mean_clock_arrival $clock]]
 }
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEW_WORK)/${design}_$corner.raw.lib
+
+# write_timing_model gives each clocked output one arc, built from its latest
+# arrival, so that an output that several registers reach through logic
+# (ahb_hreadyout, ahb_hresp) reads in the view as late at hold as at setup.
+# The earliest and latest arrival of each output, by clock and edge, go to a
+# table, from which scripts/view_min_arcs.py adds a second arc that carries
+# the earliest one.
+# write_timing_model sets the SDC's derates aside while it builds the arcs,
+# so the table is taken without them too; the top applies its own.
+unset_timing_derate
+set table [open $::env(VIEW_WORK)/${design}_$corner.arrivals w]
+foreach port [get_ports -filter "direction == output"] {
+  foreach rf {rise fall} {
+    foreach side {max min} {
+      foreach path_end [find_timing_paths -${rf}_to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+        set clock [get_name [get_property $path_end startpoint_clock]]
+        puts $table [join [list [get_full_name $port] $clock $rf $side [format %.5f [expr {[$path_end data_arrival_time] * 1e9}]]] \t]
+      }
+    }
+  }
+}
+close $table
 exit
