@@ -3,7 +3,7 @@ Lane loads of replicated registers
 
 Database ``build/flow/results/ihp-sg13g2/psync/eco3/6_final.odb``, written 2026-12-24 16:03
 (md5 149c40b6b664).
-Checked by scripts/check_clones.tcl at commit 1a3b5a7 with local changes.
+Checked by scripts/check_clones.tcl at commit 67797a7 with local changes.
 The lane limit is 8.
 
 Lanes of a load
@@ -17,8 +17,9 @@ these rules that finds one:
 #. the lane in the cell's own name (u_lanes.g_lane[i]), which flat
    synthesis keeps for every register and most gates of a lane,
 #. the lanes of the named cells that the cell feeds through logic,
-#. the lanes of the named cells that drive the cell's other inputs, as
-   for a leg of the drain mux.
+#. the lanes of the named cells that drive the cell's other inputs,
+   back through buffers, inverters and delay cells, as for a leg of the
+   drain mux.
 
 Synthesis merges the drain-mux legs of two lanes into one and-or-invert
 gate, which rule 3 gives both lanes. Where every such gate of a
@@ -113,25 +114,23 @@ Registers by the number of lanes that they drive:
 ===== =========
 lanes registers
 ===== =========
-11    1
 8     70
 3     1
-1     1064
+1     1066
 ===== =========
 
 Registers that drive more than one lane and are neither copies nor originals:
 
-============================================= ===== ================ ===== =======
-register                                      lanes lane list        loads span um
-============================================= ===== ================ ===== =======
-``u_sequencer.drain_select\[8\]$_DFFE_PN0P_`` 11    0,3-6,8-11,14-15 51    895
-``u_sequencer.acc_shift\[0\]$_DFFE_PN0P_``    3     6,8,15           82    97
-============================================= ===== ================ ===== =======
+========================================== ===== ========= ===== =======
+register                                   lanes lane list loads span um
+========================================== ===== ========= ===== =======
+``u_sequencer.acc_shift\[0\]$_DFFE_PN0P_`` 3     6,8,15    82    97
+========================================== ===== ========= ===== =======
 
 Merged drain-mux gates
 ----------------------
 
-15 registers drive drain-mux gates merged across lanes. Counted on
+16 registers drive drain-mux gates merged across lanes. Counted on
 every lane that such a gate touches, they reach up to 11 lanes. The merged
 gates are sg13g2_a221oi_1.
 
@@ -147,24 +146,25 @@ nearest cell of its own lane that drives it (x plus y, um).
 ============================================== ==== ===== ============ =================== ======== ======= ========== =========
 register                                       lane loads lanes before merged with         loads um lane um outside um driver um
 ============================================== ==== ===== ============ =================== ======== ======= ========== =========
-``u_sequencer.drain_select\[0\]$_DFFE_PN0P_``  0    41    11           1-4,6-8,11,13-14    887      853     108        186
-``u_sequencer.drain_select\[10\]$_DFFE_PN0P_`` 10   45    10           1-3,5-8,14-15       846      814     94         148
-``u_sequencer.drain_select\[11\]$_DFFE_PN0P_`` 11   44    9            0,2-3,5,8-9,12,14   891      991     8          183
-``u_sequencer.drain_select\[12\]$_DFFE_PN0P_`` 12   38    10           1-3,5,7,9,11,13-14  801      812     111        199
-``u_sequencer.drain_select\[13\]$_DFFE_PN0P_`` 13   41    9            0-1,3,5-7,9,12      918      845     192        222
-``u_sequencer.drain_select\[14\]$_DFFE_PN0P_`` 14   42    11           0,3-4,7-12,15       831      874     82         179
-``u_sequencer.drain_select\[15\]$_DFFE_PN0P_`` 15   42    10           1,3-4,6-10,14       886      948     4          121
-``u_sequencer.drain_select\[1\]$_DFFE_PN0P_``  1    45    9            0,2,4,6,10,12-13,15 779      848     34         198
-``u_sequencer.drain_select\[2\]$_DFFE_PN0P_``  2    43    8            0-1,3,9-12          881      854     128        226
-``u_sequencer.drain_select\[3\]$_DFFE_PN0P_``  3    41    11           0,2,5,8,10-15       916      944     18         178
-``u_sequencer.drain_select\[4\]$_DFFE_PN0P_``  4    43    8            0-1,5,8-9,14-15     886      990     19         181
-``u_sequencer.drain_select\[5\]$_DFFE_PN0P_``  5    40    11           3-4,6-13            853      922     8          131
-``u_sequencer.drain_select\[6\]$_DFFE_PN0P_``  6    45    10           0-1,5,7-10,13,15    869      908     26         146
-``u_sequencer.drain_select\[7\]$_DFFE_PN0P_``  7    43    9            0,5-6,10,12-15      839      946     8          150
-``u_sequencer.drain_select\[9\]$_DFFE_PN0P_``  9    43    11           2,4-6,8,11-15       800      880     0          143
+``u_sequencer.drain_select\[0\]$_DFFE_PN0P_``  0    48    11           1-4,6-8,11,13-14    887      853     108        186
+``u_sequencer.drain_select\[10\]$_DFFE_PN0P_`` 10   48    10           1-3,5-8,14-15       846      814     94         148
+``u_sequencer.drain_select\[11\]$_DFFE_PN0P_`` 11   48    9            0,2-3,5,8-9,12,14   891      991     8          183
+``u_sequencer.drain_select\[12\]$_DFFE_PN0P_`` 12   48    10           1-3,5,7,9,11,13-14  801      812     111        199
+``u_sequencer.drain_select\[13\]$_DFFE_PN0P_`` 13   48    9            0-1,3,5-7,9,12      918      845     192        222
+``u_sequencer.drain_select\[14\]$_DFFE_PN0P_`` 14   48    11           0,3-4,7-12,15       831      874     82         179
+``u_sequencer.drain_select\[15\]$_DFFE_PN0P_`` 15   48    10           1,3-4,6-10,14       886      948     4          121
+``u_sequencer.drain_select\[1\]$_DFFE_PN0P_``  1    48    9            0,2,4,6,10,12-13,15 779      848     34         198
+``u_sequencer.drain_select\[2\]$_DFFE_PN0P_``  2    48    8            0-1,3,9-12          881      854     128        226
+``u_sequencer.drain_select\[3\]$_DFFE_PN0P_``  3    48    11           0,2,5,8,10-15       916      944     18         178
+``u_sequencer.drain_select\[4\]$_DFFE_PN0P_``  4    48    8            0-1,5,8-9,14-15     886      990     19         181
+``u_sequencer.drain_select\[5\]$_DFFE_PN0P_``  5    48    11           3-4,6-13            857      922     8          131
+``u_sequencer.drain_select\[6\]$_DFFE_PN0P_``  6    48    10           0-1,5,7-10,13,15    869      908     26         146
+``u_sequencer.drain_select\[7\]$_DFFE_PN0P_``  7    48    9            0,5-6,10,12-15      839      946     8          150
+``u_sequencer.drain_select\[8\]$_DFFE_PN0P_``  8    48    11           0,3-6,9-11,14-15    895      928     10         43
+``u_sequencer.drain_select\[9\]$_DFFE_PN0P_``  9    48    11           2,4-6,8,11-15       888      880     0          143
 ============================================== ==== ===== ============ =================== ======== ======= ========== =========
 
-44 of 214 merged gates lie outside their own lane's outline, the
+49 of 234 merged gates lie outside their own lane's outline, the
 furthest by 192 um. No merged gate is further than 226 um from the
 nearest cell of its own lane that drives it, or 226 um from that of the
 other lane. Each lies within 148 um of a driving cell of one of its
@@ -218,6 +218,7 @@ stands between):
   11   0     _42002_    sg13g2_a221oi_1   1168.8   867.5       0      70      84
   11   2     _41901_    sg13g2_a221oi_1   1165.9   825.9       0      10      69
   11   9     _41874_    sg13g2_a221oi_1   1229.3   803.2       8      12      31
+  11   8     _41256_    sg13g2_a221oi_1   1199.0   519.8       0      12      -1
   11   5     _42640_    sg13g2_a221oi_1    880.8   950.7       0      44      33
   11   8     _42604_    sg13g2_a221oi_1    949.0   962.0       0     183      18
   11   2     _42584_    sg13g2_a221oi_1    788.2   916.6       0      43      81
@@ -378,6 +379,25 @@ stands between):
   7    6     _42318_    sg13g2_a221oi_1    951.4   663.4       0     110      35
   7    10    _42355_    sg13g2_a221oi_1    983.5   701.2       0     150      62
   7    12    _42073_    sg13g2_a221oi_1    835.7   568.9       0      19     107
+  8    6     _42644_    sg13g2_a221oi_1    977.8   950.7       0      36      22
+  8    11    _42604_    sg13g2_a221oi_1    949.0   962.0       0      18     183
+  8    14    _42463_    sg13g2_a221oi_1    981.6   814.6       0       9     133
+  8    9     _42437_    sg13g2_a221oi_1    999.8   780.6       0      14      12
+  8    14    _42410_    sg13g2_a221oi_1    981.6   735.2       0       7      58
+  8    9     _42347_    sg13g2_a221oi_1    979.7   686.1       0      12      66
+  8    6     _42715_    sg13g2_a221oi_1   1162.6   924.2       0      23      11
+  8    15    _41895_    sg13g2_a221oi_1   1217.8   825.9       0      17      11
+  8    10    _41793_    sg13g2_a221oi_1   1322.4   761.7      10      22      25
+  8    4     _41729_    sg13g2_a221oi_1   1250.9   712.5       0      11      29
+  8    3     _41664_    sg13g2_a221oi_1   1223.5   689.9       0       9      19
+  8    6     _41564_    sg13g2_a221oi_1   1223.0   610.5       0      43      82
+  8    0     _41513_    sg13g2_a221oi_1   1196.6   553.8       0      17     171
+  8    5     _41460_    sg13g2_a221oi_1   1226.4   538.6       0      25      16
+  8    11    _41256_    sg13g2_a221oi_1   1199.0   519.8       0      -1      12
+  8    10    _41372_    sg13g2_a221oi_1   1315.2   557.5       2      18       8
+  8    9     _41342_    sg13g2_a221oi_1   1317.1   516.0       4      15      33
+  8    14    _41311_    sg13g2_a221oi_1   1315.7   534.9       3      11      84
+  8    10    _41276_    sg13g2_a221oi_1   1318.6   527.3       6      11      40
   9    4     _42473_    sg13g2_a221oi_1   1011.8   803.2       0      10      38
   9    8     _42437_    sg13g2_a221oi_1    999.8   780.6       0      12      14
   9    2     _42608_    sg13g2_a221oi_1    945.6   916.6       0      11     226
@@ -402,5 +422,4 @@ Result
 
 ::
 
-  over: u_sequencer.drain_select\[8\]$_DFFE_PN0P_ (11 lanes: 0,3-6,8-11,14-15)
-  check_clones: FAIL: 1 register drives loads in more than 8 lanes (build/flow/results/ihp-sg13g2/psync/eco3/6_final.odb)
+  check_clones: PASS: 1137 registers drive lane loads, at most 8 lanes each (limit 8), 35 copies (build/flow/results/ihp-sg13g2/psync/eco3/6_final.odb)

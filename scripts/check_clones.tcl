@@ -89,13 +89,34 @@ proc load_mask {iterm} {
     if {$other eq $iterm || ![$other isInputSignal] || [$other getNet] eq "NULL"} {
       continue
     }
-    foreach source [[$other getNet] getITerms] {
-      if {[$source isOutputSignal]} {
-        set mask [expr {$mask | [name_mask [$source getInst]]}]
+    set mask [expr {$mask | [driver_mask [$other getNet]]}]
+  }
+  return [list $mask fanin]
+}
+
+# lanes named by the driver of a net, back through buffers, inverters and
+# delay cells, which carry their driver's lane: repair buffers (place*,
+# rebuffer*, the ECO's) have names of their own and stand between a lane's
+# gates. On ECO round 3's database a merged gate of drain_select[8]
+# (_41256_) took lane 8 only through two such buffers, and without this the
+# register was counted in all eleven lanes that its gates touch.
+proc driver_mask {net {depth 0}} {
+  set mask 0
+  foreach source [$net getITerms] {
+    if {![$source isOutputSignal]} {
+      continue
+    }
+    set inst [$source getInst]
+    set mask [expr {$mask | [name_mask $inst]}]
+    if {!$mask && $depth < 8 && [is_pass_cell $inst]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set mask [expr {$mask | [driver_mask [$input getNet] [expr {$depth + 1}]]}]
+        }
       }
     }
   }
-  return [list $mask fanin]
+  return $mask
 }
 
 # {load pin, lanes, how found} for each load of a net, through buffers and
@@ -345,8 +366,9 @@ lappend report "these rules that finds one:" ""
 lappend report {#. the lane in the cell's own name (u_lanes.g_lane[i]), which flat}
 lappend report "   synthesis keeps for every register and most gates of a lane,"
 lappend report "#. the lanes of the named cells that the cell feeds through logic,"
-lappend report "#. the lanes of the named cells that drive the cell's other inputs, as"
-lappend report "   for a leg of the drain mux."
+lappend report "#. the lanes of the named cells that drive the cell's other inputs,"
+lappend report "   back through buffers, inverters and delay cells, as for a leg of the"
+lappend report "   drain mux."
 lappend report ""
 lappend report "Synthesis merges the drain-mux legs of two lanes into one and-or-invert"
 lappend report "gate, which rule 3 gives both lanes. Where every such gate of a"

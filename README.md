@@ -15,12 +15,14 @@ from the RTL changed since freeze (doc/specification.rst, changes since
 freeze), routed, and taken through three timing ECO rounds on the routed
 database (flow variants eco, eco2 and eco3; records in runs/closure.rst and
 runs/eco_rounds.rst). The whole sign-off run on the last round's database
-gives SIGNOFF PASS: 29 checks pass (record is not applicable in a run that writes it), among them slack, electrical, clocks, drc (main rules), lvs, rtl, equiv, mutants, gatesim, ir and power (signoff run --record, 29 min 16 s, which wrote runs/signoff.csv). The project's own checks on that database pass except the
-clone report and the view check, which stand in signoff/pending with their
-figures. `make signoff` has not yet run from a clean checkout in one piece:
-a clean-checkout pass was stopped in detailed routing (runs/eco_rounds.rst),
-and its measured stage times add up to about 5 h 55 min at 8 threads, over
-the five hours that the target allows.
+gives SIGNOFF PASS: 29 checks pass (record is not applicable in a run that writes it), among them slack, electrical, clocks, drc (main rules), lvs, rtl, equiv, mutants, gatesim, ir and power (signoff run --record, 29 min 16 s, which wrote runs/signoff.csv). The project's own checks on that database
+pass: the clone report and the view check, which failed there at first,
+pass since commit "Clone report traces a lane back through repair buffers"
+and the views' earliest-arrival arcs (runs/eco_rounds.rst), and
+signoff/pending is empty. `make signoff` has not yet run from a clean
+checkout in one piece: a first clean-checkout pass was stopped in detailed
+routing on three markers on the tree's double-spacing nets (runs/
+eco_rounds.rst); the rule is now taken off after the tree.
 
 DRC runs the kit's main rules only, as a release of over 10,000 cells does:
 the extra rules had not ended after 2 h 45 min on this die (runs/drc.rst),
@@ -43,7 +45,7 @@ unless another run is named.
 | buffer read to lane accumulator | at most 7 cycles | 5 cycles, RTL assertion | testbench, every run |
 | drain to survivor list | at most 8 cycles | 6 cycles, RTL assertion | testbench, every run |
 | stage balance | spread at most 4.0 ns | 3.842 ns correlation, 3.466 ns metric, routed and extracted at slow | eco_rounds.rst, make stage-report |
-| register replication | no register drives more than 8 lanes | fails: u_sequencer.drain_select[8] counted in 11 lanes on the final database (at most 8 on the closure pass's routed database) | runs/clones.rst, signoff/pending |
+| register replication | no register drives more than 8 lanes | passes on ECO round 3's database: 1,137 registers, at most 8 lanes each, 35 copies (a load's lane is now traced back through repair buffers) | runs/clones.rst, make check-clones |
 | cells | about 31,000 | 43,673 cells after synthesis, 4,652 flops; 0.781 mm2 of cells | sign-off |
 | starting utilization | 52% | 52.04% at the floorplan, frozen outline 2,387.52 x 1,595.16 um | closure.rst, check_floorplan |
 | static IR drop | 3% per rail | passes (static, both rails) | sign-off |
@@ -55,7 +57,7 @@ unless another run is named.
 | netlist against RTL | rtl and equiv pass | both pass; rtl rests 4 of 17,413 points on 20,000 random cycles | sign-off |
 | four-state reset check | no control output unknown | passes on the final netlist, scan_out included | eco_rounds.rst, make xcheck |
 | scan | every chain shifts | 8 chains, 4,687 flops, 1 lockup latch on the final database | make scan-flush |
-| hand-off views | agree with the flat block | LEF passes; the Liberty views' earliest arrival on ahb_hreadyout and ahb_hresp is +0.876 ns (slow) and +0.296 ns (fast) later | make check-views, signoff/pending |
+| hand-off views | agree with the flat block | pass on ECO round 3's database: LEF, and each Liberty view within 0.25 ns of the flat block on every compared port (earliest-arrival arcs added for ahb_hreadyout and ahb_hresp) | make check-views |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (signoff run --record) | eco_rounds.rst, sign-off |
 
 The function checks' figures come from `make ci`. The SRAM timing rests on
