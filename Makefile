@@ -265,6 +265,38 @@ clock-report-bad:
 	grep -q "^over: clk_core reaches 7 SRAM clock pins, the design has 8" $(CHECKS)/clock_report_bad.log
 	@echo "clock_report rejects the bad case"
 
+# figures for the modem top from INTEGRATION_DB, the views built from it and
+# its sign-off run, as a record for runs/
+.PHONY: integration-figures integration-figures-bad
+INTEGRATION_DB ?= $(CHECK_DB)
+INTEGRATION_SIGNOFF ?= $(CURDIR)/build/signoff/psync/report.json
+INTEGRATION_WORK ?= $(CHECKS)/integration
+INTEGRATION_REPORT ?= runs/integration.rst
+INTEGRATION_THREADS ?= 2
+
+integration-figures:
+	mkdir -p $(INTEGRATION_WORK)
+	INTEGRATION_DB=$(INTEGRATION_DB) INTEGRATION_DATA=$(INTEGRATION_WORK)/layout.tsv \
+	  openroad -no_init -exit -threads $(INTEGRATION_THREADS) scripts/integration_figures.tcl \
+	  > $(INTEGRATION_WORK)/layout.log 2>&1 || { tail -5 $(INTEGRATION_WORK)/layout.log; exit 1; }
+	$(PYTHON_EXE) scripts/integration_figures.py --layout $(INTEGRATION_WORK)/layout.tsv --database $(INTEGRATION_DB) \
+	  --views $(VIEWS) --signoff $(INTEGRATION_SIGNOFF) --out $(INTEGRATION_REPORT)
+
+# a sign-off report without its power figure must fail
+integration-figures-bad:
+	mkdir -p $(INTEGRATION_WORK)/bad
+	rm -f $(INTEGRATION_WORK)/bad/integration.rst
+	$(PYTHON_EXE) -c "import json, sys; report = json.load(open(sys.argv[1])); \
+	  del report['figures']['power_mw']; del report['checks']['power']['figures']['power_mw']; \
+	  json.dump(report, open(sys.argv[2], 'w'), indent=1)" $(INTEGRATION_SIGNOFF) $(INTEGRATION_WORK)/bad/report.json
+	if $(MAKE) --no-print-directory integration-figures INTEGRATION_SIGNOFF=$(INTEGRATION_WORK)/bad/report.json \
+	  INTEGRATION_REPORT=$(INTEGRATION_WORK)/bad/integration.rst > $(INTEGRATION_WORK)/bad/integration.log 2>&1; \
+	  then echo "integration_figures passed the bad case"; exit 1; fi
+	grep -q "^integration_figures: FAIL: the sign-off report has no checks.power.figures.power_mw$$" \
+	  $(INTEGRATION_WORK)/bad/integration.log
+	test ! -e $(INTEGRATION_WORK)/bad/integration.rst
+	@echo "integration_figures rejects the bad case"
+
 # every result from a clean checkout to GDS and the hand-off views, the
 # project's own checks on the final database, then the sign-off run, whose
 # verdict ends the target
@@ -279,4 +311,5 @@ signoff: eco
 	done; \
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(VIEWS)/psync.v || failed="$$failed xcheck"; \
 	signoff run signoff/psync.toml -j $(NUM_CORES) --out build/signoff/psync || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory integration-figures INTEGRATION_DB=$(FINAL_RESULTS)/6_final.odb || failed="$$failed integration-figures"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

@@ -307,7 +307,9 @@ foreach row [port_timing] {
   regexp {^([^\[]+)} $name -> base
   set key [list $base $direction $side]
   if {$value eq "-"} {
-    dict set groups $key untimed
+    if {![dict exists $groups $key]} {
+      dict set groups $key untimed
+    }
     continue
   }
   set difference [expr {$value - $reference}]
@@ -339,7 +341,12 @@ foreach key [lsort [dict keys $groups]] {
     continue
   }
   lassign $entry reference value low high
-  set range [expr {abs($high - $low) < 0.0005 ? [format %+.3f $low] : [format "%+.3f to %+.3f" $low $high]}]
+  # format outside expr, which would read "+0.244" back as a number
+  if {abs($high - $low) < 0.0005} {
+    set range [format %+.3f $low]
+  } else {
+    set range [format "%+.3f to %+.3f" $low $high]
+  }
   puts [format "%-14s %-7s %-4s %9.3f %9.3f %17s %s" $base $direction $side $reference $value $range $note]
 }
 puts "tolerance $tolerance ns on the compared bits"
