@@ -347,12 +347,12 @@ shadow's wait is not part of the drain latency.
 Clocks and resets
 -----------------
 
-=========== ========= ====================================================
-clock       frequency registers
-=========== ========= ====================================================
-clk_core    100 MHz   everything except the AHB slave
-clk_ahb     50 MHz    AHB slave, its half of the handshake
-=========== ========= ====================================================
+=========== ========= ======= ==========================================
+clock       frequency period  registers
+=========== ========= ======= ==========================================
+clk_core    100 MHz   10 ns   everything except the AHB slave
+clk_ahb     50 MHz    20 ns   AHB slave, its half of the handshake
+=========== ========= ======= ==========================================
 
 rst_core_n and rst_ahb_n are active low, asserted asynchronously and released
 through two flops (psync_reset_sync) in their own domain. The AHB side also
@@ -444,24 +444,24 @@ utilization at the floorplan to 52% within half a point.
 Macros
 ~~~~~~
 
-========= =============== ============== ========== ===========
-macro     instance        lower left um  orient.    pins face
-========= =============== ============== ========== ===========
-T0        u_table.u_bank0 640.32 1239.84 R0         south
-T1        u_table.u_bank1 1584.96 1239.84 R0        south
-T2        u_table.u_bank2 640.32 3.78    MX         north
-T3        u_table.u_bank3 1584.96 3.78   MX         north
-SB0       u_buffer.u_sb0  2.40 1459.08   R0         south
-PB        u_buffer.u_pb   2.40 876.96    R0         south
-SB1       u_buffer.u_sb1  2.40 3.78      MX         north
-MS        u_metric_store  1915.20 623.70 R0         south
-========= =============== ============== ========== ===========
+========= =============== ======= ======= ======= =========
+macro     instance        x um    y um    orient. pins face
+========= =============== ======= ======= ======= =========
+T0        u_table.u_bank0 640.32  1239.84 R0      south
+T1        u_table.u_bank1 1584.96 1239.84 R0      south
+T2        u_table.u_bank2 640.32  3.78    MX      north
+T3        u_table.u_bank3 1584.96 3.78    MX      north
+SB0       u_buffer.u_sb0  2.40    1459.08 R0      south
+PB        u_buffer.u_pb   2.40    876.96  R0      south
+SB1       u_buffer.u_sb1  2.40    3.78    MX      north
+MS        u_metric_store  1915.20 623.70  R0      south
+========= =============== ======= ======= ======= =========
 
-Corners are in the core. T1 and T3 lie 2.40 um inside the east edge, 160 um
-east of T0 and T2, and MS keeps 40 um from that edge, centred between the
-bank rows. The table banks form two rows whose pin edges face
-the central channel of 899 um, in which the lanes, the product datapath and
-the metric path are placed. Each macro has a 40 um halo, and narrow channels
+The coordinates give each macro's lower left corner in the core. T1 and T3
+lie 2.72 um inside the east edge, 160 um east of T0 and T2, and MS keeps
+40 um from that edge, centred between the bank rows. The table banks form
+two rows whose pin edges face the central channel of 899 um, in which the
+lanes, the product datapath and the metric path are placed. Each macro has a 40 um halo, and narrow channels
 between macros and the core edge are placement blockages.
 
 Pins
@@ -486,8 +486,10 @@ VDD and VSS run as Metal1 rails (0.44 um) under TopMetal1 straps of 2.2 um at
 a pitch of 75.6 um, which are the block's supply pins. Over each macro,
 Metal5 straps of 2.0 um at a pitch of 40 um cross the macro's Metal4 pins
 (VDD!, VDDARRAY!, VSS!) and join TopMetal1. TopMetal2 is left to the modem
-top. The placed 32-lane design drew about 75 mW in the flow's estimate, for a
-worst static drop of 2.9 mV (0.26% of 1.08 V), well inside the 3% limit.
+top. The whole sign-off run on the routed database of the closure pass
+measured a worst static drop of 1.14 mV (0.10%) at 19.0 mW
+(runs/closure.rst), well inside the 3% limit, and the IR check also passes
+on the final database (runs/eco_rounds.rst).
 
 Sizes
 -----
@@ -523,36 +525,52 @@ and MS moved west and the upper row of macros moved south.
 Changes since freeze
 ~~~~~~~~~~~~~~~~~~~~
 
-Each change below comes from the sign-off run on the timing ECO database of
-the full pass (runs/full_pass.rst), where setup failed at slow and the
+The freeze was declared with the record of the full pass (commit "Record
+the full pass"). One later commit changes rtl/, "RTL changes since freeze
+from the sign-off run of the full pass", and it makes every change below.
+The reasons come from the sign-off run on the timing ECO database of the
+full pass (runs/full_pass.rst), where setup failed at slow and the
 netlist-to-RTL comparison found 17 registers and 144 SRAM inputs that
-differed.
+differed, and from the registers that synthesis of the frozen RTL found
+constant.
 
-==================== ========================================== ==========================================
-unit                 change                                     reason
-==================== ========================================== ==========================================
-psync_regs           read data is registered in u_regs next to  setup -0.510 ns at slow on u_ahb.acc_addr
-                     its sources, and every access finishes one through the read multiplexer to
-                     clk_core cycle later (register reads 1,    u_ahb.response_rdata_q, whose sources span
-                     memory reads 4 cycles after acc_valid)     the die
-psync_sram_256x48    no byte mask register, A_BM tied high      the mask was always all ones, so 144 flops
-                                                                were constant; without reset they were
-                                                                unknown until the first access (the 144
-                                                                A_BM differences)
-psync_metric         the reciprocal's constant row is formed    its upper bits and the top booth digit were
-                     from the registered digits, not            constant (the 16 unmatched reciprocal sum
-                     registered                                 and carry registers)
-psync_metric,        only the varying bits of the split         the compressor trees leave the other bits
-psync_product        compressor rows and of the negation sums   constant
-                     are registered
-psync_regs,          the zero bits of the result beat formats   constant bits of result_q and of the
-psync_result         are ties                                   output register
-psync_sequencer      the PA flag and the last read index are    pass_kind_q[1] was merged by synthesis
-                     decoded from the pass kind                 with last_index_q[7], and lane_kind_q[1]
-                                                                then differed in the comparison
-psync_sequencer,     lane numbers are $clog2(LANES) bits        bit 4 was never read at 16 lanes
-psync_metric
-==================== ========================================== ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - unit
+     - change
+     - reason
+   * - psync_regs
+     - Read data is registered in u_regs next to its sources, and every
+       access finishes one clk_core cycle later (register reads 1, memory
+       reads 4 cycles after acc_valid).
+     - Setup -0.510 ns at slow on u_ahb.acc_addr through the read
+       multiplexer to u_ahb.response_rdata_q, whose sources span the die.
+   * - psync_sram_256x48, psync_symbol_buffer
+     - No byte mask register, A_BM tied high.
+     - The mask was always all ones, so 144 flops were constant. Without
+       reset they were unknown until the first access (the 144 A_BM
+       differences).
+   * - psync_metric
+     - The reciprocal's constant row is formed from the registered digits,
+       not registered.
+     - Its upper bits and the top booth digit were constant (the 16
+       unmatched reciprocal sum and carry registers).
+   * - psync_metric, psync_product
+     - Only the varying bits of the split compressor rows and of the
+       negation sums are registered.
+     - The compressor trees leave the other bits constant.
+   * - psync_regs, psync_result
+     - The zero bits of the result beat formats are ties.
+     - Constant bits of result_q and of the output register.
+   * - psync_sequencer
+     - The PA flag and the last read index are decoded from the pass kind.
+     - pass_kind_q[1] was merged by synthesis with last_index_q[7], and
+       lane_kind_q[1] then differed in the comparison.
+   * - psync_sequencer, psync_metric, psync
+     - Lane numbers are $clog2(LANES) bits.
+     - Bit 4 was never read at 16 lanes.
 
 Synthesis then finds no constant register (ORFS synthesis: 4,652 flops and
 43,681 cells against 4,622 and 43,693). doc/interface.rst gives the new read
