@@ -44,6 +44,57 @@ A transfer gets ERROR when
   low), including a transfer in flight when the core reset asserts, or
 * it was accepted while the AHB side itself was in reset.
 
+Wait states
+~~~~~~~~~~~
+
+A data phase is counted in clk_ahb cycles, those with ``ahb_hreadyout`` low
+plus the one in which it is high again. The derived figures hold at the
+nominal periods (clk_core 10 ns, clk_ahb 20 ns) and at any phase between the
+clocks.
+
+The slave raises its request to the core at the address phase of a read,
+and one cycle later for a write, because it first takes ``ahb_hwdata``. The
+request waits while the acknowledge of the previous access is still high,
+which is until the third cycle after that access's data phase ended. Two
+clk_core flops synchronize the request, and the first may sample it up to
+one clk_core cycle late. The core takes the access in the next cycle,
+registers the read data and the completion in the cycle after, and raises
+the acknowledge one cycle later. A table or metric store access adds three
+clk_core cycles for the SRAM read and the capture of its output. The
+acknowledge therefore rises at most 50 ns after the request for a register
+and 80 ns for a memory. The first of two clk_ahb flops samples it at the
+next clk_ahb edge after it rises, the slave loads the response at the edge after the
+second flop, and the data phase ends one cycle later. A register access
+ends exactly six cycles after its request, and a memory access seven or
+eight, depending on the phase of the clocks.
+
+In the table, the shortest case has a request that does not wait, and the
+worst case is an address phase in the last cycle of the previous transfer.
+The measured figures are the least and the most over all eleven runs of
+``signoff run --only bench`` on the RTL. The testbench leaves at least one
+cycle between transfers and keeps one clock phase in each run, so it
+reaches neither worst case.
+
+========================== ========= ========== ========
+transfer                   shortest  worst case measured
+========================== ========= ========== ========
+register read              6         9          6 to 8
+register write             7         9          7 to 8
+table read                 7         11         7 to 9
+table write                8         11         8 to 9
+metric store read          7         11         7 to 9
+ERROR                      2         see below  2 to 9
+IDLE or BUSY               1         1          1
+across an AHB reset        see below see below  3 to 15
+========================== ========= ========== ========
+
+An ERROR that the slave decides itself (size, alignment, core in reset)
+takes two cycles. One that the core decides takes one cycle more than a
+register access. A transfer taken during the AHB reset, or in flight when
+either reset asserts, ends with ERROR as given under Resets, so its length
+follows the reset. The testbench fails a run in which any OKAY transfer has
+a data phase longer than 11 cycles.
+
 Address map
 ~~~~~~~~~~~
 
@@ -89,8 +140,8 @@ flops of each reset synchronizer (two clk_core edges, 20 ns, or two clk_ahb
 edges, 40 ns), the two clk_ahb flops through which the AHB side sees the
 core reset (a pulse must span at least one clk_ahb edge with setup to be
 seen, 20 ns, and it takes two more edges to act), and a core access in
-flight, which the core finishes within four clk_core cycles of seeing its
-request.
+flight, which the core acknowledges within three clk_core cycles of seeing
+its request for a register and six for the table or the metric store.
 
 =================== =================================================================
 reset               effect while asserted and after release

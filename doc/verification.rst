@@ -63,7 +63,16 @@ before the reset (AHB reset) or the reset value (core reset), and a read in
 flight when the core reset asserts may not end with OKAY after the AHB side
 has seen it. A read that the bus takes during the AHB reset, with HREADY
 raised for it, must get ERROR, and none is taken otherwise until HREADYOUT
-rises. No check counts the wait states of a read.
+rises.
+
+A monitor on the AHB ports counts the data phase of every transfer from the
+first AHB reset on. It sorts the transfers into register reads and writes,
+table reads and writes, metric store reads, ERROR responses, IDLE or BUSY,
+and transfers taken during or in flight at an AHB reset. At the end of each
+run it prints the least and the most cycles of each kind, and it fails the
+run when an OKAY transfer takes longer than the bound given in psync
+interface, section AHB-Lite. The plusarg +okay_limit lowers the bound: the
+bus run with +okay_limit=8 fails on the table writes that take 9 cycles.
 
 The forwarded stream is compared with the input of three cycles earlier in
 every cycle of every run. The two internal latencies, buffer read to lane
@@ -160,6 +169,11 @@ Known weaknesses
   design, so the first mutant above survives.
 * The readback run uses the clock phase of seed 1 only, since the bench has
   11 of the 12 runs that signoff allows.
+* The bench's clocks keep one phase in each run, and its master leaves at
+  least one cycle between transfers. No run reaches the worst-case wait
+  states, so the longest OKAY data phase measured is two cycles below the
+  bound that the bench enforces, and a memory access two cycles slower
+  would still pass.
 * The flop that records an AHB address phase taken during the AHB reset has
   no reset, as the design requires. With HREADY tied to HREADYOUT through
   the whole power-up reset it keeps its unknown power-up value, so the
