@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 PLACED ?= $(FLOW_RESULTS)/3_place.odb
 
 # the routed database that the views, checks and sign-off read: the last timing ECO round's
-FINAL_VARIANT ?= eco3
+FINAL_VARIANT ?= eco4
 FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/psync/$(FINAL_VARIANT)
 
 PICTURE = $(FLOW_WORK)/pictures/placed.png
@@ -143,8 +143,8 @@ check-views-bad:
 	grep -q "^view_min_arcs: FAIL: no clocked arc" $(VIEW_CHECK)/bad/min_arcs.log
 	@echo "check_views rejects the bad cases"
 
-# timing ECO on the routed database, in three rounds as the flow variants
-# eco, eco2 and eco3: each round reads the database and the parasitics that
+# timing ECO on the routed database, in four rounds as the flow variants
+# eco to eco4: each round reads the database and the parasitics that
 # the round before extracted, repairs, reroutes what it changed and extracts
 # again (flow/eco.tcl). A round's reroute moves the slack of the nets it
 # touches, so the next round repairs on the extracted result. The final
@@ -154,6 +154,7 @@ ECO_ROUND_SCRIPTS = flow/eco.tcl flow/hooks/electrical.tcl flow/hooks/repair.tcl
 ECO_ODB_1 = $(subst %s,results,$(ECO_WORK))/eco/6_1_fill.odb
 ECO_ODB_2 = $(subst %s,results,$(ECO_WORK))/eco2/6_1_fill.odb
 ECO_ODB_3 = $(subst %s,results,$(ECO_WORK))/eco3/6_1_fill.odb
+ECO_ODB_4 = $(subst %s,results,$(ECO_WORK))/eco4/6_1_fill.odb
 
 # $(1) variant, $(2) database, $(3) SPEF prefix of its slow and fast corners, $(4) router report
 eco_round = $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
@@ -168,9 +169,17 @@ $(ECO_ODB_2): $(ECO_ODB_1)
 $(ECO_ODB_3): $(ECO_ODB_2)
 	$(call eco_round,eco3,$(ECO_ODB_2),$(subst %s,objects,$(ECO_WORK))/eco2/eco_,$(subst %s,reports,$(ECO_WORK))/eco2/eco_route_drc.rpt)
 
+# The last round also buffers what the extracted parasitics show over its
+# limits, and repairs setup to 0.5 ns, which keeps the slowest stage after
+# the SRAM reads within 4.0 ns of the fastest (the clean-checkout pass read
+# a spread of 4.031 ns on the metric path after round 3, at 0.35 ns of slack).
+$(ECO_ODB_4): $(ECO_ODB_3)
+	$(call eco_round,eco4,$(ECO_ODB_3),$(subst %s,objects,$(ECO_WORK))/eco3/eco_,$(subst %s,reports,$(ECO_WORK))/eco3/eco_route_drc.rpt) \
+	  ECO_EXTRACTED_FIXES=1 SETUP_SLACK_MARGIN=0.5
+
 .PHONY: eco eco-report
 eco: final
-	$(MAKE) --no-print-directory $(ECO_ODB_3)
+	$(MAKE) --no-print-directory $(ECO_ODB_4)
 	$(MAKE) --no-print-directory eco-report
 
 eco-report:

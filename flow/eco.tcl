@@ -74,6 +74,15 @@ global_route -start_incremental
 # clock leaves far from their flops
 set moved_leaves [psync_place_clock_leaves 60]
 
+# The last round runs the targeted fixes on the extracted parasitics too,
+# ahead of repair_design, which judges the nets it buffers from placement.
+# In the clean-checkout pass that left two SRAM inputs of the metric store
+# at 0.60 and 0.63 ns of slew behind a buf_1, and two nets whose antenna
+# diodes took their fanout to 10 and 12, through three rounds.
+if { [info exists ::env(ECO_EXTRACTED_FIXES)] && $::env(ECO_EXTRACTED_FIXES) } {
+  puts "eco: [psync_fix_electrical] nets buffered on extracted parasitics"
+}
+
 # repair on extracted parasitics
 # Nets that repair changes get estimates from their placement, and the rest
 # keep their extracted networks. Estimates from the stored global routes
