@@ -104,7 +104,7 @@ views:
 	$(VIEW_WRITE) VIEW_STEP=fast $(CHECK_RUN) scripts/write_views.tcl > $(VIEW_WORK)/fast.log 2>&1 || { tail $(VIEW_WORK)/fast.log; exit 1; }
 	for corner in slow fast; do \
 	  $(PYTHON_EXE) scripts/view_min_arcs.py $(VIEW_WORK)/psync_$$corner.raw.lib $(VIEW_WORK)/psync_$$corner.arrivals \
-	    $(VIEWS)/psync_$$corner.lib > $(VIEW_WORK)/min_arcs_$$corner.log || { cat $(VIEW_WORK)/min_arcs_$$corner.log; exit 1; }; \
+	    $(VIEWS)/psync_$$corner.lib $(VIEW_WORK)/psync_$$corner.constraints > $(VIEW_WORK)/min_arcs_$$corner.log || { cat $(VIEW_WORK)/min_arcs_$$corner.log; exit 1; }; \
 	  cat $(VIEW_WORK)/min_arcs_$$corner.log; \
 	done
 	ls -l $(VIEWS)

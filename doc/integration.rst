@@ -52,16 +52,21 @@ earlier. A timer that reads the two arcs in parallel takes the later for
 setup and the earlier for hold. Without that arc the top would see those two
 outputs change up to 0.88 ns later at hold than they do.
 
+The top's derates reach the model's delay arcs but not its setup and hold
+arcs. make views therefore also takes each input's window with and without
+the SDC's derates in the same session and adds the difference to the
+input's setup and hold arcs (up to 0.23 ns at slow and 0.09 ns at fast on
+ECO round 3's database). Without it the slow view allowed inputs up to
+0.26 ns more than the flat block.
+
 ``make check-views`` reads the LEF back in OpenROAD and times every port of
 each Liberty view in OpenSTA against the flat block at the same corner, from
-the clock edge at the pin, with a tolerance of 0.25 ns. Both views pass. The
-inputs' latest allowed arrival is up to 0.24 ns later in the slow view than
-in the flat block, because the model's setup and hold arcs are not derated
-while its delay arcs are. The reset inputs and the scan input that heads the
-clk_ahb chain are bounded by set_max_delay without clock latency, which the
-model cannot hold, so the view times them against the clock. The top treats
-the resets as asynchronous (below), and scan_in is static in functional
-operation.
+the clock edge at the pin, with a tolerance of 0.25 ns. Both views pass, and
+runs/integration.rst gives the differences. The reset inputs and the scan
+input that heads the clk_ahb chain are bounded by set_max_delay without
+clock latency, which the model cannot hold, so the view times them against
+the clock. The top treats the resets as asynchronous (below), and scan_in
+is static in functional operation.
 
 Outline and pins
 ----------------

@@ -15,9 +15,14 @@ OpenSTA drops a second timing group with the same pins, type and
 conditions as a duplicate; the sdf_cond string, which names the arc in an
 SDF file and does not enter the timing, keeps the two apart.
 
-Usage: view_min_arcs.py RAW_LIB ARRIVALS OUT_LIB
+The optional CONSTRAINTS table gives, for each input, clock, edge and
+side, how much the SDC's derates tighten the input's window in the flat
+block. The top's derates do not reach the model's setup and hold arcs, so
+that amount is added to them.
+
+Usage: view_min_arcs.py RAW_LIB ARRIVALS OUT_LIB [CONSTRAINTS]
 Fails on an unparsed table line, an empty table, or a table entry whose
-output and clock have no clocked arc in the view.
+port and clock have no arc of its kind in the view.
 """
 import re
 import sys
@@ -48,6 +53,23 @@ def read_table(path):
     if not arrivals:
         fail(f"{path}: no arrivals")
     return arrivals
+
+
+def read_constraints(path):
+    tighter = {}
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 5 or fields[2] not in ("rise", "fall") or fields[3] not in ("max", "min"):
+                fail(f"{path}:{number}: unparsed line {line!r}")
+            try:
+                value = float(fields[4])
+            except ValueError:
+                fail(f"{path}:{number}: unparsed time {fields[4]!r}")
+            tighter[(fields[0], fields[1], fields[3], fields[2])] = value
+    if not tighter:
+        fail(f"{path}: no constraints")
+    return tighter
 
 
 def shifts(entry):
@@ -82,10 +104,13 @@ def shift_values(block, group, delta):
 
 
 def main():
-    if len(sys.argv) != 4:
-        fail("usage: view_min_arcs.py RAW_LIB ARRIVALS OUT_LIB")
+    if len(sys.argv) not in (4, 5):
+        fail("usage: view_min_arcs.py RAW_LIB ARRIVALS OUT_LIB [CONSTRAINTS]")
     raw, table, target = sys.argv[1:4]
     arrivals = read_table(table)
+    tighter = read_constraints(sys.argv[4]) if len(sys.argv) == 5 else {}
+    checks_seen = set()
+    checks_shifted = 0
     with open(raw) as source:
         lines = source.readlines()
 
@@ -111,9 +136,17 @@ def main():
                 if index == len(lines):
                     fail(f"{raw}: timing group of {pin} not closed")
             text = "".join(block)
-            out.append(text)
             related = re.search(r'related_pin\s*:\s*"([^"]+)"', text)
             kind = re.search(r"timing_type\s*:\s*(\w+)", text)
+            if tighter and related and kind and re.match(r"(setup|hold)_(rising|falling)$", kind.group(1)):
+                side = "max" if kind.group(1).startswith("setup") else "min"
+                for rf, group in (("rise", "rise_constraint"), ("fall", "fall_constraint")):
+                    key = (pin, related.group(1), side, rf)
+                    if key in tighter:
+                        checks_seen.add(key)
+                        text = shift_values(text, group, max(tighter[key], 0.0))
+                        checks_shifted += 1
+            out.append(text)
             if related and kind and kind.group(1) in ("rising_edge", "falling_edge"):
                 key = (pin, related.group(1))
                 seen.add(key)
@@ -132,6 +165,10 @@ def main():
         out.append(line)
         index += 1
 
+    unmatched = sorted(key for key in tighter if key not in checks_seen)
+    if unmatched:
+        fail(f"no setup or hold arc in {raw} for " + ", ".join(
+            f"{port} {side} {rf} ({clock})" for port, clock, side, rf in unmatched[:10]))
     missing = sorted(key for key in arrivals if key not in seen)
     if missing:
         fail(f"no clocked arc in {raw} for " + ", ".join(f"{port} ({clock})" for port, clock in missing[:10]))
@@ -141,6 +178,9 @@ def main():
         print("view_min_arcs: %s from %s: earliest arrival %s" % (
             pin, clock, ", ".join(f"{rf} {value:+.3f} ns" for rf, value in sorted(delta.items()))))
     print(f"view_min_arcs: {len(added)} earliest-arrival arcs added, {len(seen)} clocked arcs read")
+    if tighter:
+        print(f"view_min_arcs: {checks_shifted} setup and hold constraints tightened by the derates, "
+              f"up to {max(tighter.values()):.3f} ns")
 
 
 if __name__ == "__main__":

@@ -106,7 +106,51 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIE
 # the earliest one.
 # write_timing_model sets the SDC's derates aside while it builds the arcs,
 # so the table is taken without them too; the top applies its own.
+#
+# The top's derates reach the model's delay arcs but not its setup and hold
+# arcs, which would then allow an input up to 0.26 ns more at slow than the
+# flat block does. The window of each input is taken with and without the
+# derates, and the difference goes into its setup and hold arcs.
+proc input_windows {} {
+  set windows {}
+  foreach port [get_ports -filter "direction == input"] {
+    if {[sta::is_clock_src [sta::get_port_pin $port]]} {
+      continue
+    }
+    foreach rf {rise fall} {
+      foreach side {max min} {
+        foreach path_end [find_timing_paths -${rf}_from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+          if {[$path_end is_path_delay]} {
+            continue
+          }
+          set clock [get_name [get_property $path_end endpoint_clock]]
+          set arrival [[[$path_end path] start_path] arrival]
+          set time [expr {($side eq "max" ? $arrival + [$path_end slack] : $arrival - [$path_end slack]) * 1e9}]
+          set key [list [get_full_name $port] $clock $rf $side]
+          if {[dict exists $windows $key]} {
+            set time [expr {$side eq "max" ? min($time, [dict get $windows $key]) : max($time, [dict get $windows $key])}]
+          }
+          dict set windows $key $time
+        }
+      }
+    }
+  }
+  return $windows
+}
+set derated [input_windows]
 unset_timing_derate
+set plain [input_windows]
+set table [open $::env(VIEW_WORK)/${design}_$corner.constraints w]
+dict for {key time} $derated {
+  if {![dict exists $plain $key]} {
+    puts "write_views: FAIL: $key has a window only with derates"
+    exit 1
+  }
+  set other [dict get $plain $key]
+  set tighter [expr {[lindex $key 3] eq "max" ? $other - $time : $time - $other}]
+  puts $table [join [concat $key [format %.5f $tighter]] \t]
+}
+close $table
 set table [open $::env(VIEW_WORK)/${design}_$corner.arrivals w]
 foreach port [get_ports -filter "direction == output"] {
   foreach rf {rise fall} {
