@@ -308,7 +308,8 @@ integration-figures-bad:
 
 # every result from a clean checkout to GDS and the hand-off views, the
 # project's own checks on the final database, then the sign-off run, whose
-# verdict ends the target
+# verdict ends the target. The run records its figures in runs/signoff.csv,
+# so that a release run on the same database compares against them.
 .PHONY: signoff
 signoff: eco
 	$(MAKE) --no-print-directory views
@@ -319,6 +320,6 @@ signoff: eco
 	    || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(VIEWS)/psync.v || failed="$$failed xcheck"; \
-	signoff run signoff/psync.toml -j $(NUM_CORES) --out build/signoff/psync || failed="$$failed signoff"; \
+	signoff run signoff/psync.toml -j $(NUM_CORES) --record --out build/signoff/psync || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory integration-figures INTEGRATION_DB=$(FINAL_RESULTS)/6_final.odb || failed="$$failed integration-figures"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
