@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 PLACED ?= $(FLOW_RESULTS)/3_place.odb
 
 # the routed database that the views, checks and sign-off read: the last timing ECO round's
-FINAL_VARIANT ?= eco4
+FINAL_VARIANT ?= eco5
 FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/psync/$(FINAL_VARIANT)
 
 PICTURE = $(FLOW_WORK)/pictures/placed.png
@@ -143,8 +143,8 @@ check-views-bad:
 	grep -q "^view_min_arcs: FAIL: no clocked arc" $(VIEW_CHECK)/bad/min_arcs.log
 	@echo "check_views rejects the bad cases"
 
-# timing ECO on the routed database, in four rounds as the flow variants
-# eco to eco4: each round reads the database and the parasitics that
+# timing ECO on the routed database, in five rounds as the flow variants
+# eco to eco5: each round reads the database and the parasitics that
 # the round before extracted, repairs, reroutes what it changed and extracts
 # again (flow/eco.tcl). A round's reroute moves the slack of the nets it
 # touches, so the next round repairs on the extracted result. The final
@@ -155,6 +155,7 @@ ECO_ODB_1 = $(subst %s,results,$(ECO_WORK))/eco/6_1_fill.odb
 ECO_ODB_2 = $(subst %s,results,$(ECO_WORK))/eco2/6_1_fill.odb
 ECO_ODB_3 = $(subst %s,results,$(ECO_WORK))/eco3/6_1_fill.odb
 ECO_ODB_4 = $(subst %s,results,$(ECO_WORK))/eco4/6_1_fill.odb
+ECO_ODB_5 = $(subst %s,results,$(ECO_WORK))/eco5/6_1_fill.odb
 
 # $(1) variant, $(2) database, $(3) SPEF prefix of its slow and fast corners, $(4) router report
 eco_round = $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
@@ -177,9 +178,15 @@ $(ECO_ODB_4): $(ECO_ODB_3)
 	$(call eco_round,eco4,$(ECO_ODB_3),$(subst %s,objects,$(ECO_WORK))/eco3/eco_,$(subst %s,reports,$(ECO_WORK))/eco3/eco_route_drc.rpt) \
 	  ECO_EXTRACTED_FIXES=1 SETUP_SLACK_MARGIN=0.5
 
+# Round 4's reroute moved a load of u_stream.wr_data[31], whose new route
+# took antenna diodes up to a fanout of 9, so the last round is run twice.
+$(ECO_ODB_5): $(ECO_ODB_4)
+	$(call eco_round,eco5,$(ECO_ODB_4),$(subst %s,objects,$(ECO_WORK))/eco4/eco_,$(subst %s,reports,$(ECO_WORK))/eco4/eco_route_drc.rpt) \
+	  ECO_EXTRACTED_FIXES=1 SETUP_SLACK_MARGIN=0.5
+
 .PHONY: eco eco-report
 eco: final
-	$(MAKE) --no-print-directory $(ECO_ODB_4)
+	$(MAKE) --no-print-directory $(ECO_ODB_5)
 	$(MAKE) --no-print-directory eco-report
 
 eco-report:
