@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 PLACED ?= $(FLOW_RESULTS)/3_place.odb
 
 # the routed database that the views, checks and sign-off read: the last timing ECO round's
-FINAL_VARIANT ?= eco5
+FINAL_VARIANT ?= eco6
 FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/psync/$(FINAL_VARIANT)
 
 PICTURE = $(FLOW_WORK)/pictures/placed.png
@@ -143,8 +143,8 @@ check-views-bad:
 	grep -q "^view_min_arcs: FAIL: no clocked arc" $(VIEW_CHECK)/bad/min_arcs.log
 	@echo "check_views rejects the bad cases"
 
-# timing ECO on the routed database, in five rounds as the flow variants
-# eco to eco5: each round reads the database and the parasitics that
+# timing ECO on the routed database, in six rounds as the flow variants
+# eco to eco6: each round reads the database and the parasitics that
 # the round before extracted, repairs, reroutes what it changed and extracts
 # again (flow/eco.tcl). A round's reroute moves the slack of the nets it
 # touches, so the next round repairs on the extracted result. The final
@@ -156,6 +156,7 @@ ECO_ODB_2 = $(subst %s,results,$(ECO_WORK))/eco2/6_1_fill.odb
 ECO_ODB_3 = $(subst %s,results,$(ECO_WORK))/eco3/6_1_fill.odb
 ECO_ODB_4 = $(subst %s,results,$(ECO_WORK))/eco4/6_1_fill.odb
 ECO_ODB_5 = $(subst %s,results,$(ECO_WORK))/eco5/6_1_fill.odb
+ECO_ODB_6 = $(subst %s,results,$(ECO_WORK))/eco6/6_1_fill.odb
 
 # $(1) variant, $(2) database, $(3) SPEF prefix of its slow and fast corners, $(4) router report
 eco_round = $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
@@ -179,14 +180,21 @@ $(ECO_ODB_4): $(ECO_ODB_3)
 	  ECO_EXTRACTED_FIXES=1 SETUP_SLACK_MARGIN=0.5
 
 # Round 4's reroute moved a load of u_stream.wr_data[31], whose new route
-# took antenna diodes up to a fanout of 9, so the last round is run twice.
+# took five antenna diodes to a fanout of 10, so the last round is run twice.
 $(ECO_ODB_5): $(ECO_ODB_4)
 	$(call eco_round,eco5,$(ECO_ODB_4),$(subst %s,objects,$(ECO_WORK))/eco4/eco_,$(subst %s,reports,$(ECO_WORK))/eco4/eco_route_drc.rpt) \
 	  ECO_EXTRACTED_FIXES=1 SETUP_SLACK_MARGIN=0.5
 
+# Sign-off read round 5's u_buffer.u_sb0.addr_q[2] at 300.4 fF against a
+# 300 fF limit that the flow's extraction met, so round 6 repairs to 95% of
+# the slew and capacitance limits.
+$(ECO_ODB_6): $(ECO_ODB_5)
+	$(call eco_round,eco6,$(ECO_ODB_5),$(subst %s,objects,$(ECO_WORK))/eco5/eco_,$(subst %s,reports,$(ECO_WORK))/eco5/eco_route_drc.rpt) \
+	  ECO_EXTRACTED_FIXES=1 SETUP_SLACK_MARGIN=0.5 ECO_DESIGN_MARGIN=5
+
 .PHONY: eco eco-report
 eco: final
-	$(MAKE) --no-print-directory $(ECO_ODB_5)
+	$(MAKE) --no-print-directory $(ECO_ODB_6)
 	$(MAKE) --no-print-directory eco-report
 
 eco-report:

@@ -90,7 +90,14 @@ if { [info exists ::env(ECO_EXTRACTED_FIXES)] && $::env(ECO_EXTRACTED_FIXES) } {
 # guide of a net whose cell was moved reaches 2 of its 3 pins).
 grt::have_routes
 est::set_parasitics_src placement
-repair_design -match_cell_footprint
+# The last round keeps a margin under the limits, since sign-off's extraction
+# read one SRAM address register at 300.4 fF against its 300 fF where the
+# flow's read it within (round 5 of the clean-checkout pass).
+set design_margins {}
+if { [info exists ::env(ECO_DESIGN_MARGIN)] } {
+  set design_margins [list -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)]
+}
+repair_design -match_cell_footprint {*}$design_margins
 psync_hold_scan_controls 1
 # what repair_design left: clock pins over 0.15 ns at slow (sign-off's
 # limit is 150 ps at typ), and slew, capacitance and fanout at slow

@@ -1,0 +1,90 @@
+Clean-checkout pass
+===================
+
+``make signoff`` was started at 17:39 in a fresh clone of commit 5c921ae
+("Clock tree: the tree builder's double-spacing rule is taken off"), with
+an empty build folder and NUM_CORES 12. The build folder is
+/var/cache/psync-rel, linked as build/.
+
+While it ran, later commits were pulled into the same tree before the stage
+that reads them: the views' earliest-arrival arcs and derated constraint
+arcs, the clone report's trace through repair buffers, the integration
+figures, the testbench's wait-state check, ``--record`` in the sign-off
+step, and ECO rounds 4 and 5. None of them touches what the stages already
+run had read (RTL, SDC, flow configuration, hooks). Rounds 4 and 5 are
+switched on by ECO_EXTRACTED_FIXES in flow/eco.tcl, which rounds 1 to 3 do
+not set. Since the Makefile judges a round by file dates, flow/eco.tcl was
+given back its checkout date after each pull, so that rounds 1 to 3 were not
+run again for a change that does not reach them.
+
+Stages
+------
+
+============================ ========== ==================================================
+stage                        wall time  result
+============================ ========== ==================================================
+synthesis                    0:52       43,673 cells after synthesis
+floorplan                    0:28       52% at the frozen outline
+placement                    9:40       with scan stitching and replication
+clock tree                   2:51       setup +0.113, hold +0.100 ns (flow, fast)
+global route                 8:25       0 overflow; setup +0.093, hold -0.273 ns at fast
+detailed route               43:21      0 violations at iteration 5 of the first route
+                                        (24:36), then antenna repair and reroutes
+fill and final report        5:25       setup -0.438 ns, hold -0.043 ns (flow)
+ECO round 1                  ~30        276 cells added; setup +0.040, hold -0.069 ns
+ECO round 2                  ~17        56 cells added; setup +0.046, hold +0.082 ns
+ECO round 3                  ~30        15 cells added; setup +0.104, hold +0.083 ns
+report and GDS of round 3    ~5
+views and own checks         ~9         stage report and view check fail (below)
+sign-off on round 3          ~30        SIGNOFF FAIL: electrical (4 items), record
+ECO round 4                  ~18        11 cells added, 9 resized; setup +0.579,
+                                        hold +0.082 ns; fanout 10 on one net
+ECO round 5                  tbd
+views, checks, sign-off      tbd
+============================ ========== ==================================================
+
+Times are minutes:seconds from the flow's logs, and minutes (~) from file
+dates where the flow writes no elapsed time. The first route converged,
+unlike the first clean-checkout pass (runs/eco_rounds.rst), which had sat
+at three markers on the tree's double-spacing nets from iteration 16 on.
+
+Round 3's database
+------------------
+
+The whole sign-off run on it passed 28 checks, drc (main rules, 30 min) and
+lvs among them, and failed electrical and record. Record fails whenever the
+figures change, and ``make signoff`` now writes them with ``--record``.
+Electrical failed on four pins:
+
+================================================= ====== ======== ====================================
+pin                                               kind   figure   cause
+================================================= ====== ======== ====================================
+u_metric_store.u_store.u_macro/A_DIN[25]          slew   0.63 ns  buf_1 (place17087) 285 um away
+u_metric_store.u_store.u_macro/A_MEN              slew   0.60 ns  buf_1 (place16516) 250 um away
+fanout20524/X                                     fanout 12       seven antenna diodes on the net
+u_stream.wr_data[32]$_DFF_P_/Q                    fanout 10       five antenna diodes on the net
+================================================= ====== ======== ====================================
+
+repair_design in each round buffered the two SRAM nets by its placement
+estimate, which read them within the limit, so the targeted fixes, which
+ran after it, never saw them. The diodes come from the antenna repair after
+each round's reroute and count as loads against the Liberty fanout limit
+of 8. Rounds 4 and 5 therefore run the targeted fixes first on the
+extracted parasitics, where a fanout violation moves the far half of the
+net's loads, diodes included, behind a buf_4.
+
+The project's own checks on round 3's database: scan flush, clone report,
+clock report and four-state check passed. The stage report failed with a
+spread of 4.031 ns on the metric path (+6, u_metric.metric[2] to
+u_survivor.entry_metric[7], 8.894 ns at 0.350 ns of slack, against +4 at
+4.864 ns), so rounds 4 and 5 repair setup to 0.5 ns, which reaches 41
+endpoints. The view check failed on scan_in[2] and scan_in[6], whose
+earliest allowed arrival was 0.250 and 0.263 ns earlier in the slow view
+than in the flat block. The model's setup and hold arcs carry no derating,
+and a top's derates reach only delay arcs, so make views now adds to each
+input's setup and hold arcs what the SDC's derates take from its window in
+the flat block.
+
+Round 4 met slew and capacitance, and buffered both fanout nets, but its
+reroute moved a load of u_stream.wr_data[31], whose new route took five
+diodes to a fanout of 10. Round 5 repeats round 4.
