@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 PLACED ?= $(FLOW_RESULTS)/3_place.odb
 
 # the routed database that the views, checks and sign-off read: the last timing ECO round's
-FINAL_VARIANT ?= eco6
+FINAL_VARIANT ?= eco7
 FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/psync/$(FINAL_VARIANT)
 
 PICTURE = $(FLOW_WORK)/pictures/placed.png
@@ -143,8 +143,8 @@ check-views-bad:
 	grep -q "^view_min_arcs: FAIL: no clocked arc" $(VIEW_CHECK)/bad/min_arcs.log
 	@echo "check_views rejects the bad cases"
 
-# timing ECO on the routed database, in six rounds as the flow variants
-# eco to eco6: each round reads the database and the parasitics that
+# timing ECO on the routed database, in seven rounds as the flow variants
+# eco to eco7: each round reads the database and the parasitics that
 # the round before extracted, repairs, reroutes what it changed and extracts
 # again (flow/eco.tcl). A round's reroute moves the slack of the nets it
 # touches, so the next round repairs on the extracted result. The final
@@ -157,6 +157,7 @@ ECO_ODB_3 = $(subst %s,results,$(ECO_WORK))/eco3/6_1_fill.odb
 ECO_ODB_4 = $(subst %s,results,$(ECO_WORK))/eco4/6_1_fill.odb
 ECO_ODB_5 = $(subst %s,results,$(ECO_WORK))/eco5/6_1_fill.odb
 ECO_ODB_6 = $(subst %s,results,$(ECO_WORK))/eco6/6_1_fill.odb
+ECO_ODB_7 = $(subst %s,results,$(ECO_WORK))/eco7/6_1_fill.odb
 
 # $(1) variant, $(2) database, $(3) SPEF prefix of its slow and fast corners, $(4) router report
 eco_round = $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
@@ -192,9 +193,17 @@ $(ECO_ODB_6): $(ECO_ODB_5)
 	$(call eco_round,eco6,$(ECO_ODB_5),$(subst %s,objects,$(ECO_WORK))/eco5/eco_,$(subst %s,reports,$(ECO_WORK))/eco5/eco_route_drc.rpt) \
 	  ECO_EXTRACTED_FIXES=1 SETUP_SLACK_MARGIN=0.5 ECO_DESIGN_MARGIN=5
 
+# Round 6's margin did not reach u_buffer.u_sb0.addr_q[2], whose scan load
+# lies 700 um away (300.44 fF at sign-off in both runs), and which the
+# flow's extraction of round 6 reads just over; round 7 buffers it at the
+# driver from that extraction.
+$(ECO_ODB_7): $(ECO_ODB_6)
+	$(call eco_round,eco7,$(ECO_ODB_6),$(subst %s,objects,$(ECO_WORK))/eco6/eco_,$(subst %s,reports,$(ECO_WORK))/eco6/eco_route_drc.rpt) \
+	  ECO_EXTRACTED_FIXES=1 SETUP_SLACK_MARGIN=0.5 ECO_DESIGN_MARGIN=5
+
 .PHONY: eco eco-report
 eco: final
-	$(MAKE) --no-print-directory $(ECO_ODB_6)
+	$(MAKE) --no-print-directory $(ECO_ODB_7)
 	$(MAKE) --no-print-directory eco-report
 
 eco-report:
@@ -323,8 +332,8 @@ integration-figures-bad:
 
 # every result from a clean checkout to GDS and the hand-off views, the
 # project's own checks on the final database, then the sign-off run, whose
-# verdict ends the target. The run records its figures in runs/signoff.csv,
-# so that a release run on the same database compares against them.
+# verdict ends the target. The run applies the release bars and records its
+# figures in runs/signoff.csv.
 .PHONY: signoff
 signoff: eco
 	$(MAKE) --no-print-directory views
@@ -335,6 +344,6 @@ signoff: eco
 	    || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(VIEWS)/psync.v || failed="$$failed xcheck"; \
-	signoff run signoff/psync.toml -j $(NUM_CORES) --record --out build/signoff/psync || failed="$$failed signoff"; \
+	signoff run signoff/psync.toml -j $(NUM_CORES) --release --record --out build/signoff/psync || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory integration-figures INTEGRATION_DB=$(FINAL_RESULTS)/6_final.odb || failed="$$failed integration-figures"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

@@ -39,8 +39,16 @@ views and own checks         ~9         stage report and view check fail (below)
 sign-off on round 3          ~30        SIGNOFF FAIL: electrical (4 items), record
 ECO round 4                  ~18        11 cells added, 9 resized; setup +0.579,
                                         hold +0.082 ns; fanout 10 on one net
-ECO round 5                  tbd
-views, checks, sign-off      tbd
+ECO round 5                  ~10        2 cells added; setup +0.579, hold +0.082 ns;
+                                        the flow reads no electrical miss
+report, GDS, views, checks   ~25        all own checks pass
+sign-off on round 5          stopped    electrical failed 2 items, one pin at
+                                        300.4 fF against 300 fF (below); the run
+                                        was stopped after 22 of its checks
+ECO round 6                  ~19        7 cells added; setup +0.580, hold +0.083 ns
+report and GDS of round 6    tbd
+views and own checks         tbd
+sign-off on round 6          tbd
 ============================ ========== ==================================================
 
 Times are minutes:seconds from the flow's logs, and minutes (~) from file
@@ -88,3 +96,14 @@ the flat block.
 Round 4 met slew and capacitance, and buffered both fanout nets, but its
 reroute moved a load of u_stream.wr_data[31], whose new route took five
 diodes to a fanout of 10. Round 5 repeats round 4.
+
+Round 5 met every limit by the flow's extraction, and the project's own
+checks passed on it: scan flush (8 chains, 4,687 flops, 1 lockup latch),
+clone report (1,137 registers, at most 8 lanes, 35 copies), clock report,
+stage report (3.182 ns correlation, 3.388 ns metric), view check and
+four-state check. Sign-off's electrical check read
+u_buffer.u_sb0.addr_q[2]$_DFFE_PP_/Q at 300.443 fF against its 300 fF limit
+at slow in both modes, where the flow's extraction had it just inside. Round
+6 repairs with a 5% margin under the slew and capacitance limits, which
+found 18 nets over 95% of their capacitance limit and one over 95% of its
+slew limit, and buffered them with 7 cells.

@@ -78,9 +78,9 @@ KLayout and Python 3.
 | `make ci` | the test command: model self-checks, regenerated cases, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan, stage and four-state checks |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages into build/flow |
 | `make cts`, `make route`, `make final` | the later stages into build/flow |
-| `make eco` | the timing ECO on the routed database in six rounds, flow variants eco to eco6 |
+| `make eco` | the timing ECO on the routed database in seven rounds, flow variants eco to eco7 |
 | `make views` | the hand-off views of the last ECO round's database into build/views |
-| `make signoff` | everything to GDS, the ECO and views, the project's own checks on the final database, then `signoff run --record` and the integration figures; names every check that failed |
+| `make signoff` | everything to GDS, the ECO and views, the project's own checks on the final database, then `signoff run --release --record` and the integration figures; names every check that failed |
 | `make xcheck` | four-state reset check in Icarus |
 | `make scan-flush`, `make check-clones`, `make clock-report`, `make stage-report` | scan flush through all eight chains, lane copies (runs/clones.rst), clock insertion and skew, stage spread, on CHECK_DB |
 | `make check-views` | reads the hand-off views back and compares their port timing with the flat block |
