@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 PLACED ?= $(FLOW_RESULTS)/3_place.odb
 
 # the routed database that the views, checks and sign-off read: the last timing ECO round's
-FINAL_VARIANT ?= eco7
+FINAL_VARIANT ?= eco8
 FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/psync/$(FINAL_VARIANT)
 
 PICTURE = $(FLOW_WORK)/pictures/placed.png
@@ -143,8 +143,8 @@ check-views-bad:
 	grep -q "^view_min_arcs: FAIL: no clocked arc" $(VIEW_CHECK)/bad/min_arcs.log
 	@echo "check_views rejects the bad cases"
 
-# timing ECO on the routed database, in seven rounds as the flow variants
-# eco to eco7: each round reads the database and the parasitics that
+# timing ECO on the routed database, in eight rounds as the flow variants
+# eco to eco8: each round reads the database and the parasitics that
 # the round before extracted, repairs, reroutes what it changed and extracts
 # again (flow/eco.tcl). A round's reroute moves the slack of the nets it
 # touches, so the next round repairs on the extracted result. The final
@@ -158,6 +158,7 @@ ECO_ODB_4 = $(subst %s,results,$(ECO_WORK))/eco4/6_1_fill.odb
 ECO_ODB_5 = $(subst %s,results,$(ECO_WORK))/eco5/6_1_fill.odb
 ECO_ODB_6 = $(subst %s,results,$(ECO_WORK))/eco6/6_1_fill.odb
 ECO_ODB_7 = $(subst %s,results,$(ECO_WORK))/eco7/6_1_fill.odb
+ECO_ODB_8 = $(subst %s,results,$(ECO_WORK))/eco8/6_1_fill.odb
 
 # $(1) variant, $(2) database, $(3) SPEF prefix of its slow and fast corners, $(4) router report
 eco_round = $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
@@ -201,9 +202,15 @@ $(ECO_ODB_7): $(ECO_ODB_6)
 	$(call eco_round,eco7,$(ECO_ODB_6),$(subst %s,objects,$(ECO_WORK))/eco6/eco_,$(subst %s,reports,$(ECO_WORK))/eco6/eco_route_drc.rpt) \
 	  ECO_EXTRACTED_FIXES=1 SETUP_SLACK_MARGIN=0.5 ECO_DESIGN_MARGIN=5
 
+# Round 7's session read that net inside its limit after all, so round 8
+# names it.
+$(ECO_ODB_8): $(ECO_ODB_7)
+	$(call eco_round,eco8,$(ECO_ODB_7),$(subst %s,objects,$(ECO_WORK))/eco7/eco_,$(subst %s,reports,$(ECO_WORK))/eco7/eco_route_drc.rpt) \
+	  ECO_EXTRACTED_FIXES=1 SETUP_SLACK_MARGIN=0.5 ECO_DESIGN_MARGIN=5 'ECO_BUFFER_NETS=u_buffer.u_sb0.addr_q[2]'
+
 .PHONY: eco eco-report
 eco: final
-	$(MAKE) --no-print-directory $(ECO_ODB_7)
+	$(MAKE) --no-print-directory $(ECO_ODB_8)
 	$(MAKE) --no-print-directory eco-report
 
 eco-report:

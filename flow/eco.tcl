@@ -83,6 +83,24 @@ if { [info exists ::env(ECO_EXTRACTED_FIXES)] && $::env(ECO_EXTRACTED_FIXES) } {
   puts "eco: [psync_fix_electrical] nets buffered on extracted parasitics"
 }
 
+# nets that sign-off reads over a limit by less than the two extractions
+# differ, named in the Makefile, get a buf_4 at their driver
+if { [info exists ::env(ECO_BUFFER_NETS)] } {
+  foreach name $::env(ECO_BUFFER_NETS) {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      set net [sta::sta_to_db_net [get_nets $name]]
+    }
+    set driver [psync_net_driver $net]
+    if { $driver eq "NULL" } {
+      error "eco: net $name has no driver"
+    }
+    lassign [psync_pin_xy $driver] x y
+    psync_buffer_loads $net {} sg13g2_buf_4 $x $y
+    puts "eco: net $name buffered at its driver by psync_eco_buf_$::psync_fix_count"
+  }
+}
+
 # repair on extracted parasitics
 # Nets that repair changes get estimates from their placement, and the rest
 # keep their extracted networks. Estimates from the stored global routes

@@ -46,9 +46,12 @@ sign-off on round 5          stopped    electrical failed 2 items, one pin at
                                         300.4 fF against 300 fF (below); the run
                                         was stopped after 22 of its checks
 ECO round 6                  ~19        7 cells added; setup +0.580, hold +0.083 ns
-report and GDS of round 6    tbd
-views and own checks         tbd
-sign-off on round 6          tbd
+report, GDS, views, checks   ~15        all own checks pass (metric spread 3.386 ns)
+sign-off on round 6          stopped    electrical failed on the same pin at the same
+                                        300.443 fF; stopped after 22 checks
+ECO round 7                  tbd
+report, GDS, views, checks   tbd
+sign-off on round 7          tbd
 ============================ ========== ==================================================
 
 Times are minutes:seconds from the flow's logs, and minutes (~) from file
@@ -107,3 +110,9 @@ at slow in both modes, where the flow's extraction had it just inside. Round
 6 repairs with a 5% margin under the slew and capacitance limits, which
 found 18 nets over 95% of their capacitance limit and one over 95% of its
 slew limit, and buffered them with 7 cells.
+
+Round 6's margin did not reach that pin. Its net has three loads, an
+inverter and a hold buffer beside the register and the scan input of
+u_product.prev_q1_q[7] 700 um away, and the flow's extraction of round 6
+reads it at the limit (slack -0.00 pF). Round 7 runs the targeted fix on
+that extraction, which puts a buf_4 at the driver.
