@@ -49,9 +49,12 @@ ECO round 6                  ~19        7 cells added; setup +0.580, hold +0.083
 report, GDS, views, checks   ~15        all own checks pass (metric spread 3.386 ns)
 sign-off on round 6          stopped    electrical failed on the same pin at the same
                                         300.443 fF; stopped after 22 checks
-ECO round 7                  tbd
-report, GDS, views, checks   tbd
-sign-off on round 7          tbd
+ECO round 7                  ~12        no change: the extracted-parasitics fix read
+                                        the pin inside its limit in that session
+ECO round 8                  ~10        the net buffered at its driver by name (1 cell);
+                                        setup +0.580, hold +0.083 ns
+report, GDS, views, checks   ~19        all own checks pass (below)
+sign-off on round 8          ~31        see below
 ============================ ========== ==================================================
 
 Times are minutes:seconds from the flow's logs, and minutes (~) from file
@@ -114,5 +117,36 @@ slew limit, and buffered them with 7 cells.
 Round 6's margin did not reach that pin. Its net has three loads, an
 inverter and a hold buffer beside the register and the scan input of
 u_product.prev_q1_q[7] 700 um away, and the flow's extraction of round 6
-reads it at the limit (slack -0.00 pF). Round 7 runs the targeted fix on
-that extraction, which puts a buf_4 at the driver.
+reads it at the limit (slack -0.00 pF) in a session of its own. Round 7
+ran the targeted fix on that extraction, but in the ECO's session, with
+both corners loaded, the pin read inside its limit and nothing changed.
+Round 8 names the net in the Makefile (ECO_BUFFER_NETS), and flow/eco.tcl
+puts a buf_4 at its driver.
+
+Round 8's database
+------------------
+
+The project's own checks on it, run by ``make signoff``: scan flush passes
+(8 chains of 585 or 586 flops, 4,687 flops, 1 lockup latch), the clone
+report passes (1,137 registers, at most 8 lanes, 35 copies; runs/clones.rst),
+the clock report passes at slow and fast, the stage report passes with
+spreads of 3.203 ns (correlation) and 3.386 ns (metric) against 4.0 ns
+(runs/stage_report.rst), the view check passes at slow and fast, and the
+four-state check passes on the final netlist. The flow's final report reads
+setup +0.580 ns and hold +0.272 ns at slow and hold +0.083 ns at fast in
+mode func.
+
+The sign-off step of ``make signoff`` at commit 8cb65a8 asked for
+``--release --record`` in one run, which signoff refuses ("SIGNOFF ERROR:
+CI and releases compare figures with the record; write it in a run of your
+own"). The Makefile now asks for ``--record`` alone, and the record run was
+started by hand with the command that ``make signoff`` now gives
+(``signoff run signoff/psync.toml -j 12 --record --out build/signoff/psync``),
+followed by ``make integration-figures``.
+
+Measured parts of an uninterrupted ``make signoff`` at 12 threads: synthesis
+to the end of round 3 2 h 26 min, rounds 4 to 8 about 1 h 10 min, report,
+GDS, views and checks about 15 min, and the sign-off run about 30 min: about
+4 h 20 min in all, within the five hours that the target allows. Round 7
+changes nothing on this database but stays in the sequence, since a rebuild
+must repeat the rounds that made it.

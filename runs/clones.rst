@@ -1,9 +1,9 @@
 Lane loads of replicated registers
 ==================================
 
-Database ``build/flow/results/ihp-sg13g2/psync/eco3/6_final.odb``, written 2026-12-24 16:03
-(md5 149c40b6b664).
-Checked by scripts/check_clones.tcl at commit 67797a7 with local changes.
+Database ``build/flow/results/ihp-sg13g2/psync/eco8/6_final.odb``, written 2026-12-24 22:33
+(md5 2ff0cb4474df).
+Checked by scripts/check_clones.tcl at commit 8cb65a8.
 The lane limit is 8.
 
 Lanes of a load
@@ -53,7 +53,7 @@ register                                    lanes lane list loads span um
 ``u_product.prod_i\[2\]$_DFF_P_``           8     0-7       16    723
 ``u_product.prod_i\[2\]$_DFF_P__copy1``     8     8-15      16    743
 ``u_product.prod_i\[3\]$_DFF_P_``           8     0-7       16    726
-``u_product.prod_i\[3\]$_DFF_P__copy1``     8     8-15      17    737
+``u_product.prod_i\[3\]$_DFF_P__copy1``     8     8-15      16    737
 ``u_product.prod_i\[4\]$_DFF_P_``           8     0-7       16    740
 ``u_product.prod_i\[4\]$_DFF_P__copy1``     8     8-15      16    766
 ``u_product.prod_i\[5\]$_DFF_P_``           8     0-7       16    748
@@ -99,11 +99,11 @@ register                                    lanes lane list loads span um
 ``u_product.prod_q\[9\]$_DFF_P_``           8     0-7       16    659
 ``u_product.prod_q\[9\]$_DFF_P__copy1``     8     8-15      16    693
 ``u_sequencer.lane_clear$_DFF_PN0_``        8     8-15      384   1315
-``u_sequencer.lane_clear$_DFF_PN0__copy1``  8     0-7       385   1318
+``u_sequencer.lane_clear$_DFF_PN0__copy1``  8     0-7       385   1315
 ``u_sequencer.lane_step$_DFF_PN0_``         8     0-7       9     125
-``u_sequencer.lane_step$_DFF_PN0__copy1``   8     8-15      9     126
+``u_sequencer.lane_step$_DFF_PN0__copy1``   8     8-15      8     126
 ``u_sequencer.shadow_load$_DFF_PN0_``       8     8-15      16    429
-``u_sequencer.shadow_load$_DFF_PN0__copy1`` 8     0-7       8     364
+``u_sequencer.shadow_load$_DFF_PN0__copy1`` 8     0-7       11    364
 =========================================== ===== ========= ===== =======
 
 Other registers
@@ -146,12 +146,12 @@ nearest cell of its own lane that drives it (x plus y, um).
 ============================================== ==== ===== ============ =================== ======== ======= ========== =========
 register                                       lane loads lanes before merged with         loads um lane um outside um driver um
 ============================================== ==== ===== ============ =================== ======== ======= ========== =========
-``u_sequencer.drain_select\[0\]$_DFFE_PN0P_``  0    48    11           1-4,6-8,11,13-14    887      853     108        186
+``u_sequencer.drain_select\[0\]$_DFFE_PN0P_``  0    48    11           1-4,6-8,11,13-14    887      851     108        186
 ``u_sequencer.drain_select\[10\]$_DFFE_PN0P_`` 10   48    10           1-3,5-8,14-15       846      814     94         148
 ``u_sequencer.drain_select\[11\]$_DFFE_PN0P_`` 11   48    9            0,2-3,5,8-9,12,14   891      991     8          183
 ``u_sequencer.drain_select\[12\]$_DFFE_PN0P_`` 12   48    10           1-3,5,7,9,11,13-14  801      812     111        199
 ``u_sequencer.drain_select\[13\]$_DFFE_PN0P_`` 13   48    9            0-1,3,5-7,9,12      918      845     192        222
-``u_sequencer.drain_select\[14\]$_DFFE_PN0P_`` 14   48    11           0,3-4,7-12,15       831      874     82         179
+``u_sequencer.drain_select\[14\]$_DFFE_PN0P_`` 14   48    11           0,3-4,7-12,15       831      873     83         179
 ``u_sequencer.drain_select\[15\]$_DFFE_PN0P_`` 15   48    10           1,3-4,6-10,14       886      948     4          121
 ``u_sequencer.drain_select\[1\]$_DFFE_PN0P_``  1    48    9            0,2,4,6,10,12-13,15 779      848     34         198
 ``u_sequencer.drain_select\[2\]$_DFFE_PN0P_``  2    48    8            0-1,3,9-12          881      854     128        226
@@ -186,17 +186,17 @@ stands between):
   0    2     _42314_    sg13g2_a221oi_1    764.2   655.8       0      28      28
   0    11    _42205_    sg13g2_a221oi_1    794.9   606.7       0      77      14
   0    3     _42168_    sg13g2_a221oi_1    812.6   644.5       0      85       7
-  0    4     _42223_    sg13g2_a221oi_1   1034.4   599.1       0     186      12
+  0    4     _42223_    sg13g2_a221oi_1   1034.4   599.1       0     186       9
   0    8     _41513_    sg13g2_a221oi_1   1196.6   553.8     108     171      17
   0    7     _42559_    sg13g2_a221oi_1    846.2   878.9       0     157      12
-  0    14    _42663_    sg13g2_a221oi_1    952.3   924.2      30     135     172
+  0    14    _42663_    sg13g2_a221oi_1    952.3   924.2      30     135      -1
   0    1     _41839_    sg13g2_a221oi_1    949.4   780.6       0      18      10
   0    11    _42002_    sg13g2_a221oi_1   1168.8   867.5      81      84      70
-  0    6     _41789_    sg13g2_a221oi_1   1085.8   765.5       0      43     146
+  0    6     _41789_    sg13g2_a221oi_1   1085.8   765.5       0      47     146
   0    4     _41751_    sg13g2_a221oi_1   1049.8   754.1       0      12     181
   10   8     _41793_    sg13g2_a221oi_1   1322.4   761.7       0      25      22
   10   6     _42659_    sg13g2_a221oi_1    978.7   935.5      58     106      34
-  10   3     _42614_    sg13g2_a221oi_1    942.7   958.2      94     128     115
+  10   3     _42614_    sg13g2_a221oi_1    942.7   958.2      94     124     115
   10   2     _42547_    sg13g2_a221oi_1    977.8   912.9      59      79     177
   10   3     _42459_    sg13g2_a221oi_1    984.5   810.8      52     132     178
   10   6     _42400_    sg13g2_a221oi_1   1073.8   746.5       0      44      28
@@ -212,29 +212,29 @@ stands between):
   10   15    _42213_    sg13g2_a221oi_1   1128.5   599.1       0      65     121
   10   5     _42160_    sg13g2_a221oi_1   1027.7   621.8       9     148      25
   10   15    _41450_    sg13g2_a221oi_1   1230.2   531.1       0     119      27
-  10   3     _41338_    sg13g2_a221oi_1   1209.6   516.0       0     142      67
+  10   3     _41338_    sg13g2_a221oi_1   1209.6   516.0       0     142      65
   10   2     _41165_    sg13g2_a221oi_1   1225.4   542.4       0      82     213
   10   6     _41733_    sg13g2_a221oi_1   1277.3   723.9       0      51      20
   11   0     _42002_    sg13g2_a221oi_1   1168.8   867.5       0      70      84
   11   2     _41901_    sg13g2_a221oi_1   1165.9   825.9       0      10      69
   11   9     _41874_    sg13g2_a221oi_1   1229.3   803.2       8      12      31
-  11   8     _41256_    sg13g2_a221oi_1   1199.0   519.8       0      12      -1
+  11   8     _41256_    sg13g2_a221oi_1   1199.0   519.8       0      12      39
   11   5     _42640_    sg13g2_a221oi_1    880.8   950.7       0      44      33
   11   8     _42604_    sg13g2_a221oi_1    949.0   962.0       0     183      18
   11   2     _42584_    sg13g2_a221oi_1    788.2   916.6       0      43      81
   11   3     _42551_    sg13g2_a221oi_1    840.5   943.1       0      73       9
-  11   12    _42529_    sg13g2_a221oi_1    850.1   841.0       0      32      98
+  11   12    _42529_    sg13g2_a221oi_1    848.6   841.0       0      31      96
   11   0     _42205_    sg13g2_a221oi_1    794.9   606.7       0      14      77
-  11   14    _42081_    sg13g2_a221oi_1   1117.9   587.8       0     151      77
+  11   14    _42081_    sg13g2_a221oi_1   1117.9   587.8       0     151      -1
   11   5     _41649_    sg13g2_a221oi_1   1172.6   671.0       0      12      20
   12   3     _41179_    sg13g2_a221oi_1   1188.0   553.8     111     195      92
-  12   7     _42073_    sg13g2_a221oi_1    835.7   568.9       0     107      19
+  12   7     _42073_    sg13g2_a221oi_1    835.7   568.9       0     107      21
   12   9     _42232_    sg13g2_a221oi_1    968.6   587.8       0     139      32
   12   13    _41321_    sg13g2_a221oi_1   1009.0   512.2       0      33     165
   12   2     _41262_    sg13g2_a221oi_1   1033.4   519.8       0      52      11
   12   5     _42723_    sg13g2_a221oi_1    855.4   894.0       0      48       8
   12   1     _42588_    sg13g2_a221oi_1    835.7   875.1       0      54      61
-  12   11    _42529_    sg13g2_a221oi_1    850.1   841.0       0      98      32
+  12   11    _42529_    sg13g2_a221oi_1    848.6   841.0       0      96      31
   12   2     _42433_    sg13g2_a221oi_1    862.1   765.5       0      31      71
   12   9     _42369_    sg13g2_a221oi_1    969.1   708.8       0     199      41
   12   14    _42351_    sg13g2_a221oi_1    988.8   689.9       0     148     166
@@ -250,26 +250,26 @@ stands between):
   13   5     _41721_    sg13g2_a221oi_1   1095.4   727.6      12      16      23
   13   3     _42085_    sg13g2_a221oi_1    848.2   576.5       0     131      16
   13   6     _41640_    sg13g2_a221oi_1   1274.9   674.7     192     205      11
-  14   0     _42663_    sg13g2_a221oi_1    952.3   924.2      81     172     135
-  14   15    _42636_    sg13g2_a221oi_1    951.4   954.5      82     112      22
-  14   4     _42497_    sg13g2_a221oi_1   1024.8   878.9       8      94      11
-  14   8     _42463_    sg13g2_a221oi_1    981.6   814.6      51     133       9
-  14   8     _42410_    sg13g2_a221oi_1    981.6   735.2      51      58       7
+  14   0     _42663_    sg13g2_a221oi_1    952.3   924.2      82      -1     135
+  14   15    _42636_    sg13g2_a221oi_1    951.4   954.5      83     112      22
+  14   4     _42497_    sg13g2_a221oi_1   1024.8   878.9      10      94      11
+  14   8     _42463_    sg13g2_a221oi_1    981.6   814.6      53     133       9
+  14   8     _42410_    sg13g2_a221oi_1    981.6   735.2      53      58       7
   14   10    _42377_    sg13g2_a221oi_1   1095.4   712.5       0      36      18
-  14   12    _42351_    sg13g2_a221oi_1    988.8   689.9      44     166     148
+  14   12    _42351_    sg13g2_a221oi_1    988.8   689.9      46     166     148
   14   9     _41757_    sg13g2_a221oi_1   1274.4   746.5       0      90       6
   14   10    _41554_    sg13g2_a221oi_1   1319.5   599.1       0      69      23
   14   8     _41311_    sg13g2_a221oi_1   1315.7   534.9       0      84      11
-  14   11    _42081_    sg13g2_a221oi_1   1117.9   587.8       0      77     151
+  14   11    _42081_    sg13g2_a221oi_1   1117.9   587.8       0      -1     151
   14   9     _41503_    sg13g2_a221oi_1   1239.4   557.5       0     156      11
   14   9     _41454_    sg13g2_a221oi_1   1239.4   531.1       0     179      66
   14   7     _41329_    sg13g2_a221oi_1   1208.2   527.3       0     167      27
-  14   3     _41249_    sg13g2_a221oi_1   1211.0   523.5       0     162      90
+  14   3     _41249_    sg13g2_a221oi_1   1211.0   523.5       0     162      80
   14   7     _41725_    sg13g2_a221oi_1   1192.8   712.5       0      28      48
-  15   4     _42669_    sg13g2_a221oi_1    943.7   954.5       0      34      27
+  15   4     _42669_    sg13g2_a221oi_1    943.7   954.5       0      31      27
   15   14    _42636_    sg13g2_a221oi_1    951.4   954.5       0      22     112
   15   3     _42501_    sg13g2_a221oi_1    898.1   882.6       0      17      65
-  15   3     _42441_    sg13g2_a221oi_1    841.4   765.5       0      20      15
+  15   3     _42441_    sg13g2_a221oi_1    841.4   765.5       0      20      14
   15   4     _42404_    sg13g2_a221oi_1    950.9   742.8       0      52      36
   15   6     _42373_    sg13g2_a221oi_1    965.3   708.8       0      60      84
   15   4     _41990_    sg13g2_a221oi_1   1267.7   871.3       4      18      40
@@ -301,29 +301,29 @@ stands between):
   2    11    _41901_    sg13g2_a221oi_1   1165.9   825.9      69      69      10
   2    12    _42433_    sg13g2_a221oi_1    862.1   765.5       0      71      31
   2    1     _41334_    sg13g2_a221oi_1   1061.3   512.2       0      24      64
-  2    3     _41288_    sg13g2_a221oi_1   1072.3   512.2       0      22      26
+  2    3     _41288_    sg13g2_a221oi_1   1072.3   512.2       0      24      26
   2    12    _41262_    sg13g2_a221oi_1   1033.4   519.8       0      11      52
   2    3     _41546_    sg13g2_a221oi_1   1134.7   606.7      37      90      31
   2    10    _41165_    sg13g2_a221oi_1   1225.4   542.4     128     213      82
-  3    10    _42614_    sg13g2_a221oi_1    942.7   958.2       0     115     128
+  3    10    _42614_    sg13g2_a221oi_1    942.7   958.2       0     115     124
   3    11    _42551_    sg13g2_a221oi_1    840.5   943.1       0       9      73
   3    15    _42501_    sg13g2_a221oi_1    898.1   882.6       0      65      17
   3    10    _42459_    sg13g2_a221oi_1    984.5   810.8       0     178     132
-  3    15    _42441_    sg13g2_a221oi_1    841.4   765.5       0      15      20
+  3    15    _42441_    sg13g2_a221oi_1    841.4   765.5       0      14      20
   3    13    _42343_    sg13g2_a221oi_1    851.5   682.3       0      11     150
   3    2     _42217_    sg13g2_a221oi_1    829.0   618.0       0      11     100
   3    0     _42168_    sg13g2_a221oi_1    812.6   644.5       0       7      85
   3    5     _41367_    sg13g2_a221oi_1   1138.1   504.6       0      23      60
-  3    10    _41338_    sg13g2_a221oi_1   1209.6   516.0       4      67     142
-  3    2     _41288_    sg13g2_a221oi_1   1072.3   512.2       0      26      22
-  3    14    _41249_    sg13g2_a221oi_1   1211.0   523.5       5      90     162
+  3    10    _41338_    sg13g2_a221oi_1   1209.6   516.0       4      65     142
+  3    2     _41288_    sg13g2_a221oi_1   1072.3   512.2       0      26      24
+  3    14    _41249_    sg13g2_a221oi_1   1211.0   523.5       5      80     162
   3    13    _42085_    sg13g2_a221oi_1    848.2   576.5       0      16     131
   3    2     _41546_    sg13g2_a221oi_1   1134.7   606.7       0      31      90
   3    8     _41664_    sg13g2_a221oi_1   1223.5   689.9      18      19       9
   3    12    _41179_    sg13g2_a221oi_1   1188.0   553.8       0      92     195
-  4    0     _42223_    sg13g2_a221oi_1   1034.4   599.1       0      12     186
+  4    0     _42223_    sg13g2_a221oi_1   1034.4   599.1       0       9     186
   4    5     _42209_    sg13g2_a221oi_1   1021.0   610.5       0      21     131
-  4    15    _42669_    sg13g2_a221oi_1    943.7   954.5      18      27      34
+  4    15    _42669_    sg13g2_a221oi_1    943.7   954.5      18      27      31
   4    14    _42497_    sg13g2_a221oi_1   1024.8   878.9       0      11      94
   4    9     _42473_    sg13g2_a221oi_1   1011.8   803.2       0      38      10
   4    1     _42632_    sg13g2_a221oi_1    972.5   875.1       0      74     118
@@ -356,7 +356,7 @@ stands between):
   6    7     _42318_    sg13g2_a221oi_1    951.4   663.4      26      35     110
   6    1     _42129_    sg13g2_a221oi_1    976.8   561.3       0      20     170
   6    10    _41508_    sg13g2_a221oi_1   1313.3   542.4       0      46      14
-  6    8     _41564_    sg13g2_a221oi_1   1223.0   610.5       0      82      43
+  6    8     _41564_    sg13g2_a221oi_1   1223.0   610.5       0      79      43
   6    5     _41306_    sg13g2_a221oi_1   1254.7   500.9       0      49      61
   6    1     _41268_    sg13g2_a221oi_1   1213.9   504.6       0     112      68
   6    9     _42077_    sg13g2_a221oi_1   1089.6   565.1       0      38      14
@@ -366,7 +366,7 @@ stands between):
   6    10    _42034_    sg13g2_a221oi_1   1223.5   894.0       0      15      35
   6    5     _41998_    sg13g2_a221oi_1   1164.5   867.5       0      11      15
   6    10    _42400_    sg13g2_a221oi_1   1073.8   746.5       0      28      44
-  6    0     _41789_    sg13g2_a221oi_1   1085.8   765.5       0     146      43
+  6    0     _41789_    sg13g2_a221oi_1   1085.8   765.5       0     146      47
   6    10    _41733_    sg13g2_a221oi_1   1277.3   723.9       0      20      51
   6    13    _41640_    sg13g2_a221oi_1   1274.9   674.7       0      11     205
   7    14    _41329_    sg13g2_a221oi_1   1208.2   527.3       8      27     167
@@ -378,7 +378,7 @@ stands between):
   7    5     _42429_    sg13g2_a221oi_1    927.8   765.5       0     115      12
   7    6     _42318_    sg13g2_a221oi_1    951.4   663.4       0     110      35
   7    10    _42355_    sg13g2_a221oi_1    983.5   701.2       0     150      62
-  7    12    _42073_    sg13g2_a221oi_1    835.7   568.9       0      19     107
+  7    12    _42073_    sg13g2_a221oi_1    835.7   568.9       0      21     107
   8    6     _42644_    sg13g2_a221oi_1    977.8   950.7       0      36      22
   8    11    _42604_    sg13g2_a221oi_1    949.0   962.0       0      18     183
   8    14    _42463_    sg13g2_a221oi_1    981.6   814.6       0       9     133
@@ -390,10 +390,10 @@ stands between):
   8    10    _41793_    sg13g2_a221oi_1   1322.4   761.7      10      22      25
   8    4     _41729_    sg13g2_a221oi_1   1250.9   712.5       0      11      29
   8    3     _41664_    sg13g2_a221oi_1   1223.5   689.9       0       9      19
-  8    6     _41564_    sg13g2_a221oi_1   1223.0   610.5       0      43      82
+  8    6     _41564_    sg13g2_a221oi_1   1223.0   610.5       0      43      79
   8    0     _41513_    sg13g2_a221oi_1   1196.6   553.8       0      17     171
   8    5     _41460_    sg13g2_a221oi_1   1226.4   538.6       0      25      16
-  8    11    _41256_    sg13g2_a221oi_1   1199.0   519.8       0      -1      12
+  8    11    _41256_    sg13g2_a221oi_1   1199.0   519.8       0      39      12
   8    10    _41372_    sg13g2_a221oi_1   1315.2   557.5       2      18       8
   8    9     _41342_    sg13g2_a221oi_1   1317.1   516.0       4      15      33
   8    14    _41311_    sg13g2_a221oi_1   1315.7   534.9       3      11      84
@@ -422,4 +422,4 @@ Result
 
 ::
 
-  check_clones: PASS: 1137 registers drive lane loads, at most 8 lanes each (limit 8), 35 copies (build/flow/results/ihp-sg13g2/psync/eco3/6_final.odb)
+  check_clones: PASS: 1137 registers drive lane loads, at most 8 lanes each (limit 8), 35 copies (build/flow/results/ihp-sg13g2/psync/eco8/6_final.odb)

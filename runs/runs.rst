@@ -35,4 +35,11 @@ ECO round 2         finish        +0.179   0         -0.060   -          0     -
 ECO round 2         sign-off      +0.179   0         -0.060   -          0     -            eco_rounds.rst
 ECO round 3         finish        +0.078   0         +0.059   -          0     2.19         eco_rounds.rst
 ECO round 3         sign-off      +0.078   0         +0.045   -          0     2.19         eco_rounds.rst
+clean checkout 2    clock tree    +0.113   0         +0.100   -          -     -            clean_pass.rst
+clean checkout 2    global route  +0.093   0         -0.273   0          -     -            clean_pass.rst
+clean checkout 2    detail route  -        -         -        -          0     -            clean_pass.rst
+clean checkout 2    finish        -0.438   -0.691    -0.043   -          0     2.18         clean_pass.rst
+clean ECO 1-3       finish        +0.104   0         +0.083   -          0     2.19         clean_pass.rst
+clean ECO 3         sign-off      met      0         met      -          0     2.19         clean_pass.rst
+clean ECO 4-6       finish        +0.580   0         +0.083   -          0     2.19         clean_pass.rst
 =================== ============= ======== ========= ======== ========== ===== ============ ==========================

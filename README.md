@@ -80,7 +80,7 @@ KLayout and Python 3.
 | `make cts`, `make route`, `make final` | the later stages into build/flow |
 | `make eco` | the timing ECO on the routed database in eight rounds, flow variants eco to eco8 |
 | `make views` | the hand-off views of the last ECO round's database into build/views |
-| `make signoff` | everything to GDS, the ECO and views, the project's own checks on the final database, then `signoff run --release --record` and the integration figures; names every check that failed |
+| `make signoff` | everything to GDS, the ECO and views, the project's own checks on the final database, then `signoff run --record` and the integration figures; names every check that failed |
 | `make xcheck` | four-state reset check in Icarus |
 | `make scan-flush`, `make check-clones`, `make clock-report`, `make stage-report` | scan flush through all eight chains, lane copies (runs/clones.rst), clock insertion and skew, stage spread, on CHECK_DB |
 | `make check-views` | reads the hand-off views back and compares their port timing with the flat block |
