@@ -150,3 +150,12 @@ GDS, views and checks about 15 min, and the sign-off run about 30 min: about
 4 h 20 min in all, within the five hours that the target allows. Round 7
 changes nothing on this database but stays in the sequence, since a rebuild
 must repeat the rounds that made it.
+
+The record run gave SIGNOFF PASS at psync: 29 checks passed, among them
+electrical (19 of 19), slack (42 of 42), clocks, drc (main rules), lvs, rtl,
+equiv, mutants, gatesim, power and ir; frozen, rebuilt, levels, faults and
+record had nothing to judge. Figures (runs/signoff.csv): setup slack
++0.5795 ns, hold slack +0.0718 ns, power 18.97 mW, 43,673 cells after
+synthesis, cell area 779,033 um2, die 3.8085e6 um2, wire 3.99 m. A release
+run (signoff run --release --out build/signoff/release) was started on the
+same database afterwards.

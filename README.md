@@ -10,19 +10,20 @@ flat on IHP SG13G2 at 100 MHz with eight SRAM macros.
 
 ![routed layout](runs/routed.png)
 
-**Status: SIGNOFF PASS at psync on the final database (ECO round 3); not a release.** The block is built at the frozen outline
-from the RTL changed since freeze (doc/specification.rst, changes since
-freeze), routed, and taken through three timing ECO rounds on the routed
-database (flow variants eco, eco2 and eco3; records in runs/closure.rst and
-runs/eco_rounds.rst). The whole sign-off run on the last round's database
-gives SIGNOFF PASS: 29 checks pass (record is not applicable in a run that writes it), among them slack, electrical, clocks, drc (main rules), lvs, rtl, equiv, mutants, gatesim, ir and power (signoff run --record, 29 min 16 s, which wrote runs/signoff.csv). The project's own checks on that database
-pass: the clone report and the view check, which failed there at first,
-pass since commit "Clone report traces a lane back through repair buffers"
-and the views' earliest-arrival arcs (runs/eco_rounds.rst), and
-signoff/pending is empty. `make signoff` has not yet run from a clean
-checkout in one piece: a first clean-checkout pass was stopped in detailed
-routing on three markers on the tree's double-spacing nets (runs/
-eco_rounds.rst); the rule is now taken off after the tree.
+**Status: SIGNOFF PASS at psync on the final database (ECO round 8).**
+`make signoff` ran from a clean checkout of commit 5c921ae with an empty
+build folder at 12 threads, through synthesis, the frozen outline,
+placement, the clock tree, routing and eight timing ECO rounds on the
+routed database (flow variants eco to eco8), the hand-off views and the
+project's own checks, with the later commits up to 8cb65a8 pulled into the
+tree before the stages that read them (runs/clean_pass.rst). Its sign-off
+step asked for --release and --record in one run, which signoff refuses,
+so the record run was started by hand with the command that `make signoff`
+now gives (signoff run --record, 31 min): SIGNOFF PASS, 29 checks passed,
+runs/signoff.csv written. The project's own checks pass on the final
+database, and signoff/pending is empty. The release run (signoff run
+--release) on the same database had not ended when this table was written,
+so no release is tagged yet.
 
 DRC runs the kit's main rules only, as a release of over 10,000 cells does:
 the extra rules had not ended after 2 h 45 min on this die (runs/drc.rst),
@@ -30,35 +31,33 @@ and the density rules are left to the modem top, which fills the die.
 
 ## Targets and results
 
-Figures are from the sign-off run on the database of ECO round 3
-(runs/eco_rounds.rst, flow at commit "ECO in three rounds", sign-off with
-signoff/pending as of commit "Sign-off records", which lands this table)
-unless another run is named.
+Figures are from the sign-off run of `make signoff` on the database of ECO
+round 8 (runs/clean_pass.rst, commit 8cb65a8) unless another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core setup | 100 MHz at slow | +0.078 ns (func, slow) | eco_rounds.rst, sign-off |
-| hold, func and shift | 0 at every corner | +0.045 ns worst | eco_rounds.rst, sign-off |
-| clk_ahb | 50 MHz, asynchronous | met | eco_rounds.rst, sign-off |
+| clk_core setup | 100 MHz at slow | +0.580 ns (func, slow) | clean_pass.rst, sign-off |
+| hold, func and shift | 0 at every corner | +0.072 ns worst | clean_pass.rst, sign-off |
+| clk_ahb | 50 MHz, asynchronous | met | clean_pass.rst, sign-off |
 | search time | 4,600 - 150 x (32 - lanes) cycles | 6,454 at 16 lanes (goal value 4,054) | testbench workload, sign-off bench |
 | forwarded stream | at most 4 cycles, fixed | 3 cycles, every beat checked | testbench, every run |
 | buffer read to lane accumulator | at most 7 cycles | 5 cycles, RTL assertion | testbench, every run |
 | drain to survivor list | at most 8 cycles | 6 cycles, RTL assertion | testbench, every run |
-| stage balance | spread at most 4.0 ns | 3.842 ns correlation, 3.466 ns metric, routed and extracted at slow | eco_rounds.rst, make stage-report |
-| register replication | no register drives more than 8 lanes | passes on ECO round 3's database: 1,137 registers, at most 8 lanes each, 35 copies (a load's lane is now traced back through repair buffers) | runs/clones.rst, make check-clones |
-| cells | about 31,000 | 43,673 cells after synthesis, 4,652 flops; 0.781 mm2 of cells | sign-off |
+| stage balance | spread at most 4.0 ns | 3.203 ns correlation, 3.386 ns metric, routed and extracted at slow | clean_pass.rst, make stage-report |
+| register replication | no register drives more than 8 lanes | 1,137 registers, at most 8 lanes each, 35 copies | runs/clones.rst, make check-clones |
+| cells | about 31,000 | 43,673 cells after synthesis, 4,652 flops; 0.779 mm2 of cells | sign-off |
 | starting utilization | 52% | 52.04% at the floorplan, frozen outline 2,387.52 x 1,595.16 um | closure.rst, check_floorplan |
-| static IR drop | 3% per rail | passes (static, both rails) | sign-off |
-| power at the workload | recorded | 19.01 mW | sign-off |
+| static IR drop | 3% per rail | passes (static, both rails; see runs/integration.rst) | sign-off |
+| power at the workload | recorded | 18.97 mW | sign-off, runs/integration.rst |
 | clock slew | 150 ps at typ | clocks check passes (16 of 16 items) | sign-off |
 | slew, capacitance, fanout | Liberty limits | electrical check passes (19 of 19 items) | sign-off |
-| routing | no DRC, no antenna | router 0 violations, antenna check passes after each round | eco_rounds.rst |
+| routing | no DRC, no antenna | router 0 violations, antenna check passes after each round | clean_pass.rst |
 | DRC and LVS | clean | both pass (main rules; SRAMs as the kit's black boxes) | sign-off |
-| netlist against RTL | rtl and equiv pass | both pass; rtl rests 4 of 17,413 points on 20,000 random cycles | sign-off |
-| four-state reset check | no control output unknown | passes on the final netlist, scan_out included | eco_rounds.rst, make xcheck |
+| netlist against RTL | rtl and equiv pass | both pass | sign-off |
+| four-state reset check | no control output unknown | passes on the final netlist, scan_out included | make xcheck |
 | scan | every chain shifts | 8 chains, 4,687 flops, 1 lockup latch on the final database | make scan-flush |
-| hand-off views | agree with the flat block | pass on ECO round 3's database: LEF, and each Liberty view within 0.25 ns of the flat block on every compared port (earliest-arrival arcs added for ahb_hreadyout and ahb_hresp) | make check-views |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (signoff run --record) | eco_rounds.rst, sign-off |
+| hand-off views | agree with the flat block | LEF, and each Liberty view within 0.25 ns of the flat block on every compared port | make check-views, runs/integration.rst |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (signoff run --record, 31 min) | clean_pass.rst, sign-off |
 
 The function checks' figures come from `make ci`. The SRAM timing rests on
 the kit's Liberty views of the macros, whose fast view is characterized at
