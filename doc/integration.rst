@@ -10,12 +10,13 @@ The figures that move with each build (pin positions, straps, insertion
 delay, power, drop and the views' differences from the flat block) are
 written by ``make integration-figures`` into runs/integration.rst, from the
 final database, the views built from it and the sign-off run on it. The
-figures below are from that record for the release database.
+figures below are from that record for the final database (ECO round 8
+of the clean-checkout pass, runs/clean_pass.rst).
 
 Views
 -----
 
-``make views`` builds the views from the final database (flow variant eco3)
+``make views`` builds the views from the final database (flow variant eco8)
 into build/views. They are generated and never committed.
 
 ============================ =====================================================
@@ -43,8 +44,8 @@ own.
 
 write_timing_model gives a clock-to-output arc a single delay, that of the
 latest path. Where several registers reach an output through logic, the
-earliest arrival is shorter (ahb_hreadyout and ahb_hresp, up to 0.96 ns at
-slow and 0.32 ns at fast). make views therefore takes the earliest and the
+earliest arrival is shorter (ahb_hreadyout and ahb_hresp, up to 1.04 ns at
+slow and 0.34 ns at fast). make views therefore takes the earliest and the
 latest arrival of every output in the same session, and
 scripts/view_min_arcs.py adds a second arc with the earliest one
 (min_delay_flag true, sdf_cond "min_delay") wherever it is more than 0.5 ps
@@ -55,8 +56,7 @@ outputs change up to 0.88 ns later at hold than they do.
 The top's derates reach the model's delay arcs but not its setup and hold
 arcs. make views therefore also takes each input's window with and without
 the SDC's derates in the same session and adds the difference to the
-input's setup and hold arcs (up to 0.23 ns at slow and 0.09 ns at fast on
-ECO round 3's database). Without it the slow view allowed inputs up to
+input's setup and hold arcs (up to 0.23 ns at slow and 0.09 ns at fast). Without it the slow view allowed inputs up to
 0.26 ns more than the flat block.
 
 ``make check-views`` reads the LEF back in OpenROAD and times every port of
@@ -116,15 +116,15 @@ top runs its TopMetal2 grid west to east across the straps and joins every
 crossing with TopVia2.
 
 The static IR-drop limit is 3% per rail for the block and the top together.
-At the workload the block's own drop from its TopMetal1 pins is 1.16 mV on
-VDD and 1.50 mV on VSS (0.10% and 0.13% of 1.2 V), so at least 2.87% remains
+At the workload the block's own drop from its TopMetal1 pins is 1.11 mV on
+VDD and 1.48 mV on VSS (0.09% and 0.12% of 1.2 V), so at least 2.88% remains
 for the top's grid.
 
 Power
 -----
 
-The sign-off run gives 19.01 mW at typ (1.20 V, 25 C) with the activity of
-the testbench's workload run. Of that, 11.83 mW is in the clock network,
+The sign-off run gives 18.97 mW at typ (1.20 V, 25 C) with the activity of
+the testbench's workload run. Of that, 11.79 mW is in the clock network,
 6.58 mW in registers, 0.09 mW in the macros and 0.015 mW is leakage. The
 activity comes from a run without cell delays, so glitch power is not
 included.
@@ -136,9 +136,9 @@ Clocks
 pin        frequency relation                 pin capacitance insertion, slow
                                               (slow)          / fast
 ========== ========= ======================== =============== ================
-clk_core   100 MHz   FFT stream, forwarded    0.079 pF        2.368 / 1.089 ns
+clk_core   100 MHz   FFT stream, forwarded    0.081 pF        2.453 / 1.117 ns
                      stream, results, engine
-clk_ahb    50 MHz    AHB-Lite, asynchronous   0.097 pF        0.495 / 0.235 ns
+clk_ahb    50 MHz    AHB-Lite, asynchronous   0.105 pF        0.499 / 0.236 ns
                      to clk_core
 ========== ========= ======================== =============== ================
 
@@ -147,8 +147,8 @@ the edge at the pin, measured when the Liberty views were written. The
 views contain the whole tree, so each clock-to-output arc and each setup and
 hold arc of a port includes it. Measured from the input of the sg13g2_buf_4
 that the SDC puts on the clock port, as sign-off does, the mean arrival is
-2.526 ns (clk_core) and 0.682 ns (clk_ahb) at slow, and 1.135 ns and
-0.290 ns at fast.
+2.618 ns (clk_core) and 0.700 ns (clk_ahb) at slow, and 1.165 ns and
+0.294 ns at fast.
 
 Every port budget counts from that mean arrival, so the top must balance its
 tree to it. The edge must reach psync's clock pin earlier than the top's
