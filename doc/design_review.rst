@@ -58,7 +58,7 @@ Plan review
        tree.
      - scripts/stage_report.tcl at global placement in CI, and make
        stage-report on the final database with extracted parasitics
-       (runs/eco_rounds.rst: spread 3.842 ns correlation, 3.466 ns metric)
+       (runs/stage_report.rst: spread 3.203 ns correlation, 3.386 ns metric)
    * - DR5
      - Macros lie outside the rows that OpenROAD builds, so macro placement
        stops.
@@ -135,7 +135,7 @@ Reset and crossing cases
        core raises the acknowledge only after the access is done, and the
        returned data and error flag have no reset.
      - test=core_reset, crossings check of the sign-off run (passed on the
-       final database, runs/eco_rounds.rst)
+       final database, runs/clean_pass.rst)
    * - S3
      - A transfer during or right after the AHB reset is accepted on the bus
        and lost with OKAY.

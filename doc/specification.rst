@@ -489,7 +489,7 @@ Metal5 straps of 2.0 um at a pitch of 40 um cross the macro's Metal4 pins
 top. The whole sign-off run on the routed database of the closure pass
 measured a worst static drop of 1.14 mV (0.10%) at 19.0 mW
 (runs/closure.rst), well inside the 3% limit, and the IR check also passes
-on the final database (runs/eco_rounds.rst).
+on the final database, 1.48 mV on VSS (runs/integration.rst).
 
 Sizes
 -----
