@@ -119,6 +119,13 @@ survive as before those tests were added. At 32 lanes, where the same five
 survived, each was simulated with every output port logged over all runs,
 and none changed a port in any run.
 
+In the record run of the clean-checkout pass (runs/clean_pass.rst), with the
+AHB wait-state check in the bench, the check caught 29 of 30 over all
+modules and 17 of 20 in control logic. Four of the five below survived
+there (the stream's frozen flag, the table's engine_d2_q, the sequencer's
+lane_kind_q load and the energy unit's PA pending flag); the clock gate
+mutant was not drawn in that run.
+
 ========================================= ===================================== =====================================
 mutant                                    why no port changes                   test tried
 ========================================= ===================================== =====================================
