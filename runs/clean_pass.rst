@@ -156,6 +156,8 @@ electrical (19 of 19), slack (42 of 42), clocks, drc (main rules), lvs, rtl,
 equiv, mutants, gatesim, power and ir; frozen, rebuilt, levels, faults and
 record had nothing to judge. Figures (runs/signoff.csv): setup slack
 +0.5795 ns, hold slack +0.0718 ns, power 18.97 mW, 43,673 cells after
-synthesis, cell area 779,033 um2, die 3.8085e6 um2, wire 3.99 m. A release
-run (signoff run --release --out build/signoff/release) was started on the
-same database afterwards.
+synthesis, cell area 779,033 um2, die 3.8085e6 um2, wire 3.99 m. The release
+run on the same database (signoff run signoff/psync.toml -j 12 --release
+--out build/signoff/release, 26 min) gave SIGNOFF PASS at psync: 30 checks
+passed, record among them (18 of 18 figures within 2% of runs/signoff.csv)
+and goals (7 of 7); frozen, rebuilt, levels and faults had nothing to judge.

@@ -42,4 +42,7 @@ clean checkout 2    finish        -0.438   -0.691    -0.043   -          0     2
 clean ECO 1-3       finish        +0.104   0         +0.083   -          0     2.19         clean_pass.rst
 clean ECO 3         sign-off      met      0         met      -          0     2.19         clean_pass.rst
 clean ECO 4-6       finish        +0.580   0         +0.083   -          0     2.19         clean_pass.rst
+clean ECO 7-8       finish        +0.580   0         +0.083   -          0     2.19         clean_pass.rst
+clean ECO 8         sign-off      +0.580   0         +0.072   -          0     2.19         clean_pass.rst
+clean ECO 8         release       +0.580   0         +0.072   -          0     2.19         clean_pass.rst
 =================== ============= ======== ========= ======== ========== ===== ============ ==========================

@@ -10,20 +10,23 @@ flat on IHP SG13G2 at 100 MHz with eight SRAM macros.
 
 ![routed layout](runs/routed.png)
 
-**Status: SIGNOFF PASS at psync on the final database (ECO round 8).**
-`make signoff` ran from a clean checkout of commit 5c921ae with an empty
-build folder at 12 threads, through synthesis, the frozen outline,
-placement, the clock tree, routing and eight timing ECO rounds on the
-routed database (flow variants eco to eco8), the hand-off views and the
-project's own checks, with the later commits up to 8cb65a8 pulled into the
-tree before the stages that read them (runs/clean_pass.rst). Its sign-off
-step asked for --release and --record in one run, which signoff refuses,
-so the record run was started by hand with the command that `make signoff`
-now gives (signoff run --record, 31 min): SIGNOFF PASS, 29 checks passed,
-runs/signoff.csv written. The project's own checks pass on the final
-database, and signoff/pending is empty. The release run (signoff run
---release) on the same database had not ended when this table was written,
-so no release is tagged yet.
+**Status: release 1.0, SIGNOFF PASS at psync, with the release bars.**
+Release 1.0 is the tag v1.0 on the commit that records these runs. `make
+signoff` ran from a clean checkout of commit 5c921ae with an empty build
+folder at 12 threads, through synthesis, the frozen outline, placement, the
+clock tree, routing and eight timing ECO rounds on the routed database (flow
+variants eco to eco8), the hand-off views and the project's own checks,
+with the later commits up to 8cb65a8 pulled into the tree before the stages
+that read them (runs/clean_pass.rst). Its sign-off step asked for --release
+and --record in one run, which signoff refuses, so the record run was
+started by hand with the command that `make signoff` now gives (signoff run
+--record, 31 min): SIGNOFF PASS, 29 checks passed, runs/signoff.csv
+written. The release run on the same database (signoff run --release,
+26 min) then gave SIGNOFF PASS with 30 checks passed, record among them, and
+frozen, rebuilt, levels and faults with nothing to judge. The project's own
+checks pass on the final database, and signoff/pending is empty. The commit
+tagged v1.0 differs from 8cb65a8 in records, documents and the sign-off
+flags of `make signoff` only.
 
 DRC runs the kit's main rules only, as a release of over 10,000 cells does:
 the extra rules had not ended after 2 h 45 min on this die (runs/drc.rst),
@@ -57,7 +60,7 @@ round 8 (runs/clean_pass.rst, commit 8cb65a8) unless another run is named.
 | four-state reset check | no control output unknown | passes on the final netlist, scan_out included | make xcheck |
 | scan | every chain shifts | 8 chains, 4,687 flops, 1 lockup latch on the final database | make scan-flush |
 | hand-off views | agree with the flat block | LEF, and each Liberty view within 0.25 ns of the flat block on every compared port | make check-views, runs/integration.rst |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (signoff run --record, 31 min) | clean_pass.rst, sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (signoff run --record, 31 min); release run SIGNOFF PASS, 30 checks (signoff run --release, 26 min) | clean_pass.rst, sign-off |
 
 The function checks' figures come from `make ci`. The SRAM timing rests on
 the kit's Liberty views of the macros, whose fast view is characterized at
