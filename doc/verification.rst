@@ -83,6 +83,79 @@ a bench that refers to a signal inside the design. The mutant check runs the
 RTL without its assertions, so a mutant that changes these latencies alone
 is caught only when a port changes.
 
+Clock-gating bench
+------------------
+
+A second bench of the same top, tb/psync_gating_tb.sv, drives the cycles in
+which a clock gate with a late or narrow enable would drop an edge: the start
+of a search while busy is still low, the last pass of each phase, and the
+first memory reads after busy falls. It follows the main bench's clocks, bus
+master and random start. Its cases last_offset, last_group, strong and weak
+share one table, so each run loads it once. The case generator fails if two
+of them share a reciprocal or metric store word 0 or 767, or if the first
+two partial entries of strong do not outrank every partial entry of weak, so
+a start that keeps the previous list, reciprocal or shifts changes the
+result.
+
+signoff runs this bench under ``[[extra_bench]]`` in the coverage and mutant
+checks. The bench check runs the main bench alone.
+
+=========== ===================================================================
+run         content
+=========== ===================================================================
+searches    after the table load, rst_core_n alone for 80 ns and then case
+            last_offset as the first search since power-up (PA at +2, cell 755
+            of lane group 47 at f1); strong, then weak with its SA symbol
+            starting in the cycle after strong's last beat and its CTRL written
+            while strong runs; strong again, rst_core_n for 80 ns, weak with
+            both symbols stored and the search started by the CTRL write, then
+            last_group (f2 = +2, cell 754 of lane group 47 at offset index 1)
+            from the cycle after weak's last beat
+turnaround  metric store words 0 and 767 and table word 3455 (low half), each
+            read at the end of a search whose last beat is moved one cycle
+            later per search until the read is refused
+=========== ===================================================================
+
+Every search is checked beat by beat against the model, and STATUS and
+ENERGY are read and the next search's CTRL written while it runs. The
+searches run also reads STATUS, SEARCHES and the result registers after
+every search but the one before the second core reset, and all 768 metric
+store words after last_offset, the first weak and last_group.
+
+In the turnaround run the read that is served when the last beat comes one
+cycle earlier than in a refused read is the first read served after busy
+falls. It and every other served read must return the model's value. After
+each search the bench reads another word of the same memory (the store word
+of the first survivor, or table word 3072) and the searches rotate over three
+cases, so a read that skips the macro or its capture returns a different
+value. On the RTL the first served read has its last beat two clk_core edges
+after the first clk_core edge that follows its address phase, for all three
+words, and each sweep takes three searches.
+
+Each run was shown to fail on a scratch copy of the RTL with one change:
+
+======================================================= ============ ==================================================
+change                                                  run          first failing check
+======================================================= ============ ==================================================
+start term removed from the survivor list clear         searches     strong after last_offset, then weak after
+                                                                     strong and weak after the core reset (beat 2
+                                                                     holds a cell of an earlier search)
+start term removed from the reciprocal load             searches     first search, beat 0 (PA result)
+shadow load dropped when no read follows it             searches     first search, beat 0 (f1 -2 instead of +2)
+the same, in the partial pass alone                     searches     last_group after weak, beat 1 (cell 754 lost)
+                                                                     and metric store words 752 to 767
+store macro clock gated by its request alone            both         first search, metric store word 0; turnaround,
+                                                                     the first read of word 0
+store read dropped while busy one cycle late is high    turnaround   word 0, the read in the first cycle after busy
+                                                                     falls returns the settling read's word; the
+                                                                     searches run passes
+table bank clock without the capture cycle              both         turnaround, table word 3455 reads a stale word
+======================================================= ============ ==================================================
+
+With the survivor list clear removed, the first search since power-up still
+passes, because the list then holds the power-up contents. The search after
+the core reset is the one that shows it.
+
 Other checks
 ------------
 
@@ -200,6 +273,19 @@ Known weaknesses
   reach 9 to 14 lanes; counted on the lane common to all of a register's
   gates, as the replication stage and scripts/check_clones.tcl do, each
   reaches one.
+* signoff's bench check runs the main bench alone. The clock-gating bench
+  runs only in the coverage and mutant checks, so in CI a failure of it shows
+  through the mutant check, which needs every run to pass with no mutant
+  on.
+* The clock-gating bench keeps the clock phase of seed 1 in both runs. It
+  also passed with seeds 2 and 3, which are not among its runs.
+* Lane group 47 at f1 is not the last pass of a phase, so a shadow load lost
+  only at the end of the partial pass shows in case last_group alone.
+* A missed clear of the survivor list does not show in the first search
+  after power-up, whose list holds the power-up contents.
+* No bench assertion ties a gate's enable to the loads and clears below it,
+  because the bench may not refer to signals inside the design. Such
+  assertions belong in the RTL.
 * The scan flush is a zero-delay simulation: it shows the order and
   connection of the chains and the lockup latch, not their timing.
 * The SRAMs' fast Liberty views are characterized at -55 C, the cells' at

@@ -432,7 +432,163 @@ def case_faint():
     return case
 
 
-CASE_BUILDERS = (case_typical, case_offset, case_saturate, case_ties, case_silent, case_faint)
+# The cases below share one table, so that a run of the gating bench loads it
+# once and then searches them in any order.
+
+def shared_table():
+    return random_table(Source(0x7100))
+
+
+def single_cell_case(name, seed, true_id, f, amplitude, sigma, prod_shift, acc_shift):
+    case = Case(name)
+    source = Source(seed)
+    case.table = shared_table()
+
+    pa_index = source.index(model.PA_SEQUENCES)
+    slope = source.uniform(-0.01, 0.01)
+    gains = channel(source, 0.8, 1.2)
+    sa = blank_symbol()
+    add_sa(sa, case.table, true_id, f, gains, amplitude, slope)
+    add_noise(sa, source, sigma)
+    pa = blank_symbol()
+    add_pa(pa, case.table, pa_index, f, gains, amplitude, slope)
+    add_noise(pa, source, sigma)
+    case.sa, sa_clipped = quantize(sa)
+    case.pa, pa_clipped = quantize(pa)
+    case.ctrl = ctrl_value(prod_shift, acc_shift)
+    case.true = (true_id, pa_index, f)
+    case.clipped = sa_clipped + pa_clipped
+    return case
+
+
+def case_last_offset():
+    true_id = 752 + Source(0x7111).index(16)
+    case = single_cell_case("last_offset", 0x7101, true_id, 2, 700.0, 120.0, 8, 5)
+    pa_index = case.true[1]
+    case.note = (
+        "Random table, shared by this case and the three below so that a bench "
+        "run loads it once. Cell %d, in lane group 47 (IDs 752 to 767), and "
+        "PA-preamble %d at offset +2 with noise, so the largest PA metric "
+        "comes from the last offset of the PA pass and the cell from the last "
+        "lane group of the partial pass at f1. %d samples clipped."
+        % (true_id, pa_index, case.clipped))
+
+    def expect(result):
+        assert result.pa[:2] == (pa_index, 2), "PA decision is not PA-preamble %d at +2" % pa_index
+        assert result.final_list[0][1:] == (true_id, 0), "cell of lane group 47 is not first"
+    case.expect = expect
+    return case
+
+
+def case_last_group():
+    case = Case("last_group")
+    source = Source(0x7102)
+    case.table = shared_table()
+
+    true_id = 752 + source.index(16)
+    pa_index = source.index(model.PA_SEQUENCES)
+    other_pa = (pa_index + 1 + source.index(7)) % 8
+    f = 2
+    strong_f = 1
+    slope = source.uniform(-0.01, 0.01)
+    gains = channel(source, 0.8, 1.2)
+    strong_gains = [1.6 * gain for gain in channel(source, 0.8, 1.2)]
+
+    sa = blank_symbol()
+    add_sa(sa, case.table, true_id, f, gains, 700.0, slope)
+    add_noise(sa, source, 120.0)
+    pa = blank_symbol()
+    add_pa(pa, case.table, pa_index, f, gains, 700.0, slope)
+    add_pa(pa, case.table, other_pa, strong_f, strong_gains, 700.0, slope)
+    add_noise(pa, source, 120.0)
+    case.sa, sa_clipped = quantize(sa)
+    case.pa, pa_clipped = quantize(pa)
+    case.ctrl = ctrl_value(8, 5)
+
+    case.true = (true_id, pa_index, f)
+    case.note = (
+        "Shared table. Cell %d, in lane group 47, and PA-preamble %d at offset "
+        "+2 with noise. The PA symbol also carries PA-preamble %d 4 dB "
+        "stronger at +1, so f1 = +1 and f2 = +2, and the cell is found in the "
+        "last lane group of the last partial pass (offset index 1). %d "
+        "samples clipped." % (true_id, pa_index, other_pa, sa_clipped + pa_clipped))
+
+    def expect(result):
+        assert result.pa[:3] == (other_pa, strong_f, f), "PA decision is not the planned one"
+        assert result.final_list[0][1:] == (true_id, 1), "cell of lane group 47 is not first at offset index 1"
+    case.expect = expect
+    return case
+
+
+def case_strong():
+    source = Source(0x7103)
+    true_id = source.index(model.SA_IDS)
+    f = source.index(5) - 2
+    case = single_cell_case("strong", 0x7104, true_id, f, 900.0, 40.0, 8, 5)
+    case.note = (
+        "Shared table. Cell %d and PA-preamble %d at offset %+d, 900 units "
+        "with little noise, so its partial metrics lie far above those of case "
+        "weak. %d samples clipped." % (true_id, case.true[1], f, case.clipped))
+
+    def expect(result):
+        assert result.pa[:2] == case.true[1:], "PA decision missed the true PA index or offset"
+        assert result.final_list[0][1:] == (true_id, 0), "true cell is not first"
+    case.expect = expect
+    return case
+
+
+def case_weak():
+    source = Source(0x7105)
+    true_id = source.index(model.SA_IDS)
+    f = source.index(5) - 2
+    case = single_cell_case("weak", 0x7106, true_id, f, 450.0, 160.0, 9, 5)
+    case.note = (
+        "Shared table. Cell %d and PA-preamble %d at offset %+d, 450 units in "
+        "strong noise, with a product shift one larger than case strong. Its "
+        "symbols follow those of case "
+        "strong, whose first partial entries, kept by a start that fails to "
+        "clear the list, would outrank every candidate of this search. %d "
+        "samples clipped." % (true_id, case.true[1], f, case.clipped))
+
+    def expect(result):
+        assert result.pa[:2] == case.true[1:], "PA decision missed the true PA index or offset"
+        assert result.final_list[0][1:] == (true_id, 0), "true cell is not first"
+    case.expect = expect
+    return case
+
+
+SHARED_BUILDERS = (case_last_offset, case_last_group, case_strong, case_weak)
+
+
+# A start that misses the list clear, the reciprocal load or the shift load
+# must change the result of any of these cases searched after any other.
+def check_shared(cases):
+    failures = []
+    for first in cases:
+        for second in cases:
+            if first is second:
+                continue
+            if (first.result.energy_register & 0xFFFF) == (second.result.energy_register & 0xFFFF):
+                failures.append("%s and %s share R_SA" % (first.name, second.name))
+            if (first.result.energy_register >> 16) == (second.result.energy_register >> 16):
+                failures.append("%s and %s share R_PA" % (first.name, second.name))
+            if first.result.metric_store[0] == second.result.metric_store[0] or \
+                    first.result.metric_store[767] == second.result.metric_store[767]:
+                failures.append("%s and %s share metric store word 0 or 767" % (first.name, second.name))
+    by_name = {case.name: case for case in cases}
+    strong = by_name["strong"].result
+    weak = by_name["weak"].result
+    if by_name["strong"].ctrl == by_name["weak"].ctrl:
+        failures.append("strong and weak share CTRL")
+    if strong.partial_list[1][0] <= weak.partial_list[0][0]:
+        failures.append("the first two partial entries of strong do not outrank every entry of weak")
+    weak_entries = {entry[1:] for entry in weak.partial_list}
+    if any(entry[1:] in weak_entries for entry in strong.partial_list[:2]):
+        failures.append("strong and weak share a leading partial entry")
+    return failures
+
+
+CASE_BUILDERS = (case_typical, case_offset, case_saturate, case_ties, case_silent, case_faint) + SHARED_BUILDERS
 
 
 # output
@@ -556,6 +712,10 @@ def main():
         write_case(case, os.path.join(args.output, case.name))
         print(summary(case))
         cases.append(case)
+
+    for failure in check_shared(cases[-len(SHARED_BUILDERS):]):
+        print("FAIL shared table cases: %s" % failure)
+        failed = True
 
     with open(os.path.join(args.output, "README.rst"), "w") as stream:
         stream.write(readme(cases))

@@ -95,3 +95,8 @@ workload = "test=workload"
 # leaves them out, so every run checks the main rules only.
 [decks]
 extra_rules = false
+
+[[extra_bench]]
+top = "psync_gating_tb"
+files = ["tb/psync_gating_tb.sv"]
+plusargs = ["+test=searches", "+test=turnaround"]
