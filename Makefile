@@ -220,6 +220,46 @@ eco-report:
 clean-flow:
 	$(ORFS) clean_all
 
+# Power by class, clock-tree level and cell, and by clock gate, of POWER_DB
+# on the workload's activity (POWER_ACTIVITY, sign-off's activity/activity.tcl
+# of a run), with the gates' duty from the RTL for gates the run lacks. With
+# no POWER_SPEF the parasitics are estimated from placement.
+POWER_WORK = $(CURDIR)/build/power
+POWER_NAME ?= power
+POWER_ACTIVITY ?= $(CURDIR)/build/signoff/psync/activity/activity.tcl
+POWER_SPEF ?=
+
+.PHONY: gate-duty power-table power-table-bad
+
+gate-duty:
+	mkdir -p $(POWER_WORK)
+	GATE_DUTY_DIR=$(POWER_WORK)/duty scripts/gate_duty.sh $(POWER_WORK)/gate_duty.txt
+
+power-table:
+	mkdir -p $(POWER_WORK)
+	POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	  POWER_DUTY=$(wildcard $(POWER_WORK)/gate_duty.txt) POWER_OUT=$(POWER_WORK)/$(POWER_NAME).tsv \
+	  $(CHECK_RUN) scripts/power_table.tcl > $(POWER_WORK)/$(POWER_NAME).log 2>&1 || { tail $(POWER_WORK)/$(POWER_NAME).log; exit 1; }
+	grep "^power_table:" $(POWER_WORK)/$(POWER_NAME).log
+	$(PYTHON_EXE) scripts/power_table.py $(POWER_WORK)/$(POWER_NAME).tsv "$(POWER_NAME)" > $(POWER_WORK)/$(POWER_NAME).rst
+	head -14 $(POWER_WORK)/$(POWER_NAME).rst
+
+# a gate that neither the run nor the duty file knows must fail
+power-table-bad:
+	mkdir -p $(POWER_WORK)/bad
+	grep -v "u_survivor.u_gate.u_cell.GCLK\|u_survivor.u_gate.u_cell.GATE" $(POWER_ACTIVITY) > $(POWER_WORK)/bad/activity.tcl
+	printf 'u_product.u_gate_a 0.5\n' > $(POWER_WORK)/bad/duty.txt
+	if POWER_DB=$(POWER_DB) POWER_ACTIVITY=$(POWER_WORK)/bad/activity.tcl POWER_DUTY=$(POWER_WORK)/bad/duty.txt \
+	  POWER_OUT=$(POWER_WORK)/bad/power.tsv $(CHECK_RUN) scripts/power_table.tcl > $(POWER_WORK)/bad/power.log 2>&1; \
+	  then echo "power_table passed the bad case"; exit 1; fi
+	grep -q "^power_table: FAIL: no activity or duty for the gates u_survivor.u_gate$$" $(POWER_WORK)/bad/power.log
+	@echo "power_table rejects the bad case"
+
+# hold cells of HOLD_DB by the endpoint class their chain ends on
+.PHONY: hold-cells
+hold-cells:
+	HOLD_DB=$(HOLD_DB) $(CHECK_RUN) scripts/hold_cells.tcl | grep -A20 "^hold_cells"
+
 # four-state check that control outputs are known after reset, on the RTL or on XCHECK_NETLIST
 XCHECK_DIR ?= $(CURDIR)/build/xcheck
 XCHECK_NETLIST ?=

@@ -62,12 +62,15 @@ export LAYER_PARASITICS_FILE = $(REPO_DIR)/flow/rc.tcl
 
 # clock tree
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most
-# 8 sinks and the trunk is buffered every 100 um. Buffers every 200 um took
-# 80 ps off the mean insertion and added 74 ps of skew on the same placement,
-# and a buffer list with sg13g2_buf_8, a 50 um cluster diameter and level
-# balancing built the same tree (runs/clock_tree.rst).
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# 8 sinks and the trunk is buffered every 100 um. The builder's own choice was
+# sg13g2_buf_16 at every level, 11.2 of release 1.0's 19.1 mW (runs/power.rst):
+# leaves are now buf_4, which drive 8 clock pins within the 150 ps slew limit,
+# and the trunk and the latency padding buf_8. The tree gets no double-spacing
+# rule, which held detailed routing on three shorts (runs/eco_rounds.rst).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 8 -distance_between_buffers 100 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 \
+  -sink_clustering_buffer sg13g2_buf_4 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(REPO_DIR)/flow/hooks/post_cts.tcl
 export FUNC_SDC_FILE = $(REPO_DIR)/flow/psync_func.sdc
