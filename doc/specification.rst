@@ -575,3 +575,42 @@ constant.
 Synthesis then finds no constant register (ORFS synthesis: 4,652 flops and
 43,681 cells against 4,622 and 43,693). doc/interface.rst gives the new read
 latency.
+
+Release 1.1 adds clock gates to lower the workload's power, which sign-off's
+power run of release 1.0 put at 18.97 mW (typical corner) against 12.0 mW.
+In that run 1,412 clk_core flops were clocked in every cycle, although the
+engine is idle for most of the workload. The gates change no function,
+latency or port, and the unit description lists each gate with its enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - unit
+     - change
+     - reason
+   * - psync_symbol_buffer, psync_metric_store, psync_sram_256x48,
+       psync_sram_1024x32
+     - Each buffer macro and the metric store macro get their own gate,
+       open with a request, for the two cycles after it and during core
+       reset, as the table banks already had. The wrappers bring out their
+       macro enable for the gate assertions.
+     - 397 flops and four macro clocks ran in every cycle. A reset term in
+       every enable keeps an asynchronous reset from clipping A_CLK under
+       A_MEN.
+   * - psync_energy, psync_sequencer, psync
+     - One gate on the energy unit, enabled by a beat, its pipeline and the
+       divider. One gate on the sequencer's datapath, enabled outside idle
+       or by CTRL.enable with both symbols stored (symbols_stored, the AND
+       of the two stored flags, a new output of psync_energy).
+     - 561 flops that change only while a symbol arrives or a search runs.
+       The enable of an engine gate must cover the start cycle from flops.
+   * - psync_metric, psync_result, psync_regs, psync_ahb
+     - Gates on the reciprocal register, the result beat registers, the
+       dropped counter and the core half's request and response copies,
+       each enabled by its load.
+     - 158 flops with a load enable that were clocked in every cycle.
+
+ORFS synthesis at 16 lanes then gives 4,660 flops and 60 gates, with 310
+clk_core flops on the free clock (168 of them in the forward pipeline, which
+moves in every cycle).

@@ -28,6 +28,74 @@ The macro wrappers are instantiated as ``u_buffer.u_sb0``, ``u_buffer.u_sb1``,
 ``u_metric_store.u_store``, each with its macro as ``u_macro``. The lanes are
 ``u_lanes.g_lane[i].u_lane``.
 
+Clock gates
+-----------
+
+Most clk_core registers run from a clock gate (psync_clock_gate, one
+sg13g2_slgcp_1), whose test enable is test_mode. A gate's enable is true in every cycle in which a register below
+it loads, clears or shifts, so the gates change no function and no latency.
+The free clock keeps the forward pipeline, which moves in every cycle, the
+core reset synchronizer, the bank and buffer select pipelines, the request
+histories of the macro gates, the stored flags, the sequencer's phase, read
+generator and pipeline flags, and the handshake and status flags.
+
+Each macro wrapper has its own gate, open in the cycle of a request and the
+two cycles after it, which carry the macro edge and the capture, and while
+``hold`` is high. A core reset can therefore only hold a macro clock open: it
+can never shorten a pulse under A_MEN, and the wrapper always gets the edge on
+which it clears its enables. When the gate closes, the wrapper's enables and
+capture flag are low and its address and data registers load only with a
+request, so no wrapper register can change while its clock is stopped. No
+macro gate, bank select pipeline or AHB read path shares a gate with the
+engine, because the AHB port and the stream use the memories while the
+engine is idle.
+
+The sequencer's gate covers a search start from flops alone, because a start
+needs CTRL.enable and both stored flags, which are all registers.
+
+================================================ ================================================== =====
+gate                                             enable                                             flops
+================================================ ================================================== =====
+u_buffer.u_gate_sb0, u_gate_sb1, u_gate_pb       request, request one and two cycles late, hold     108
+u_table.g_bank_gate[b].u_gate                    request, request one and two cycles late, hold     112
+u_metric_store.u_gate_store                      request, request one and two cycles late, hold     64
+u_table.u_gate_element                           table read three cycles late                       64
+u_energy.u_gate_energy                           wr_valid, beat, square, last beat, divide step     283
+u_sequencer.u_gate_engine                        phase not idle, or CTRL.enable and both stored     278
+u_product.u_gate_a, u_gate_b, u_gate_c           data_valid, then its two stage valids              342
+u_lanes.g_lane[i].u_lane.u_gate_acc              step of an enabled lane                            48
+u_lanes.g_lane[i].u_lane.u_gate_shadow           shadow_load                                        48
+u_metric.u_gate1, g_gate[s].u_gate               drain_valid, then its stage valids                 234
+u_metric.u_gate_recip                            recip_load                                         24
+u_survivor.u_gate                                clear or insert                                    224
+u_result.u_gate_beat                             search_done or res_valid                           36
+u_regs.u_ctrl_gate                               CTRL write or core reset                           9
+u_regs.u_result_gate                             search_done or core reset                          258
+u_regs.u_read_gate                               acc_valid or a memory access answered              32
+u_regs.u_gate_dropped                            drop                                               16
+u_ahb.u_gate_request                             request taken by the core half                     49
+u_ahb.u_gate_response                            acc_done while the core half is busy               33
+================================================ ================================================== =====
+
+Flops are per gate, from ORFS synthesis at 16 lanes. 310 clk_core flops
+remain on the free clock: 168 in u_stream, 78 in u_sequencer, 23 in u_table,
+12 in u_buffer, 8 in u_ahb, 6 in u_regs, 5 each in u_metric and
+u_metric_store, 2 each in u_energy and u_core_reset and 1 in u_product.
+
+The sequencer's gate enable is shallow, but those of u_energy (wr_valid,
+decoded from the stream registers and busy), u_metric.u_gate_recip
+(recip_load, decoded from the start) and u_result (search_done) pass through
+several levels of logic and are timed to the gate's GATE pin, whose clock
+arrives early.
+
+Assertions in the RTL check, in every run of the testbench, that each macro
+enable (A_MEN) has its gated edge, that the reset term holds every macro gate
+open, and that every load of the sequencer's datapath comes with its gate's
+enable. The gates of u_energy, u_metric.u_gate_recip, u_result,
+u_regs.u_gate_dropped and u_ahb take the load enable as the gate enable, or
+keep the load condition inside the gated register, so that the check holds by
+construction.
+
 Top ports
 ---------
 
@@ -96,6 +164,7 @@ sa_stored      1     SA symbol complete and R_SA ready; low in a cycle with an S
 pa_stored      1     PA symbol complete and R_PA ready; low in a cycle with a PA wr_start
 recip_sa       16    R_SA
 recip_pa       16    R_PA
+symbols_stored 1     both stored flags set, taken straight from the flags (no wr_start term)
 consume        1     input: search ended, clear both stored flags
 ============== ===== ===============================================================
 
