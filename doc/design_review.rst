@@ -154,3 +154,77 @@ Reset and crossing cases
      - test=busy (a core reset in mid-search, then a search on the same
        table matches the model), test=both (both resets in mid-search, the
        written words read back)
+
+Power recovery cases
+--------------------
+
+These cases were worked through the plan for new and coarser clock gates and
+a rebuilt clock tree in release 1.1. The runs ``searches`` and
+``turnaround`` are runs of the clock-gating bench (tb/psync_gating_tb.sv),
+which sign-off runs in its coverage and mutant checks. The assertions are in
+the RTL, and every bench run checks them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PR1
+     - A gate enabled by busy drops the start edge: in the start cycle the
+       sequencer is still idle, so the survivor clear and the reciprocal
+       load are lost and the sequencer never leaves idle.
+     - high
+     - The sequencer's phase, read generator and pipeline flags stay on the
+       free clock. The datapath gate (u_sequencer.u_gate_engine) is open
+       outside idle or with CTRL.enable and both stored flags, all from
+       flops, which covers every start cycle.
+     - searches (first search after a core reset, back-to-back searches
+       with different cells); assertion engine_gate_check (every datapath
+       load and read pipeline move implies the enable), seen to fail with
+       the enable reduced to the phase alone
+   * - PR2
+     - A lane gate enabled by the step drops the last shadow load of a
+       phase, so PA offset +2, group 47 and the last full pass are scored
+       with the sums of the pass before.
+     - high
+     - The lane's shadow registers have their own gate, enabled by the
+       shadow load itself; the accumulator gate is enabled by the step.
+     - searches (case last_offset: PA best at +2 and cell 755 at f1; case
+       last_group: cell 754 at f2 in the last partial pass); seen to fail
+       with the shadow load dropped when no read follows it
+   * - PR3
+     - Memories behind an engine gate hang or return stale AHB reads, and a
+       gated symbol buffer misses its writes.
+     - high
+     - No SRAM wrapper, macro clock, bank select pipeline or read path is
+       under an engine gate. Each symbol buffer macro and the metric store
+       macro have a gate of the table bank's form: the request, the request
+       one and two cycles late, and the reset term.
+     - turnaround (metric store words 0 and 767 and table word 3455 read in
+       the first cycle served after busy falls); assertions macro_edge_check
+       and store_edge_check (a macro enable implies a gated edge), seen to
+       fail with an enable of the request alone
+   * - PR4
+     - An enable cleared by the asynchronous reset falls inside the gate's
+       setup window during a write and clips A_CLK under A_MEN.
+     - high
+     - Every enable above a macro includes the reset term, so a reset can
+       only hold a gate open.
+     - assertions macro_reset_check and store_reset_check (the reset term
+       holds the gate open), each seen to fail in the main bench on a
+       scratch copy of the RTL with the term removed from the enable
+   * - PR5
+     - About half of the hold cells sit on SRAM inputs that are short of
+       hold at the fast corner even at zero skew, so a better tree saves
+       only on register-to-register paths.
+     - low
+     - None in the design. The hold cells are counted by the endpoint their
+       chain ends on at the clock tree of both releases (make hold-cells):
+       release 1.0 has 1,520, of which 293 end on SRAM inputs, 790 on scan
+       data inputs, 129 on register data inputs and 308 on logic ahead of
+       them (runs/power.rst).
+     - make hold-cells on the tree-built database of each release
