@@ -8,8 +8,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 PLACED ?= $(FLOW_RESULTS)/3_place.odb
 
-# the routed database that the views, checks and sign-off read: the last timing ECO round's
-FINAL_VARIANT ?= eco8
+# the routed database that the views, checks and sign-off read: the timing ECO's
+FINAL_VARIANT ?= eco
 FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/psync/$(FINAL_VARIANT)
 
 PICTURE = $(FLOW_WORK)/pictures/placed.png
@@ -143,79 +143,52 @@ check-views-bad:
 	grep -q "^view_min_arcs: FAIL: no clocked arc" $(VIEW_CHECK)/bad/min_arcs.log
 	@echo "check_views rejects the bad cases"
 
-# timing ECO on the routed database, in eight rounds as the flow variants
-# eco to eco8: each round reads the database and the parasitics that
-# the round before extracted, repairs, reroutes what it changed and extracts
-# again (flow/eco.tcl). A round's reroute moves the slack of the nets it
-# touches, so the next round repairs on the extracted result. The final
-# report and the GDS of the last round are the flow's own steps.
-ECO_WORK = $(FLOW_WORK)/%s/ihp-sg13g2/psync
-ECO_ROUND_SCRIPTS = flow/eco.tcl flow/hooks/electrical.tcl flow/hooks/repair.tcl flow/hooks/clock_leaves.tcl flow/rc.tcl
-ECO_ODB_1 = $(subst %s,results,$(ECO_WORK))/eco/6_1_fill.odb
-ECO_ODB_2 = $(subst %s,results,$(ECO_WORK))/eco2/6_1_fill.odb
-ECO_ODB_3 = $(subst %s,results,$(ECO_WORK))/eco3/6_1_fill.odb
-ECO_ODB_4 = $(subst %s,results,$(ECO_WORK))/eco4/6_1_fill.odb
-ECO_ODB_5 = $(subst %s,results,$(ECO_WORK))/eco5/6_1_fill.odb
-ECO_ODB_6 = $(subst %s,results,$(ECO_WORK))/eco6/6_1_fill.odb
-ECO_ODB_7 = $(subst %s,results,$(ECO_WORK))/eco7/6_1_fill.odb
-ECO_ODB_8 = $(subst %s,results,$(ECO_WORK))/eco8/6_1_fill.odb
+# timing ECO on the routed database: rounds of flow/eco.tcl, each on the
+# database and parasitics that the round before extracted, until the round's
+# own figures meet the stop rule (scripts/eco_decide.tcl) or ECO_ROUNDS have
+# run. Every round has the same settings. The met round becomes the variant
+# eco, whose final report and GDS are the flow's own steps. The stage is
+# redone when the md5 of its inputs changes, not from file dates.
+ECO_ROUNDS ?= 6
+ECO_SETUP_MARGIN = 0.5
+ECO_SETTINGS = SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) ECO_DESIGN_MARGIN=5 ECO_CHECK_MARGIN=0.5
+ECO_INPUTS = flow/eco.tcl flow/hooks/electrical.tcl flow/hooks/repair.tcl flow/hooks/clock_leaves.tcl \
+  flow/rc.tcl flow/config.mk scripts/eco_stage.sh scripts/eco_decide.tcl
+ECO_BASE_ODB ?= $(FLOW_RESULTS)/6_final.odb
+ECO_BASE_SPEF ?= $(FLOW_RESULTS)/6_final_
+ECO_BASE_DRC ?= $(FLOW_WORK)/reports/ihp-sg13g2/psync/base/5_route_drc.rpt
+ECO_STAGE = ECO_ORFS="$(ORFS)" ECO_WORK=$(FLOW_WORK) ECO_BASE_ODB=$(ECO_BASE_ODB) \
+  ECO_BASE_SPEF=$(ECO_BASE_SPEF) ECO_BASE_DRC=$(ECO_BASE_DRC) ECO_ROUNDS=$(ECO_ROUNDS) \
+  ECO_SETTINGS="$(ECO_SETTINGS)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_INPUTS="$(ECO_INPUTS)" \
+  scripts/eco_stage.sh
 
-# $(1) variant, $(2) database, $(3) SPEF prefix of its slow and fast corners, $(4) router report
-eco_round = $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-  ECO_ODB=$(2) ECO_SPEF_SLOW=$(3)slow.spef ECO_SPEF_FAST=$(3)fast.spef ECO_DRC_REPORT=$(4)
-
-$(ECO_ODB_1): $(FLOW_RESULTS)/6_final.odb $(ECO_ROUND_SCRIPTS)
-	$(call eco_round,eco,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/6_final_,$(subst %s,reports,$(ECO_WORK))/base/5_route_drc.rpt)
-
-$(ECO_ODB_2): $(ECO_ODB_1)
-	$(call eco_round,eco2,$(ECO_ODB_1),$(subst %s,objects,$(ECO_WORK))/eco/eco_,$(subst %s,reports,$(ECO_WORK))/eco/eco_route_drc.rpt)
-
-$(ECO_ODB_3): $(ECO_ODB_2)
-	$(call eco_round,eco3,$(ECO_ODB_2),$(subst %s,objects,$(ECO_WORK))/eco2/eco_,$(subst %s,reports,$(ECO_WORK))/eco2/eco_route_drc.rpt)
-
-# The last round also buffers what the extracted parasitics show over its
-# limits, and repairs setup to 0.5 ns, which keeps the slowest stage after
-# the SRAM reads within 4.0 ns of the fastest (the clean-checkout pass read
-# a spread of 4.031 ns on the metric path after round 3, at 0.35 ns of slack).
-$(ECO_ODB_4): $(ECO_ODB_3)
-	$(call eco_round,eco4,$(ECO_ODB_3),$(subst %s,objects,$(ECO_WORK))/eco3/eco_,$(subst %s,reports,$(ECO_WORK))/eco3/eco_route_drc.rpt) \
-	  ECO_EXTRACTED_FIXES=1 SETUP_SLACK_MARGIN=0.5
-
-# Round 4's reroute moved a load of u_stream.wr_data[31], whose new route
-# took five antenna diodes to a fanout of 10, so the last round is run twice.
-$(ECO_ODB_5): $(ECO_ODB_4)
-	$(call eco_round,eco5,$(ECO_ODB_4),$(subst %s,objects,$(ECO_WORK))/eco4/eco_,$(subst %s,reports,$(ECO_WORK))/eco4/eco_route_drc.rpt) \
-	  ECO_EXTRACTED_FIXES=1 SETUP_SLACK_MARGIN=0.5
-
-# Sign-off read round 5's u_buffer.u_sb0.addr_q[2] at 300.4 fF against a
-# 300 fF limit that the flow's extraction met, so round 6 repairs to 95% of
-# the slew and capacitance limits.
-$(ECO_ODB_6): $(ECO_ODB_5)
-	$(call eco_round,eco6,$(ECO_ODB_5),$(subst %s,objects,$(ECO_WORK))/eco5/eco_,$(subst %s,reports,$(ECO_WORK))/eco5/eco_route_drc.rpt) \
-	  ECO_EXTRACTED_FIXES=1 SETUP_SLACK_MARGIN=0.5 ECO_DESIGN_MARGIN=5
-
-# Round 6's margin did not reach u_buffer.u_sb0.addr_q[2], whose scan load
-# lies 700 um away (300.44 fF at sign-off in both runs), and which the
-# flow's extraction of round 6 reads just over; round 7 buffers it at the
-# driver from that extraction.
-$(ECO_ODB_7): $(ECO_ODB_6)
-	$(call eco_round,eco7,$(ECO_ODB_6),$(subst %s,objects,$(ECO_WORK))/eco6/eco_,$(subst %s,reports,$(ECO_WORK))/eco6/eco_route_drc.rpt) \
-	  ECO_EXTRACTED_FIXES=1 SETUP_SLACK_MARGIN=0.5 ECO_DESIGN_MARGIN=5
-
-# Round 7's session read that net inside its limit after all, so round 8
-# names it.
-$(ECO_ODB_8): $(ECO_ODB_7)
-	$(call eco_round,eco8,$(ECO_ODB_7),$(subst %s,objects,$(ECO_WORK))/eco7/eco_,$(subst %s,reports,$(ECO_WORK))/eco7/eco_route_drc.rpt) \
-	  ECO_EXTRACTED_FIXES=1 SETUP_SLACK_MARGIN=0.5 ECO_DESIGN_MARGIN=5 'ECO_BUFFER_NETS=u_buffer.u_sb0.addr_q[2]'
-
-.PHONY: eco eco-report
+.PHONY: eco eco-stage eco-report eco-decide-bad
 eco: final
-	$(MAKE) --no-print-directory $(ECO_ODB_8)
-	$(MAKE) --no-print-directory eco-report
+	$(MAKE) --no-print-directory eco-stage
+
+eco-stage:
+	$(ECO_STAGE)
 
 eco-report:
 	cp $(FINAL_RESULTS)/6_1_fill.sdc $(FINAL_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) do-6_report do-gds
+
+# a round that left hold at fast, one capacitance pin and an antenna net
+# must be judged not met, and a round without its figures must fail the stage
+ECO_DECIDE_BAD = $(CURDIR)/build/checks/eco_decide_bad
+eco-decide-bad:
+	mkdir -p $(ECO_DECIDE_BAD)
+	status=0; tclsh scripts/eco_decide.tcl tests/cases/eco_round_bad.log $(ECO_SETUP_MARGIN) \
+	  > $(ECO_DECIDE_BAD)/violator.log || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "eco_decide gave $$status on the bad round"; exit 1; fi
+	grep -q "^eco_decide: not met: hold -0.012 ns at fast, 1 capacitance pin over the limit, 1 antenna nets$$" \
+	  $(ECO_DECIDE_BAD)/violator.log
+	grep -v "^eco after: setup" tests/cases/eco_round_bad.log > $(ECO_DECIDE_BAD)/no_figures.log
+	status=0; tclsh scripts/eco_decide.tcl $(ECO_DECIDE_BAD)/no_figures.log $(ECO_SETUP_MARGIN) \
+	  > $(ECO_DECIDE_BAD)/no_figures.out || status=$$?; \
+	  if [ $$status -ne 2 ]; then echo "eco_decide gave $$status on a round without figures"; exit 1; fi
+	grep -q "^eco_decide: FAIL: .* holds 0 timing and 1 routing lines" $(ECO_DECIDE_BAD)/no_figures.out
+	@echo "eco_decide rejects the bad rounds"
 
 clean-flow:
 	$(ORFS) clean_all

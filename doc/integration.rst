@@ -16,7 +16,7 @@ of the clean-checkout pass, runs/clean_pass.rst).
 Views
 -----
 
-``make views`` builds the views from the final database (flow variant eco8)
+``make views`` builds the views from the final database (flow variant eco)
 into build/views. They are generated and never committed.
 
 ============================ =====================================================

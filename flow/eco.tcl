@@ -1,15 +1,20 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
+# Slew, capacitance and fanout count over both corners, with the margin
+# under the limits that the stop rule of the ECO stage uses.
 proc report_figures { stage } {
-  # max_fanout_violation_count crashes until a fanout check has run
-  sta::max_fanout_check_slack
+  set counts {slew 0 capacitance 0 fanout 0}
+  foreach scene {slow fast} {
+    foreach row [psync_violators $scene $::env(ECO_CHECK_MARGIN)] {
+      dict incr counts [lindex $row 0]
+    }
+  }
   puts [format "eco %s: setup wns %.3f tns %.3f (slow), hold wns %.3f (fast) %.3f (slow),\
     max slew %d, max cap %d, max fanout %d" $stage \
     [sta::worst_slack -scene slow -max] [sta::total_negative_slack -scene slow -max] \
     [sta::worst_slack -scene fast -min] [sta::worst_slack -scene slow -min] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-    [sta::max_fanout_violation_count]]
+    [dict get $counts slew] [dict get $counts capacitance] [dict get $counts fanout]]
 }
 
 proc net_pins { block } {
@@ -74,32 +79,11 @@ global_route -start_incremental
 # clock leaves far from their flops
 set moved_leaves [psync_place_clock_leaves 60]
 
-# The last round runs the targeted fixes on the extracted parasitics too,
-# ahead of repair_design, which judges the nets it buffers from placement.
-# In the clean-checkout pass that left two SRAM inputs of the metric store
-# at 0.60 and 0.63 ns of slew behind a buf_1, and two nets whose antenna
-# diodes took their fanout to 10 and 12, through three rounds.
-if { [info exists ::env(ECO_EXTRACTED_FIXES)] && $::env(ECO_EXTRACTED_FIXES) } {
-  puts "eco: [psync_fix_electrical] nets buffered on extracted parasitics"
-}
-
-# nets that sign-off reads over a limit by less than the two extractions
-# differ, named in the Makefile, get a buf_4 at their driver
-if { [info exists ::env(ECO_BUFFER_NETS)] } {
-  foreach name $::env(ECO_BUFFER_NETS) {
-    set net [$block findNet $name]
-    if { $net eq "NULL" } {
-      set net [sta::sta_to_db_net [get_nets $name]]
-    }
-    set driver [psync_net_driver $net]
-    if { $driver eq "NULL" } {
-      error "eco: net $name has no driver"
-    }
-    lassign [psync_pin_xy $driver] x y
-    psync_buffer_loads $net {} sg13g2_buf_4 $x $y
-    puts "eco: net $name buffered at its driver by psync_eco_buf_$::psync_fix_count"
-  }
-}
+# targeted fixes on the extracted parasitics
+# These run ahead of repair_design, which judges the nets it buffers from
+# placement. Without them two SRAM inputs of the metric store stayed at 0.60
+# and 0.63 ns of slew behind a buf_1 through three rounds.
+puts "eco: [psync_fix_electrical $::env(ECO_CHECK_MARGIN)] nets buffered on extracted parasitics"
 
 # repair on extracted parasitics
 # Nets that repair changes get estimates from their placement, and the rest
@@ -108,19 +92,15 @@ if { [info exists ::env(ECO_BUFFER_NETS)] } {
 # guide of a net whose cell was moved reaches 2 of its 3 pins).
 grt::have_routes
 est::set_parasitics_src placement
-# The last round keeps a margin under the limits, since sign-off's extraction
-# read one SRAM address register at 300.4 fF against its 300 fF where the
-# flow's read it within (round 5 of the clean-checkout pass).
-set design_margins {}
-if { [info exists ::env(ECO_DESIGN_MARGIN)] } {
-  set design_margins [list -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)]
-}
+# Repair keeps a margin under the slew and capacitance limits, so that a
+# net that the reroute lengthens a little still ends inside them.
+set design_margins [list -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)]
 repair_design -match_cell_footprint {*}$design_margins
 psync_hold_scan_controls 1
 # what repair_design left: clock pins over 0.15 ns at slow (sign-off's
-# limit is 150 ps at typ), and slew, capacitance and fanout at slow
+# limit is 150 ps at typ), and slew, capacitance and fanout at both corners
 puts "eco: [psync_fix_clock_slew 0.15 100] clock nets split"
-puts "eco: [psync_fix_electrical] nets buffered"
+puts "eco: [psync_fix_electrical $::env(ECO_CHECK_MARGIN)] nets buffered"
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
   -match_cell_footprint -verbose
 psync_hold_scan_controls 0
@@ -244,5 +224,7 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
 }
 unset text
 report_figures after
-puts "eco after: violators at slow: [psync_violators]"
+foreach scene {slow fast} {
+  puts "eco after: violators at $scene: [psync_violators $scene $::env(ECO_CHECK_MARGIN)]"
+}
 puts "eco after: $drc_after router violations, [check_antennas] antenna nets"

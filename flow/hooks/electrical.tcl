@@ -30,22 +30,52 @@ proc psync_net_driver { net } {
   return NULL
 }
 
-# violating pins at the slow corner, as {kind pin} pairs
-proc psync_violators {} {
-  sta::with_output_to_variable text {
-    report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow
-  }
+# Pins over their slew, capacitance or fanout limit at SCENE, as {kind pin}
+# pairs, where slew and capacitance count from MARGIN percent under the
+# limit. The limits are compared here from the report's own figures, since
+# OpenSTA's violator list and counts treat a slack within 1e-15 of zero as
+# met, which hides up to 1 fF of excess capacitance.
+proc psync_violators { scene margin {rows_max 400} } {
+  # the report runs in the scope of with_output_to_variable, so its
+  # arguments are substituted here
+  sta::with_output_to_variable text [list report_check_types -max_slew -max_capacitance \
+    -max_fanout -max_count $rows_max -no_line_splits -scenes $scene -digits 6]
   set kind ""
   set rows {}
+  set listed 0
   foreach line [split $text "\n"] {
-    if { [regexp {^max (slew|capacitance|fanout)\s*$} $line -> kind] } {
+    if { [regexp {^max (slew|capacitance|fanout)\s*$} $line -> next_kind] } {
+      if { $kind ne "" && $listed >= $rows_max && $over } {
+        error "psync_violators: more than $rows_max $kind pins within the margin at $scene"
+      }
+      set kind $next_kind
+      set listed 0
       continue
     }
-    if { [regexp {^(\S+)\s.*\(VIOLATED\)\s*$} $line -> name] } {
-      if { $kind eq "" } {
-        error "psync_violators: violator line before a section: $line"
-      }
+    if { ![regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s.*\((VIOLATED|MET)\)\s*$} $line \
+           -> name limit value] } {
+      continue
+    }
+    if { $kind eq "" } {
+      error "psync_violators: check line before a section: $line"
+    }
+    incr listed
+    if { $kind eq "fanout" } {
+      set over [expr { $value > $limit }]
+    } else {
+      set over [expr { $value > $limit * (1.0 - $margin / 100.0) }]
+    }
+    if { $over } {
       lappend rows [list $kind $name]
+    }
+  }
+  if { $kind ne "" && $listed >= $rows_max && $over } {
+    error "psync_violators: more than $rows_max $kind pins within the margin at $scene"
+  }
+  # a report that failed leaves the text short of its sections
+  foreach section {slew capacitance fanout} {
+    if { ![regexp -line "^max $section\\s*\$" $text] } {
+      error "psync_violators: no max $section section in the report at $scene"
     }
   }
   return $rows
@@ -204,12 +234,14 @@ proc psync_fix_clock_slew { limit_ns far_um } {
   return $fixed
 }
 
-# Pins over their slew, capacitance or fanout limit at slow after repair_design.
-proc psync_fix_electrical {} {
+# Pins over their slew, capacitance or fanout limit, less MARGIN percent,
+# at either corner after repair_design.
+proc psync_fix_electrical { margin } {
   set block [ord::get_db_block]
   set done {}
   set fixed 0
-  foreach row [psync_violators] {
+  set rows [concat [psync_violators slow $margin] [psync_violators fast $margin]]
+  foreach row $rows {
     lassign $row kind name
     set iterm [$block findITerm $name]
     if { $iterm eq "NULL" } {

@@ -80,7 +80,7 @@ KLayout and Python 3.
 | `make ci` | the test command: model self-checks, regenerated cases, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan, stage and four-state checks |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages into build/flow |
 | `make cts`, `make route`, `make final` | the later stages into build/flow |
-| `make eco` | the timing ECO on the routed database in eight rounds, flow variants eco to eco8 |
+| `make eco` | the timing ECO on the routed database: rounds until its figures are met (at most 6), the met round as flow variant eco; redone when its inputs' md5 changes |
 | `make views` | the hand-off views of the last ECO round's database into build/views |
 | `make signoff` | everything to GDS, the ECO and views, the project's own checks on the final database, then `signoff run --record` and the integration figures; names every check that failed |
 | `make xcheck` | four-state reset check in Icarus |
