@@ -367,4 +367,9 @@ signoff: eco
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(VIEWS)/psync.v || failed="$$failed xcheck"; \
 	signoff run signoff/psync.toml -j $(NUM_CORES) --record --out build/signoff/psync || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory integration-figures INTEGRATION_DB=$(FINAL_RESULTS)/6_final.odb || failed="$$failed integration-figures"; \
+	$(MAKE) --no-print-directory gate-duty || failed="$$failed gate-duty"; \
+	$(MAKE) --no-print-directory power-table POWER_NAME=final POWER_DB=$(FINAL_RESULTS)/6_final.odb \
+	  POWER_SPEF=$(CURDIR)/build/signoff/psync/parasitics/typ_1p20V_25C.spef || failed="$$failed power-table"; \
+	$(MAKE) --no-print-directory power-table POWER_NAME=cts POWER_DB=$(FLOW_RESULTS)/4_cts.odb || failed="$$failed power-table-cts"; \
+	$(MAKE) --no-print-directory hold-cells HOLD_DB=$(FLOW_RESULTS)/4_cts.odb > $(POWER_WORK)/hold_cells.txt || failed="$$failed hold-cells"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

@@ -58,15 +58,15 @@ def main():
         toggle = float(row["clock_toggle"]) if row["clock_toggle"] else 0.0
         running = toggle > 0.95 * FULL_RATE
         if kind == "clock_tree":
-            key = f"clock tree, {'every cycle' if running else 'gated'}"
+            key = f"clock tree, {'every clk_core cycle' if running else 'gated or clk_ahb'}"
             cell = row["cell"].replace("sg13g2_", "")
             level = int(row["level"])
-            levels[(level, "every cycle" if running else "gated")][0] += 1
-            levels[(level, "every cycle" if running else "gated")][1] += power
-            sizes[(cell, "every cycle" if running else "gated")][0] += 1
-            sizes[(cell, "every cycle" if running else "gated")][1] += power
+            levels[(level, "every cycle" if running else "gated, ahb")][0] += 1
+            levels[(level, "every cycle" if running else "gated, ahb")][1] += power
+            sizes[(cell, "every cycle" if running else "gated, ahb")][0] += 1
+            sizes[(cell, "every cycle" if running else "gated, ahb")][1] += power
         elif kind == "register":
-            key = f"registers, {'clock every cycle' if running else 'gated clock'}"
+            key = f"registers, {'every clk_core cycle' if running else 'gated or clk_ahb'}"
             gate = pattern(row["gate"]) if row["gate"] else "none"
             entry = gates[gate]
             entry[0] += 1

@@ -109,10 +109,10 @@ while {[llength $frontier]} {
       set value $source
       if {[string match sg13g2_slgcp* [get_property $inst ref_name]]} {
         set gate [string map {.u_cell {}} [get_full_name $inst]]
-        if {[info exists duty($gate)]} {
-          set value [list [expr {[lindex $source 0] * $duty($gate)}] [lindex $source 1]]
-        } elseif {[info exists ::so::activity([pin_name $output])]} {
+        if {[info exists ::so::activity([pin_name $output])]} {
           set value $::so::activity([pin_name $output])
+        } elseif {[info exists duty($gate)]} {
+          set value [list [expr {[lindex $source 0] * $duty($gate)}] [lindex $source 1]]
         } else {
           lappend missing $gate
         }
