@@ -44,20 +44,22 @@ own.
 
 write_timing_model gives a clock-to-output arc a single delay, that of the
 latest path. Where several registers reach an output through logic, the
-earliest arrival is shorter (ahb_hreadyout and ahb_hresp, up to 1.04 ns at
-slow and 0.34 ns at fast). make views therefore takes the earliest and the
+earliest arrival is shorter (ahb_hreadyout and ahb_hresp, up to 0.77 ns at
+slow and 0.27 ns at fast). make views therefore takes the earliest and the
 latest arrival of every output in the same session, and
 scripts/view_min_arcs.py adds a second arc with the earliest one
 (min_delay_flag true, sdf_cond "min_delay") wherever it is more than 0.5 ps
 earlier. A timer that reads the two arcs in parallel takes the later for
-setup and the earlier for hold. Without that arc the top would see those two
-outputs change up to 0.88 ns later at hold than they do.
+setup and the earlier for hold. On release 1.0's views, without that arc the
+top would have seen those two outputs change up to 0.88 ns later at hold
+than they do.
 
 The top's derates reach the model's delay arcs but not its setup and hold
 arcs. make views therefore also takes each input's window with and without
 the SDC's derates in the same session and adds the difference to the
-input's setup and hold arcs (up to 0.23 ns at slow and 0.09 ns at fast). Without it the slow view allowed inputs up to
-0.26 ns more than the flat block.
+input's setup and hold arcs (up to 0.29 ns at slow and 0.12 ns at fast).
+Without it release 1.0's slow view allowed inputs up to 0.26 ns more than
+the flat block.
 
 ``make check-views`` reads the LEF back in OpenROAD and times every port of
 each Liberty view in OpenSTA against the flat block at the same corner, from
@@ -116,16 +118,19 @@ top runs its TopMetal2 grid west to east across the straps and joins every
 crossing with TopVia2.
 
 The static IR-drop limit is 3% per rail for the block and the top together.
-At the workload the block's own drop from its TopMetal1 pins is 1.11 mV on
-VDD and 1.48 mV on VSS (0.09% and 0.12% of 1.2 V), so at least 2.88% remains
-for the top's grid.
+At the workload the block's own drop from its TopMetal1 pins is 0.51 mV on
+VDD and 0.68 mV on VSS (0.043% and 0.056% of 1.2 V), so at least 2.94%
+remains for the top's grid.
 
 Power
 -----
 
-The sign-off run gives 18.97 mW at typ (1.20 V, 25 C) with the activity of
-the testbench's workload run. Of that, 11.79 mW is in the clock network,
-6.58 mW in registers, 0.09 mW in the macros and 0.015 mW is leakage. The
+The sign-off run gives 6.50 mW at typ (1.20 V, 25 C) with the activity of
+the testbench's workload run. Of that, 3.62 mW is in the clock network,
+2.29 mW in registers, 0.08 mW in the macros and 0.014 mW is leakage. Most
+of the engine's registers and all eight macros sit behind clock gates that
+are open in 0.5 to 5% of the workload's cycles, so the figure rises with the
+share of time the block spends searching. The
 activity comes from a run without cell delays, so glitch power is not
 included.
 
@@ -136,9 +141,9 @@ Clocks
 pin        frequency relation                 pin capacitance insertion, slow
                                               (slow)          / fast
 ========== ========= ======================== =============== ================
-clk_core   100 MHz   FFT stream, forwarded    0.081 pF        2.453 / 1.117 ns
+clk_core   100 MHz   FFT stream, forwarded    0.193 pF        2.817 / 1.195 ns
                      stream, results, engine
-clk_ahb    50 MHz    AHB-Lite, asynchronous   0.105 pF        0.499 / 0.236 ns
+clk_ahb    50 MHz    AHB-Lite, asynchronous   0.105 pF        0.540 / 0.242 ns
                      to clk_core
 ========== ========= ======================== =============== ================
 
@@ -147,8 +152,8 @@ the edge at the pin, measured when the Liberty views were written. The
 views contain the whole tree, so each clock-to-output arc and each setup and
 hold arc of a port includes it. Measured from the input of the sg13g2_buf_4
 that the SDC puts on the clock port, as sign-off does, the mean arrival is
-2.618 ns (clk_core) and 0.700 ns (clk_ahb) at slow, and 1.165 ns and
-0.294 ns at fast.
+3.115 ns (clk_core) and 0.739 ns (clk_ahb) at slow, and 1.274 ns and
+0.298 ns at fast.
 
 Every port budget counts from that mean arrival, so the top must balance its
 tree to it. The edge must reach psync's clock pin earlier than the top's
