@@ -61,6 +61,26 @@ namespace eval scan_stitch {
     utl::error FLW 912 "scan_stitch: no clock port found for [$inst getName]"
   }
 
+  # whether a flop's clock reaches it from the port without a clock gate
+  proc on_free_clock {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+      if {[llength [$net getBTerms]]} {
+        return 1
+      }
+      set source [driver $net]
+      if {$source eq "NULL"} {
+        return 0
+      }
+      set cell [$source getInst]
+      if {[$cell findITerm GATE] ne "NULL"} {
+        return 0
+      }
+      set net [[lindex [loads_of_inst $cell] 0] getNet]
+    }
+    return 0
+  }
+
   # the input port behind a net, through buffers
   proc source_port {net} {
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
@@ -383,33 +403,79 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend chains $members
 }
 
+# chain heads
+# The first flop of a chain is a port register of scan_in, whose clock must
+# arrive within 0.5 ns of the mean. A gated subtree's insertion differs from
+# the free tree's by up to the skew (the first release 1.1 pass began chain 4
+# on u_buffer.u_sb1.din_q[14], 0.64 ns early at slow), so each chain begins
+# on the free-clock flop of its first domain with the shortest way from
+# scan_in over that flop to the placed head.
+set excluded [concat $sync_first $followers]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set members [lindex $chains $chain]
+  lassign [lindex $members 0] head domain
+  lassign [scan_stitch::center $head] x_head y_head
+  lassign [scan_stitch::port_location [$block findBTerm "scan_in\[$chain\]"] [list $x_head $y_head]] x_port y_port
+  set pick -1
+  set best 0
+  set index 0
+  foreach entry $members {
+    lassign $entry inst inst_domain
+    if {$inst_domain eq $domain && $inst ni $excluded && [scan_stitch::on_free_clock $inst]} {
+      lassign [scan_stitch::center $inst] x y
+      set distance [expr {abs($x - $x_head) + abs($y - $y_head) + abs($x - $x_port) + abs($y - $y_port)}]
+      if {$pick < 0 || $distance < $best} {
+        set pick $index
+        set best $distance
+      }
+    }
+    incr index
+  }
+  if {$pick < 0} {
+    utl::warn FLW 923 "scan_stitch: chain $chain has no $domain flop on the free clock to begin on, begins on [$head getName]"
+    continue
+  }
+  set start [lindex $members $pick]
+  set members [linsert [lreplace $members $pick $pick] 0 $start]
+  lset chains $chain $members
+  utl::info FLW 924 [format "scan_stitch: chain %d begins on %s from position %d" \
+    $chain [[lindex $start 0] getName] [expr {$pick + 1}]]
+}
+
 # chain ends
 # scan_out follows the last flop in functional mode as well, so a flop
 # without reset there leaves the port unknown. Each chain is closed instead
-# by the flop of its last domain that can end it with the shortest way from
-# the placed end over that flop to scan_out. Only that flop moves.
-set excluded [concat $sync_first $followers]
+# by the free-clock flop of its last domain that can end it with the
+# shortest way from the placed end over that flop to scan_out. Only that
+# flop moves.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lindex $chains $chain]
   lassign [lindex $members end] tail domain
   lassign [scan_stitch::center $tail] x_tail y_tail
   lassign [scan_stitch::port_location [$block findBTerm "scan_out\[$chain\]"] [list $x_tail $y_tail]] x_port y_port
   set pick -1
-  set best 0
-  set index 0
-  foreach entry $members {
-    lassign $entry inst inst_domain
-    if {$inst_domain eq $domain && [scan_stitch::can_end_chain $inst $domain $excluded]} {
-      lassign [scan_stitch::center $inst] x y
-      set hop [expr {abs($x - $x_tail) + abs($y - $y_tail)}]
-      set distance [expr {$hop + abs($x - $x_port) + abs($y - $y_port)}]
-      if {$pick < 0 || $distance <= $best} {
-        set pick $index
-        set best $distance
-        set best_hop $hop
+  foreach free {1 0} {
+    set best 0
+    set index 0
+    foreach entry $members {
+      lassign $entry inst inst_domain
+      if {$index > 0 && $inst_domain eq $domain && [scan_stitch::on_free_clock $inst] == $free
+          && [scan_stitch::can_end_chain $inst $domain $excluded]} {
+        lassign [scan_stitch::center $inst] x y
+        set hop [expr {abs($x - $x_tail) + abs($y - $y_tail)}]
+        set distance [expr {$hop + abs($x - $x_port) + abs($y - $y_port)}]
+        if {$pick < 0 || $distance <= $best} {
+          set pick $index
+          set best $distance
+          set best_hop $hop
+        }
       }
+      incr index
     }
-    incr index
+    if {$pick >= 0} {
+      break
+    }
+    utl::warn FLW 925 "scan_stitch: chain $chain has no $domain flop on the free clock to end on, a gated one is taken"
   }
   if {$pick < 0} {
     utl::error FLW 921 "scan_stitch: chain $chain has no flop with a $domain reset to end on"
