@@ -415,7 +415,10 @@ shift     test_mode and scan_en high, both clocks 25 MHz
 
 In test mode the reset synchronizers are bypassed, every clock gate is
 forced open and every macro's A_MEN is held low. Eight scan chains of mux-D
-flops (sg13g2_sdfrbp_1) are inserted after synthesis.
+flops (sg13g2_sdfrbp_1) are inserted after synthesis. Each chain begins and
+ends on a flop of the free clock, because scan_in and scan_out make those
+flops port registers in mode func, whose clock must arrive within 0.5 ns of
+the mean, and a gated subtree can arrive further from it.
 
 Floorplan
 ---------

@@ -199,6 +199,19 @@ there (the stream's frozen flag, the table's engine_d2_q, the sequencer's
 lane_kind_q load and the energy unit's PA pending flag); the clock gate
 mutant was not drawn in that run.
 
+With the clock gates of release 1.1, ``make ci`` and the sign-off record
+run of the release 1.1 pass (runs/release_1_1.rst) each caught 29 of 30
+over all modules and 16 of 20 in control logic, by the main bench alone.
+The survivors are the four above that survived before (the stream's frozen
+flag, the table's engine_d2_q, the sequencer's lane_kind_q load and the
+energy unit's PA pending flag) and one new one: u_energy.step_q without its
+reset. The divider's step counter is read only while divide_q is high,
+divide_q is reset, and every divide starts with energy_ready_q, which loads
+the counter with 0, so the lost reset reaches no output; the runs that
+reset the core in mid-search (busy, both) were the tests tried. The
+clock-gating bench does not count toward the figure that binds at a
+release.
+
 ========================================= ===================================== =====================================
 mutant                                    why no port changes                   test tried
 ========================================= ===================================== =====================================

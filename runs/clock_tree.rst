@@ -59,3 +59,42 @@ tree, and the builder kept sg13g2_buf_16 as the sink buffer. Repeaters every
 200 um took 80 ps off the mean insertion and added 74 ps of skew, so the flow
 keeps 100 um. Balancing the gated subtrees needs a tree built by hand from
 the gates' placement (their own trunk and taps), which has not been tried.
+
+Release 1.1
+-----------
+
+Release 1.1 builds the tree with buf_4 leaf drivers and a buf_8 trunk, root
+and padding, without the double-spacing rule (tree E of runs/power.rst,
+where the six trees tried on one placement are compared). The clock
+gates of the release stop all but 313 clk_core registers for most of the
+workload. Figures on the tree-built database (estimated parasitics) and on
+the final database (extracted) of each release's clean pass; clock network
+power is the power table's on the tree-built database and sign-off's on the
+final one:
+
+=========================== ============ ============ ============ ============
+figure                      1.0, tree    1.1, tree    1.0, final   1.1, final
+=========================== ============ ============ ============ ============
+clk_core insertion, slow    2,598 ps     3,037 ps     2,618 ps     3,115 ps
+skew among flops, slow      662 ps       838 ps       -            1,086 ps
+clk_core insertion, fast    1,311 ps     1,428 ps     1,165 ps     1,274 ps
+skew among flops, fast      364 ps       335 ps       -            473 ps
+clock-tree cells            1,684        1,656        1,686        1,674
+in every clk_core cycle     572          277          573          282
+hold cells                  1,520        1,244        1,702        1,611
+setup, func slow            +0.113 ns    +0.031 ns    +0.580 ns    +0.504 ns
+hold, func fast             +0.100 ns    +0.099 ns    +0.083 ns    +0.075 ns
+clock network power         11.6 mW      3.4 mW       11.79 mW     3.62 mW
+=========================== ============ ============ ============ ============
+
+Insertion is the mean clock arrival at the clk_core flops (the clock
+report's at the tree, sign-off's mean arrival at the final). Release 1.0's
+final skew was not recorded.
+
+The slower buf_8 trunk and the padding that the builder adds to meet the
+gated subtrees raise the insertion and the skew at slow. The skew leaves
++0.504 ns of setup at sign-off, and the release has fewer hold cells than
+release 1.0 (1,244 against 1,520 at the tree), the saving on SRAM inputs,
+register data inputs and the logic ahead of them (runs/power.rst). One scan port register under a
+gated subtree arrived 0.642 ns ahead of the mean, over the 0.5 ns that
+sign-off allows (runs/release_1_1.rst).

@@ -13,7 +13,7 @@ run                 stage         WNS ns   TNS ns    hold ns  overflow   DRC   a
 =================== ============= ======== ========= ======== ========== ===== ============ ==========================
 trial synthesis     synthesis     -        -         -        -          -     -            trial_lanes.rst
 32 lanes placed     placement     -0.49    -4.73     -        4,361      -     2.31         trial_place32.rst
-16 lanes, CI        global place  0.79 r2r -        -        -          -     -            gpl16.rst
+16 lanes, CI        global place  0.79 r2r -         -        -          -     -            gpl16.rst
 16 lanes, pass 1    placement     -4.50    -11.81    -0.25    0          -     2.08         first_pass.rst
 16 lanes, pass 1    clock tree    -0.372   -0.734    +0.096   -          -     -            first_pass.rst
 16 lanes, pass 1    global route  -0.465   -0.9      -        0          -     -            first_pass.rst
@@ -45,4 +45,20 @@ clean ECO 4-6       finish        +0.580   0         +0.083   -          0     2
 clean ECO 7-8       finish        +0.580   0         +0.083   -          0     2.19         clean_pass.rst
 clean ECO 8         sign-off      +0.580   0         +0.072   -          0     2.19         clean_pass.rst
 clean ECO 8         release       +0.580   0         +0.072   -          0     2.19         clean_pass.rst
+tree A-F, rel 1.0   clock tree    +0.053   0         +0.099   -          -     -            power.rst
+tree E, rel 1.0     global route  +0.110   0         -0.166   0          -     -            power.rst
+ECO stage, rel 1.0  finish        +0.580   0         +0.083   -          0     -            eco_convergence.rst
+gated RTL, trial    clock tree    +0.031   0         +0.099   -          -     -            power.rst
+gated RTL, trial    global route  +0.028   0         -0.005   0          -     -            power.rst
+release 1.1         clock tree    +0.031   0         +0.099   -          -     -            release_1_1.rst
+release 1.1         global route  +0.028   0         -0.005   0          -     -            release_1_1.rst
+release 1.1         detail route  -        -         -        -          0     -            release_1_1.rst
+release 1.1         finish        -0.311   -1.466    -0.053   -          0     -            release_1_1.rst
+release 1.1         ECO round 1   +0.286   0         -0.080   -          0     -            release_1_1.rst
+release 1.1         ECO round 2   +0.454   0         +0.032   -          0     -            release_1_1.rst
+release 1.1         ECO round 3   +0.491   0         +0.075   -          0     -            release_1_1.rst
+release 1.1         ECO round 4   +0.504   0         +0.075   -          0     2.15         release_1_1.rst
+release 1.1         sign-off      +0.504   0         +0.058   -          0     2.15         release_1_1.rst
+new scan chain ends clock tree    +0.041   0         +0.093   -          -     -            release_1_1.rst
+new scan chain ends global route  +0.069   0         -0.023   0          -     -            release_1_1.rst
 =================== ============= ======== ========= ======== ========== ===== ============ ==========================
