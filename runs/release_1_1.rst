@@ -7,7 +7,10 @@ while it ran (started 04:17 UTC). It rebuilt the gated RTL through the
 flow, the converging ECO stage, the views and the project's own checks, and
 its sign-off run (``signoff run --record``) ended SIGNOFF FAIL: 28 checks
 passed and clocks failed on one item. ``signoff run --release`` on the same
-database, with that item in signoff/pending, is recorded below.
+database (29.5 min, 8 jobs), with that item in signoff/pending, also ended
+SIGNOFF FAIL: 29 checks passed, record 18 of 18 within the record run's
+figures and goals 8 of 8 (power 6.50 mW against 12.0 mW), and clocks failed
+on the same item, since a release allows no open item.
 
 Stage times
 -----------

@@ -59,6 +59,7 @@ release 1.1         ECO round 2   +0.454   0         +0.032   -          0     -
 release 1.1         ECO round 3   +0.491   0         +0.075   -          0     -            release_1_1.rst
 release 1.1         ECO round 4   +0.504   0         +0.075   -          0     2.15         release_1_1.rst
 release 1.1         sign-off      +0.504   0         +0.058   -          0     2.15         release_1_1.rst
+release 1.1         release       +0.504   0         +0.058   -          0     2.15         release_1_1.rst
 new scan chain ends clock tree    +0.041   0         +0.093   -          -     -            release_1_1.rst
 new scan chain ends global route  +0.069   0         -0.023   0          -     -            release_1_1.rst
 =================== ============= ======== ========= ======== ========== ===== ============ ==========================

@@ -18,7 +18,9 @@ new symbol buffer clock gate, is a port register of scan_in[4] whose clock
 arrives 0.642 ns ahead of the mean at slow, against 0.5 ns. The item stands
 in signoff/pending with its cause; flow/scan_stitch.tcl now begins and ends
 every chain on a free-clock flop, which a whole pass has not yet confirmed
-(runs/release_1_1.rst). The workload power goal of release 1.1 is met:
+(runs/release_1_1.rst). The release run on the same database (`signoff
+run --release`, 29.5 min) failed on that item alone, with record 18 of 18
+and goals 8 of 8 passed. The workload power goal of release 1.1 is met:
 6.50 mW against 12.0 mW, from 18.97 mW in release 1.0 (runs/power.rst).
 Every project check passes on the release 1.1 database.
 
@@ -62,7 +64,7 @@ run on its ECO round 8 database (runs/clean_pass.rst, commit 8cb65a8).
 | scan | every chain shifts | 8 chains, 4,687 flops | 8 chains, 4,695 flops, 1 lockup latch | make scan-flush |
 | hand-off views | agree with the flat block | pass | pass | make check-views |
 | mutants | 26 of 30, 14 of 20 | 29/30, 17/20 | 29/30, 16/20 | sign-off mutants |
-| sign-off | SIGNOFF PASS | PASS, 29 checks; release run PASS | FAIL, 28 checks, clocks open | sign-off |
+| sign-off | SIGNOFF PASS | PASS, 29 checks; release run PASS | FAIL, 28 checks, clocks open; release run FAIL, 29 checks, clocks | sign-off |
 
 The function checks' figures come from `make ci`. The SRAM timing rests on
 the kit's Liberty views of the macros, whose fast view is characterized at
