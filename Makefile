@@ -86,6 +86,27 @@ routed-picture:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/layout_picture.tcl RUN_LOG_NAME_STEM=routed_picture \
 	  PICTURE_ODB=$(FINAL_RESULTS)/6_final.odb PICTURE=$(ROUTED_PICTURE) PICTURE_WIDTH=1200
 
+# clock-tree trials of runs/clock_tree.rst on the flow's own databases, each
+# into build/trials/NAME: make trial TRIAL=hand-trunk (or small-padding,
+# clock-layers, base-cts, base-grt)
+TRIAL ?= base-cts
+TRIAL_THREADS ?= 3
+.PHONY: trial
+trial:
+	TRIAL_THREADS=$(TRIAL_THREADS) TRIAL_ACTIVITY=$(POWER_ACTIVITY) TRIAL_DUTY=$(POWER_WORK)/gate_duty.txt \
+	  FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) scripts/trial.sh $(TRIAL)
+
+# excerpts of the worst setup path (func, slow) and hold paths (func and
+# shift, fast) from the timing reports of a sign-off run's --out folder
+WORST_PATHS_FROM ?= build/signoff/psync
+WORST_PATHS_TITLE ?= Sign-off run in $(WORST_PATHS_FROM)
+WORST_PATHS = build/signoff/worst_paths.rst
+.PHONY: worst-paths
+worst-paths:
+	mkdir -p $(dir $(WORST_PATHS))
+	$(PYTHON_EXE) scripts/path_excerpts.py $(WORST_PATHS_FROM) "$(WORST_PATHS_TITLE)" > $(WORST_PATHS).tmp
+	mv $(WORST_PATHS).tmp $(WORST_PATHS)
+
 # hand-off views of VIEW_DB into build/views, one openroad session a corner
 VIEWS = $(CURDIR)/build/views
 VIEW_DB ?= $(FINAL_RESULTS)/6_final.odb
@@ -196,11 +217,13 @@ clean-flow:
 # Power by class, clock-tree level and cell, and by clock gate, of POWER_DB
 # on the workload's activity (POWER_ACTIVITY, sign-off's activity/activity.tcl
 # of a run), with the gates' duty from the RTL for gates the run lacks. With
-# no POWER_SPEF the parasitics are estimated from placement.
+# no POWER_SPEF the parasitics are estimated from placement, or from the
+# stored global routes with POWER_ROUTES=global.
 POWER_WORK = $(CURDIR)/build/power
 POWER_NAME ?= power
 POWER_ACTIVITY ?= $(CURDIR)/build/signoff/psync/activity/activity.tcl
 POWER_SPEF ?=
+POWER_ROUTES ?=
 
 .PHONY: gate-duty power-table power-table-bad
 
@@ -210,7 +233,7 @@ gate-duty:
 
 power-table:
 	mkdir -p $(POWER_WORK)
-	POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_ROUTES=$(POWER_ROUTES) POWER_ACTIVITY=$(POWER_ACTIVITY) \
 	  POWER_DUTY=$(wildcard $(POWER_WORK)/gate_duty.txt) POWER_OUT=$(POWER_WORK)/$(POWER_NAME).tsv \
 	  $(CHECK_RUN) scripts/power_table.tcl > $(POWER_WORK)/$(POWER_NAME).log 2>&1 || { tail $(POWER_WORK)/$(POWER_NAME).log; exit 1; }
 	grep "^power_table:" $(POWER_WORK)/$(POWER_NAME).log

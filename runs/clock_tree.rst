@@ -58,7 +58,8 @@ The buffer list, the cluster diameter and level balancing built the same
 tree, and the builder kept sg13g2_buf_16 as the sink buffer. Repeaters every
 200 um took 80 ps off the mean insertion and added 74 ps of skew, so the flow
 keeps 100 um. Balancing the gated subtrees needs a tree built by hand from
-the gates' placement (their own trunk and taps), which has not been tried.
+the gates' placement (their own trunk and taps): see the trials of release
+1.1's placement below.
 
 Release 1.1
 -----------
@@ -98,3 +99,97 @@ release 1.0 (1,244 against 1,520 at the tree), the saving on SRAM inputs,
 register data inputs and the logic ahead of them (runs/power.rst). One scan port register under a
 gated subtree arrived 0.642 ns ahead of the mean, over the 0.5 ns that
 sign-off allows (runs/release_1_1.rst).
+
+Trials on release 1.1's placement
+---------------------------------
+
+Three trees were tried on the placed database of commit 0cb1d42, which the
+release pass at that commit rebuilt bit for bit up to the tree (4_cts.odb of
+both has md5 74c86cc5c0d9). Each trial is the flow's own step with one hook
+(flow/trials/, run by ``make trial TRIAL=NAME``, 3 threads, into
+build/trials/NAME), and its figures come from the clock report, the port
+register arrivals (scripts/port_registers.tcl) and the power table on the
+activity of the release 1.1 pass's sign-off run. At the tree, parasitics are
+estimated from placement; after global route, from the stored routes.
+Setup and hold are the flow's own figures after its repair.
+
+At the clock tree (``make trial`` with base-cts, hand-trunk and
+small-padding):
+
+================================ =========== =========== =============
+figure                           flow's tree hand trunk  small padding
+================================ =========== =========== =============
+power, whole workload            6.310 mW    5.934 mW    5.841 mW
+clock tree in every cycle        2.850 mW    2.499 mW    2.386 mW
+cells in every cycle             285         214         285
+gated and clk_ahb tree           0.531 mW    0.503 mW    0.525 mW
+clk_core insertion, slow         3,119 ps    2,797 ps    3,194 ps
+skew among flops, slow           894 ps      1,613 ps    1,098 ps
+clk_core insertion, fast         1,462 ps    1,324 ps    1,484 ps
+skew among flops, fast           342 ps      714 ps      408 ps
+hold cells                       1,300       1,142       1,378
+setup, slow                      +0.041 ns   +0.708 ns   +0.003 ns
+hold, fast                       +0.093 ns   +0.100 ns   +0.093 ns
+port registers over 0.5 ns       0 of 246    120 of 246  0 of 246
+worst port register              -0.279 ns   -1.053 ns   -0.305 ns
+================================ =========== =========== =============
+
+Hand trunk (flow/trials/hand_trunk_pre_cts.tcl): an H-tree of 31
+sg13g2_buf_8 from the core's centre to 16 taps, two repeaters from the
+clk_core pin to the centre, every clk_core sink (313 free flops and the 60
+clock gates) moved to the tap of its region, and the tree builder given the
+16 tap nets, the 60 gated nets and clk_ahb. It takes the builder's latency
+padding off the free register tree (a chain of buf_8 at its root; ten in
+the release 1.1 pass's final database) and 71 cells off the every-cycle tree, for 0.38 mW. But the
+builder balances neither one tap against another nor a gated branch against
+the free flops beside it: 4,286 of the 4,599 clk_core flops sit behind gates,
+whose gate and subtree add about 0.9 ns at slow, so the free flops, among
+them many port registers (the stream's forward pipeline, the reset
+synchronizer, the bank select pipeline), arrive 0.7 to 1.05 ns ahead of the
+mean. 120 port registers are then over sign-off's 0.5 ns. The setup gain
+(+0.708 ns) is the same imbalance read the other way: paths from free flops
+into gated ones gain the late capture. To keep it, the free flops would need
+about 0.8 ns of padding of their own, which is what the builder's root chain
+gives them now; the trial was not taken further.
+
+Small padding (flow/trials/small_padding_post_cts.tcl): 106 of the builder's
+152 latency padding buffers (delaybuf_*, the root buffer's type, buf_8) that
+drive a single load within 60 um are made sg13g2_buf_2 (input 2.6 fF against
+8.6 fF), ahead of the flow's post-tree steps. The every-cycle tree costs
+0.46 mW less. The builder counted its padding in buf_8 stages, and a buf_2
+stage is slower on the same wire, so the chains now over-pad their
+branches: skew rises 204 ps at slow and 66 ps at fast, setup falls to
++0.003 ns and 78 more hold cells go in. Sizing each chain by its delay, not
+cell for cell, is the next step, and the first candidate for a later
+release; release 1.1 keeps the builder's padding, since its pass had already
+started from committed files.
+
+After global route (``make trial`` with base-grt and clock-layers), from the
+flow's tree-built database:
+
+================================ ============= ================
+figure                           flow's layers clock Metal3-5
+================================ ============= ================
+power, whole workload            6.565 mW      6.581 mW
+clock tree in every cycle        3.018 mW      3.036 mW
+total wire                       4,874,421 um  4,828,521 um
+overflow                         0             0
+clk_core insertion, slow         3,220 ps      3,084 ps
+skew among flops, slow           1,099 ps      1,046 ps
+clk_core insertion, fast         1,494 ps      1,340 ps
+skew among flops, fast           466 ps        486 ps
+worst port register              -0.349 ns     -0.190 ns
+setup, slow (after repair)       +0.025 ns     +0.060 ns
+hold, fast (after repair)        -0.023 ns     -0.077 ns
+================================ ============= ================
+
+Clock layers (flow/trials/clock_layers_pre_grt.tcl): the clock nets kept to
+Metal3 to Metal5 (set_routing_layers -clock), the signal nets as in the
+flow. The total wire is 0.9% shorter and the clock arrives 136 ps sooner at
+slow, which brings the earliest port register from -0.349 to -0.190 ns of
+the mean; but the clock network did not get cheaper (0.016 mW more), since
+the leaves still come down to Metal1 at every clock pin, and hold at fast is
+54 ps worse after the global-route repair. For power, the aim of these
+trials, it gains nothing, and the flow keeps the router's choice of layers
+for the clock; the port-register margin it gives is noted for a later
+release.

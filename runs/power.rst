@@ -268,5 +268,9 @@ pipeline, u_sequencer's control, the table's bank select pipeline and the
 request history of the memory gates, each kept there by the specification
 or a review case.
 
-Not tried: a tree built by hand from the gates' placement, and padding with
-delay cells of smaller input capacitance than buf_8.
+A tree built by hand from the gates' placement and padding in cells of
+smaller input capacitance than buf_8 were tried afterwards on the placement
+of commit 0cb1d42 (runs/clock_tree.rst, trials of release 1.1's
+placement): the hand trunk saved 0.38 mW at the tree but left 120 port
+registers over 0.5 ns from the mean, and buf_2 padding saved 0.46 mW for
+204 ps more skew at slow. Neither is in the release.

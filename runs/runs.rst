@@ -62,4 +62,7 @@ release 1.1         sign-off      +0.504   0         +0.058   -          0     2
 release 1.1         release       +0.504   0         +0.058   -          0     2.15         release_1_1.rst
 new scan chain ends clock tree    +0.041   0         +0.093   -          -     -            release_1_1.rst
 new scan chain ends global route  +0.069   0         -0.023   0          -     -            release_1_1.rst
+trial hand trunk    clock tree    +0.708   0         +0.100   -          -     -            clock_tree.rst
+trial small padding clock tree    +0.003   0         +0.093   -          -     -            clock_tree.rst
+trial clock layers  global route  +0.060   0         -0.077   0          -     -            clock_tree.rst
 =================== ============= ======== ========= ======== ========== ===== ============ ==========================

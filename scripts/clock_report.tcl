@@ -54,6 +54,10 @@ source $sdc
 if {[info exists ::env(CLOCK_SPEF)]} {
   read_spef $::env(CLOCK_SPEF)
   set parasitics "extracted ($::env(CLOCK_SPEF))"
+} elseif {[info exists ::env(CLOCK_ROUTES)] && $::env(CLOCK_ROUTES) eq "global"} {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -global_routing
+  set parasitics "estimated from global routes"
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement

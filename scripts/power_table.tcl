@@ -37,6 +37,11 @@ source flow/psync_func.sdc
 if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
   set parasitics "extracted"
+} elseif {[info exists ::env(POWER_ROUTES)] && $::env(POWER_ROUTES) eq "global"} {
+  # a database after global route: its stored routes give the wires
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -global_routing
+  set parasitics "estimated from global routes"
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement

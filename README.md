@@ -92,6 +92,8 @@ KLayout and Python 3.
 | `make check-views` | reads the hand-off views back and compares their port timing with the flat block |
 | `make integration-figures` | figures for the modem top from the final database, its views and its sign-off run (runs/integration.rst) |
 | `make power-table`, `make gate-duty`, `make hold-cells` | power by class, clock-tree level and cell, and clock gate (build/power), gate enable duty on the RTL workload, hold cells by endpoint class |
+| `make worst-paths` | excerpts of the worst setup path (func, slow) and hold paths (func and shift, fast) from a sign-off run's timing reports (runs/worst_paths.rst) |
+| `make trial TRIAL=NAME` | a clock-tree trial of runs/clock_tree.rst (hand-trunk, small-padding, clock-layers, or base-cts and base-grt for the flow's own databases) into build/trials/NAME |
 | `python3 model/gen_cases.py` | writes the testbench vectors into tests/cases |
 
 ## Contents
@@ -102,7 +104,7 @@ KLayout and Python 3.
 | tb/ | the top-level testbench, the clock-gating bench, and the tops of the four-state check and the gate duty run |
 | model/ | the bit-exact reference model and the case generator |
 | tests/cases/ | vectors and bad inputs that the project writes |
-| flow/ | ORFS configuration, SDC by mode, floorplan, pins, power grid, scan, replication, hooks |
+| flow/ | ORFS configuration, SDC by mode, floorplan, pins, power grid, scan, replication, hooks; flow/trials/ holds the clock-tree trials' hooks, which the flow does not use |
 | scripts/ | checks of the placed design, stage report, CI |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | doc/ | specification, interface, units, integration notes, design review |
