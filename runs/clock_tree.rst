@@ -113,26 +113,26 @@ activity of the release 1.1 pass's sign-off run. At the tree, parasitics are
 estimated from placement; after global route, from the stored routes.
 Setup and hold are the flow's own figures after its repair.
 
-At the clock tree (``make trial`` with base-cts, hand-trunk and
-small-padding):
+At the clock tree (``make trial`` with base-cts, hand-trunk, small-padding
+and small-padding-inner):
 
-================================ =========== =========== =============
-figure                           flow's tree hand trunk  small padding
-================================ =========== =========== =============
-power, whole workload            6.310 mW    5.934 mW    5.841 mW
-clock tree in every cycle        2.850 mW    2.499 mW    2.386 mW
-cells in every cycle             285         214         285
-gated and clk_ahb tree           0.531 mW    0.503 mW    0.525 mW
-clk_core insertion, slow         3,119 ps    2,797 ps    3,194 ps
-skew among flops, slow           894 ps      1,613 ps    1,098 ps
-clk_core insertion, fast         1,462 ps    1,324 ps    1,484 ps
-skew among flops, fast           342 ps      714 ps      408 ps
-hold cells                       1,300       1,142       1,378
-setup, slow                      +0.041 ns   +0.708 ns   +0.003 ns
-hold, fast                       +0.093 ns   +0.100 ns   +0.093 ns
-port registers over 0.5 ns       0 of 246    120 of 246  0 of 246
-worst port register              -0.279 ns   -1.053 ns   -0.305 ns
-================================ =========== =========== =============
+================================ =========== =========== ============= =============
+figure                           flow's tree hand trunk  small padding inner padding
+================================ =========== =========== ============= =============
+power, whole workload            6.310 mW    5.934 mW    5.841 mW      5.897 mW
+clock tree in every cycle        2.850 mW    2.499 mW    2.386 mW      2.443 mW
+cells in every cycle             285         214         285           285
+gated and clk_ahb tree           0.531 mW    0.503 mW    0.525 mW      0.527 mW
+clk_core insertion, slow         3,119 ps    2,797 ps    3,194 ps      3,182 ps
+skew among flops, slow           894 ps      1,613 ps    1,098 ps      1,059 ps
+clk_core insertion, fast         1,462 ps    1,324 ps    1,484 ps      1,480 ps
+skew among flops, fast           342 ps      714 ps      408 ps        396 ps
+hold cells                       1,300       1,142       1,378         1,351
+setup, slow                      +0.041 ns   +0.708 ns   +0.003 ns     +0.009 ns
+hold, fast                       +0.093 ns   +0.100 ns   +0.093 ns     +0.097 ns
+port registers over 0.5 ns       0 of 246    120 of 246  0 of 246      0 of 246
+worst port register              -0.279 ns   -1.053 ns   -0.305 ns     -0.294 ns
+================================ =========== =========== ============= =============
 
 Hand trunk (flow/trials/hand_trunk_pre_cts.tcl): an H-tree of 31
 sg13g2_buf_8 from the core's centre to 16 taps, two repeaters from the
@@ -159,10 +159,13 @@ drive a single load within 60 um are made sg13g2_buf_2 (input 2.6 fF against
 0.46 mW less. The builder counted its padding in buf_8 stages, and a buf_2
 stage is slower on the same wire, so the chains now over-pad their
 branches: skew rises 204 ps at slow and 66 ps at fast, setup falls to
-+0.003 ns and 78 more hold cells go in. Sizing each chain by its delay, not
-cell for cell, is the next step, and the first candidate for a later
-release; release 1.1 keeps the builder's padding, since its pass had already
-started from committed files.
++0.003 ns and 78 more hold cells go in. Keeping the last buffer of each
+chain at buf_8 (inner padding, TRIAL_PADDING=inner: 89 swapped) still adds
+165 ps of skew at slow for 0.41 mW, so the extra delay is in the buf_2
+stages themselves, not in the drive of the chain's end. Sizing each chain
+by its delay, with fewer stages, not cell for cell, is the next step, and
+the first candidate for a later release; release 1.1 keeps the builder's
+padding, since its pass had already started from committed files.
 
 After global route (``make trial`` with base-grt and clock-layers), from the
 flow's tree-built database:

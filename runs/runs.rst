@@ -64,5 +64,6 @@ new scan chain ends clock tree    +0.041   0         +0.093   -          -     -
 new scan chain ends global route  +0.069   0         -0.023   0          -     -            release_1_1.rst
 trial hand trunk    clock tree    +0.708   0         +0.100   -          -     -            clock_tree.rst
 trial small padding clock tree    +0.003   0         +0.093   -          -     -            clock_tree.rst
+trial inner padding clock tree    +0.009   0         +0.097   -          -     -            clock_tree.rst
 trial clock layers  global route  +0.060   0         -0.077   0          -     -            clock_tree.rst
 =================== ============= ======== ========= ======== ========== ===== ============ ==========================

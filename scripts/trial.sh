@@ -10,6 +10,7 @@
 #                  by hand (flow/trials/hand_trunk_pre_cts.tcl)
 #   small-padding  the tree step again from 3_place.odb, with the latency
 #                  padding rebuilt in sg13g2_buf_2 (flow/trials/small_padding_post_cts.tcl)
+#   small-padding-inner  as small-padding, the last buffer of each chain kept
 #   clock-layers   global route again from 4_cts.odb, with the clock nets on
 #                  Metal3 to Metal5 (flow/trials/clock_layers_pre_grt.tcl)
 #
@@ -58,6 +59,10 @@ case $name in
   small-padding)
     prepare 3_place.odb 3_place.sdc
     orfs do-4_1_cts POST_CTS_TCL="$repo/flow/trials/small_padding_post_cts.tcl" > "$work/step.log" 2>&1
+    db=$work/flow/results/ihp-sg13g2/psync/base/4_1_cts.odb ;;
+  small-padding-inner)
+    prepare 3_place.odb 3_place.sdc
+    TRIAL_PADDING=inner orfs do-4_1_cts POST_CTS_TCL="$repo/flow/trials/small_padding_post_cts.tcl" > "$work/step.log" 2>&1
     db=$work/flow/results/ihp-sg13g2/psync/base/4_1_cts.odb ;;
   clock-layers)
     prepare 4_cts.odb 4_cts.sdc
