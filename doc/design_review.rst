@@ -226,7 +226,10 @@ the RTL, and every bench run checks them.
        chain ends on at the clock tree of both releases (make hold-cells):
        release 1.0 has 1,520, of which 293 end on SRAM inputs, 790 on scan
        data inputs, 129 on register data inputs and 308 on logic ahead of
-       them; release 1.1 has 1,244, of which 121 on SRAM inputs, 825 on
-       scan data, 59 on register data and 239 on logic (runs/power.rst).
+       them; release 1.1 has 1,244 in its first pass, of which 121 on SRAM
+       inputs, 825 on scan data, 59 on register data and 239 on logic
+       (runs/power.rst), and 1,300 in its release pass, of which 155 on SRAM
+       inputs, 853 on scan data, 58 on register data, 233 on logic and 1 on
+       a clock gate's enable (runs/release_1_1.rst).
        The scan shift paths, not the SRAM inputs, hold most of them.
      - make hold-cells on the tree-built database of each release

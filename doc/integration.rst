@@ -10,8 +10,8 @@ The figures that move with each build (pin positions, straps, insertion
 delay, power, drop and the views' differences from the flat block) are
 written by ``make integration-figures`` into runs/integration.rst, from the
 final database, the views built from it and the sign-off run on it. The
-figures below are from that record for the final database (ECO round 8
-of the clean-checkout pass, runs/clean_pass.rst).
+figures below are from that record for release 1.1's final database (ECO
+round 3 of ``make signoff`` at commit 0cb1d42, runs/release_1_1.rst).
 
 Views
 -----
@@ -44,8 +44,8 @@ own.
 
 write_timing_model gives a clock-to-output arc a single delay, that of the
 latest path. Where several registers reach an output through logic, the
-earliest arrival is shorter (ahb_hreadyout and ahb_hresp, up to 0.77 ns at
-slow and 0.27 ns at fast). make views therefore takes the earliest and the
+earliest arrival is shorter (ahb_hreadyout and ahb_hresp, up to 0.86 ns at
+slow and 0.31 ns at fast). make views therefore takes the earliest and the
 latest arrival of every output in the same session, and
 scripts/view_min_arcs.py adds a second arc with the earliest one
 (min_delay_flag true, sdf_cond "min_delay") wherever it is more than 0.5 ps
@@ -57,7 +57,7 @@ than they do.
 The top's derates reach the model's delay arcs but not its setup and hold
 arcs. make views therefore also takes each input's window with and without
 the SDC's derates in the same session and adds the difference to the
-input's setup and hold arcs (up to 0.29 ns at slow and 0.12 ns at fast).
+input's setup and hold arcs (up to 0.30 ns at slow and 0.12 ns at fast).
 Without it release 1.0's slow view allowed inputs up to 0.26 ns more than
 the flat block.
 
@@ -119,14 +119,14 @@ crossing with TopVia2.
 
 The static IR-drop limit is 3% per rail for the block and the top together.
 At the workload the block's own drop from its TopMetal1 pins is 0.51 mV on
-VDD and 0.68 mV on VSS (0.043% and 0.056% of 1.2 V), so at least 2.94%
+VDD and 0.60 mV on VSS (0.043% and 0.050% of 1.2 V), so at least 2.95%
 remains for the top's grid.
 
 Power
 -----
 
-The sign-off run gives 6.50 mW at typ (1.20 V, 25 C) with the activity of
-the testbench's workload run. Of that, 3.62 mW is in the clock network,
+The sign-off run gives 6.53 mW at typ (1.20 V, 25 C) with the activity of
+the testbench's workload run. Of that, 3.65 mW is in the clock network,
 2.29 mW in registers, 0.08 mW in the macros and 0.014 mW is leakage. Most
 of the engine's registers and all eight macros sit behind clock gates that
 are open in 0.5 to 5% of the workload's cycles, so the figure rises with the
@@ -141,9 +141,9 @@ Clocks
 pin        frequency relation                 pin capacitance insertion, slow
                                               (slow)          / fast
 ========== ========= ======================== =============== ================
-clk_core   100 MHz   FFT stream, forwarded    0.193 pF        2.817 / 1.195 ns
+clk_core   100 MHz   FFT stream, forwarded    0.180 pF        2.852 / 1.206 ns
                      stream, results, engine
-clk_ahb    50 MHz    AHB-Lite, asynchronous   0.105 pF        0.540 / 0.242 ns
+clk_ahb    50 MHz    AHB-Lite, asynchronous   0.092 pF        0.609 / 0.271 ns
                      to clk_core
 ========== ========= ======================== =============== ================
 
@@ -152,8 +152,8 @@ the edge at the pin, measured when the Liberty views were written. The
 views contain the whole tree, so each clock-to-output arc and each setup and
 hold arc of a port includes it. Measured from the input of the sg13g2_buf_4
 that the SDC puts on the clock port, as sign-off does, the mean arrival is
-3.115 ns (clk_core) and 0.739 ns (clk_ahb) at slow, and 1.274 ns and
-0.298 ns at fast.
+3.139 ns (clk_core) and 0.795 ns (clk_ahb) at slow, and 1.284 ns and
+0.323 ns at fast.
 
 Every port budget counts from that mean arrival, so the top must balance its
 tree to it. The edge must reach psync's clock pin earlier than the top's

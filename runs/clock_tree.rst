@@ -73,20 +73,25 @@ the final database (extracted) of each release's clean pass; clock network
 power is the power table's on the tree-built database and sign-off's on the
 final one:
 
-=========================== ============ ============ ============ ============
-figure                      1.0, tree    1.1, tree    1.0, final   1.1, final
-=========================== ============ ============ ============ ============
-clk_core insertion, slow    2,598 ps     3,037 ps     2,618 ps     3,115 ps
-skew among flops, slow      662 ps       838 ps       -            1,086 ps
-clk_core insertion, fast    1,311 ps     1,428 ps     1,165 ps     1,274 ps
-skew among flops, fast      364 ps       335 ps       -            473 ps
-clock-tree cells            1,684        1,656        1,686        1,674
-in every clk_core cycle     572          277          573          282
-hold cells                  1,520        1,244        1,702        1,611
-setup, func slow            +0.113 ns    +0.031 ns    +0.580 ns    +0.504 ns
-hold, func fast             +0.100 ns    +0.099 ns    +0.083 ns    +0.075 ns
-clock network power         11.6 mW      3.4 mW       11.79 mW     3.62 mW
-=========================== ============ ============ ============ ============
+======================== ======== ================ ======== ================
+figure                   1.0 tree 1.1 tree, first  1.0      1.1 final, first
+                                  / release pass   final    / release pass
+======================== ======== ================ ======== ================
+clk_core insertion, slow 2,598 ps 3,037 / 3,119 ps 2,618 ps 3,115 / 3,139 ps
+skew among flops, slow   662 ps   838 / 894 ps     -        1,086 / 1,394 ps
+clk_core insertion, fast 1,311 ps 1,428 / 1,462 ps 1,165 ps 1,274 / 1,284 ps
+skew among flops, fast   364 ps   335 / 342 ps     -        473 / 627 ps
+clock-tree cells         1,684    1,656 / 1,662    1,686    1,674 / 1,674
+in every clk_core cycle  572      277 / 285        573      282 / 288
+hold cells               1,520    1,244 / 1,300    1,702    1,611 / 1,699
+setup, func slow         +0.113   +0.031 / +0.041  +0.580   +0.504 / +0.527
+hold, func fast          +0.100   +0.099 / +0.093  +0.083   +0.075 / +0.088
+clock network power      11.6 mW  3.4 / 3.5 mW     11.79 mW 3.62 / 3.65 mW
+======================== ======== ================ ======== ================
+
+Slack is in ns. The first pass is ``make signoff`` at commit 79d4983, the
+release pass the same at 0cb1d42 (runs/release_1_1.rst); they differ in the
+scan chains' ends only, which moves the placement and so the tree.
 
 Insertion is the mean clock arrival at the clk_core flops (the clock
 report's at the tree, sign-off's mean arrival at the final). Release 1.0's
@@ -94,11 +99,15 @@ final skew was not recorded.
 
 The slower buf_8 trunk and the padding that the builder adds to meet the
 gated subtrees raise the insertion and the skew at slow. The skew leaves
-+0.504 ns of setup at sign-off, and the release has fewer hold cells than
-release 1.0 (1,244 against 1,520 at the tree), the saving on SRAM inputs,
-register data inputs and the logic ahead of them (runs/power.rst). One scan port register under a
-gated subtree arrived 0.642 ns ahead of the mean, over the 0.5 ns that
-sign-off allows (runs/release_1_1.rst).
++0.527 ns of setup at sign-off in the release pass (+0.504 ns in the first),
+and release 1.1 has fewer hold cells than release 1.0 at the tree (1,300 and
+1,244 against 1,520), the saving on SRAM inputs, register data inputs and
+the logic ahead of them (runs/power.rst). In the first pass one scan port
+register under a gated subtree arrived 0.642 ns ahead of the mean, over the
+0.5 ns that sign-off allows; in the release pass every chain begins and ends
+on a free-clock flop and the port registers lie within 0.290 ns of the mean
+(runs/release_1_1.rst). The release pass's larger final skew at slow comes
+from one late leaf in lane 5 and the early symbol buffer subtree (runs/release_1_1.rst).
 
 Trials on release 1.1's placement
 ---------------------------------

@@ -66,4 +66,13 @@ trial hand trunk    clock tree    +0.708   0         +0.100   -          -     -
 trial small padding clock tree    +0.003   0         +0.093   -          -     -            clock_tree.rst
 trial inner padding clock tree    +0.009   0         +0.097   -          -     -            clock_tree.rst
 trial clock layers  global route  +0.060   0         -0.077   0          -     -            clock_tree.rst
+1.1 release pass    clock tree    +0.041   0         +0.093   -          -     -            release_1_1.rst
+1.1 release pass    global route  +0.025   0         -0.023   0          -     -            release_1_1.rst
+1.1 release pass    detail route  -        -         -        -          0     -            release_1_1.rst
+1.1 release pass    finish        -0.445   -1.636    -0.064   -          0     2.14         release_1_1.rst
+1.1 release pass    ECO round 1   +0.139   0         +0.037   -          0     -            release_1_1.rst
+1.1 release pass    ECO round 2   +0.456   0         +0.011   -          0     -            release_1_1.rst
+1.1 release pass    ECO round 3   +0.527   0         +0.088   -          0     2.16         release_1_1.rst
+1.1 release pass    sign-off      +0.527   0         +0.048   -          0     2.16         release_1_1.rst
+1.1 release pass    release       +0.527   0         +0.048   -          0     2.16         release_1_1.rst
 =================== ============= ======== ========= ======== ========== ===== ============ ==========================

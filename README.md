@@ -10,19 +10,22 @@ flat on IHP SG13G2 at 100 MHz with eight SRAM macros.
 
 ![routed layout](runs/routed.png)
 
-**Status: release 1.1 is not signed off.** `make signoff` from a clean
-checkout of commit 79d4983 into an empty build folder (12 threads, 3 h 15 min
-for the whole target) gave SIGNOFF FAIL with 28 checks passed and
-one item of the clocks check open: the first flop of scan chain 4, under a
-new symbol buffer clock gate, is a port register of scan_in[4] whose clock
-arrives 0.642 ns ahead of the mean at slow, against 0.5 ns. The item stands
-in signoff/pending with its cause; flow/scan_stitch.tcl now begins and ends
-every chain on a free-clock flop, which a whole pass has not yet confirmed
-(runs/release_1_1.rst). The release run on the same database (`signoff
-run --release`, 29.5 min) failed on that item alone, with record 18 of 18
-and goals 8 of 8 passed. The workload power goal of release 1.1 is met:
-6.50 mW against 12.0 mW, from 18.97 mW in release 1.0 (runs/power.rst).
-Every project check passes on the release 1.1 database.
+**Status: release 1.1 is signed off.** It is built from commit 0cb1d42:
+`make signoff` from a clean checkout of that commit into an empty build
+folder (12 threads, 3 h 05 min for the whole target), then, on the same
+database, `signoff run --record` at commit c6d2e59 (SIGNOFF PASS, 29
+checks) and `signoff run --release` at commit 3128c93 (SIGNOFF PASS, 30 checks, record 18 of 18 and goals 8 of 8, 26 min)
+(runs/release_1_1.rst). Those commits add to 0cb1d42 the emptied
+signoff/pending, the records, and the clock-tree trials' scripts and make
+targets, none of which the flow reads. The sign-off run inside `make
+signoff` failed only because signoff/pending still held the row of the item
+that this pass closed: port registers near the mean clock, where a scan
+port register was 0.642 ns ahead of the mean in the first pass of release
+1.1 (commit 79d4983) and the worst is now 0.290 ns against 0.5 ns, since
+every scan chain begins and ends on a free-clock flop. The workload power goal of release 1.1 is met: 6.53 mW
+against 12.0 mW, from 18.97 mW in release 1.0 (runs/power.rst). Every
+project check passes on the release 1.1 database. Nothing is open in
+signoff/pending.
 
 Release 1.0 is signed off: SIGNOFF PASS at psync with the release bars, on
 the database that `make signoff` built at commit 8cb65a8; commit bedfd0a
@@ -33,29 +36,46 @@ DRC runs the kit's main rules only, as a release of over 10,000 cells does:
 the extra rules had not ended after 2 h 45 min on this die (runs/drc.rst),
 and the density rules are left to the modem top, which fills the die.
 
+Open, and known weaknesses (none is a sign-off item):
+
+- Mutants: 29 of 30 over all modules and 16 of 20 in control logic are
+  caught; the survivors and the tests tried on them are in
+  doc/verification.rst. The survivor u_energy.step_q without its reset is
+  argued equivalent there, not proved.
+- The post-route ECO stops at setup of at least 0.5 ns and repairs to
+  0.5 ns, so a round can stop just short (0.456 ns in the release pass's
+  round 2); it met in three rounds (runs/release_1_1.rst).
+- Clock skew among clk_core flops is 1.39 ns at slow (one late leaf in
+  lane 5, the early symbol buffer subtree); no limit binds it, and setup
+  and hold are met with it.
+- Buffer-size trials of the latency padding saved 0.41 to 0.46 mW at the
+  tree but added 165 to 204 ps of skew; sizing the padding by delay is not
+  done (runs/clock_tree.rst).
+
 ## Targets and results
 
-Release 1.1 figures are from the sign-off run of `make signoff` at commit
-79d4983 (runs/release_1_1.rst); release 1.0 figures are from the sign-off
-run on its ECO round 8 database (runs/clean_pass.rst, commit 8cb65a8).
+Release 1.1 figures are from the sign-off record run on the database of
+`make signoff` at commit 0cb1d42 (runs/release_1_1.rst, which also keeps the
+first pass at 79d4983); release 1.0 figures are from the sign-off run on its
+ECO round 8 database (runs/clean_pass.rst, commit 8cb65a8).
 
 | target | limit | release 1.0 | release 1.1 | run |
 |---|---|---|---|---|
-| power at the workload | 12.0 mW (release 1.1) | 18.97 mW | 6.50 mW (clock network 3.62 mW) | sign-off power, runs/power.rst |
-| clk_core setup | 100 MHz at slow | +0.580 ns | +0.504 ns (func, slow) | sign-off slack |
-| hold, func and shift | 0 at every corner | +0.072 ns | +0.058 ns (shift, fast) | sign-off slack |
+| power at the workload | 12.0 mW (release 1.1) | 18.97 mW | 6.53 mW (clock network 3.65 mW) | sign-off power, runs/power.rst |
+| clk_core setup | 100 MHz at slow | +0.580 ns | +0.527 ns (func, slow) | sign-off slack |
+| hold, func and shift | 0 at every corner | +0.072 ns | +0.048 ns (shift, fast) | sign-off slack |
 | clk_ahb | 50 MHz, asynchronous | met | met | sign-off slack |
-| port registers near the mean clock | 0.5 ns | met | 0.642 ns, 1 of 154 over (open) | sign-off clocks |
-| clock slew | 150 ps at typ | met | 111 ps | sign-off clocks |
+| port registers near the mean clock | 0.5 ns | met | 0.290 ns | sign-off clocks |
+| clock slew | 150 ps at typ | met | 109 ps | sign-off clocks |
 | search time | 4,600 - 150 x (32 - lanes) cycles | 6,454 at 16 lanes | 6,454 at 16 lanes (goal value 4,054) | testbench workload |
 | forwarded stream | at most 4 cycles, fixed | 3 cycles | 3 cycles, every beat checked | testbench, every run |
 | buffer read to lane accumulator | at most 7 cycles | 5 cycles | 5 cycles, RTL assertion | testbench, every run |
 | drain to survivor list | at most 8 cycles | 6 cycles | 6 cycles, RTL assertion | testbench, every run |
-| stage balance | spread at most 4.0 ns | 3.203 / 3.386 ns | 2.944 ns correlation, 3.158 ns metric | make stage-report |
+| stage balance | spread at most 4.0 ns | 3.203 / 3.386 ns | 3.327 ns correlation, 3.205 ns metric | make stage-report |
 | register replication | at most 8 lanes per register | 1,137 registers, 35 copies | 1,203 registers, 35 copies | runs/clones.rst |
 | cells | about 31,000 | 43,673 | 43,629 after synthesis, 4,660 flops, 60 clock gates | sign-off |
 | starting utilization | 52% | 52.04% | frozen outline 2,387.52 x 1,595.16 um | check_floorplan |
-| static IR drop | 3% per rail | 0.12% | 0.056% | sign-off ir |
+| static IR drop | 3% per rail | 0.12% | 0.050% | sign-off ir |
 | slew, capacitance, fanout | Liberty limits | met | electrical 19 of 19 | sign-off |
 | routing | no DRC, no antenna | met | router 0 violations, antenna passes | sign-off |
 | DRC and LVS | clean | pass | pass (main rules; SRAMs as the kit's black boxes) | sign-off |
@@ -64,7 +84,7 @@ run on its ECO round 8 database (runs/clean_pass.rst, commit 8cb65a8).
 | scan | every chain shifts | 8 chains, 4,687 flops | 8 chains, 4,695 flops, 1 lockup latch | make scan-flush |
 | hand-off views | agree with the flat block | pass | pass | make check-views |
 | mutants | 26 of 30, 14 of 20 | 29/30, 17/20 | 29/30, 16/20 | sign-off mutants |
-| sign-off | SIGNOFF PASS | PASS, 29 checks; release run PASS | FAIL, 28 checks, clocks open; release run FAIL, 29 checks, clocks | sign-off |
+| sign-off | SIGNOFF PASS | PASS, 29 checks; release run PASS | PASS, 29 checks; release run PASS, 30 checks | sign-off |
 
 The function checks' figures come from `make ci`. The SRAM timing rests on
 the kit's Liberty views of the macros, whose fast view is characterized at
