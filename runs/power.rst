@@ -202,26 +202,28 @@ metric store wrapper registers now share their macro's gate and subtree.
 Release 1.1
 -----------
 
-Sign-off's power check on the final database of the release 1.1 pass
-(runs/release_1_1.rst) gives 6.50 mW, against 18.97 mW for release 1.0:
+Sign-off's power check on the final database gives 6.50 mW in the first
+pass of release 1.1 (commit 79d4983) and 6.53 mW in its release pass
+(commit 0cb1d42, runs/release_1_1.rst), against 18.97 mW for release 1.0:
 
-==================== =========== ===========
-sign-off class       release 1.0 release 1.1
-                     mW          mW
-==================== =========== ===========
-clock network        11.79       3.62
-registers            6.58        2.29
-logic                0.51        0.51
-SRAM macros          0.09        0.08
-total                18.97       6.50
-internal             14.42       4.42
-switching            4.53        2.07
-leakage              0.015       0.014
-==================== =========== ===========
+==================== =========== =========== ============
+sign-off class       release 1.0 1.1, first  1.1, release
+                     mW          pass, mW    pass, mW
+==================== =========== =========== ============
+clock network        11.79       3.62        3.65
+registers            6.58        2.29        2.29
+logic                0.51        0.51        0.51
+SRAM macros          0.09        0.08        0.08
+total                18.97       6.50        6.53
+internal             14.42       4.42        4.47
+switching            4.53        2.07        2.05
+leakage              0.015       0.014       0.014
+==================== =========== =========== ============
 
-The power table on the same database, with sign-off's activity and typical
-parasitics (``make power-table``, as ``make signoff`` runs it), gives
-6.56 mW:
+The power table on the first pass's final database, with sign-off's
+activity and typical parasitics (``make power-table``, as ``make signoff``
+runs it), gives 6.56 mW (6.60 mW on the release pass's, with 288 tree cells
+in every cycle at 3.063 mW):
 
 ================================ ========== =========== ========== ===========
 class                            cells, 1.0 mW, 1.0     cells, 1.1 mW, 1.1
