@@ -285,7 +285,8 @@ sign-off run of the ECO configuration adds to the bench.
        like every other flop. The ECO changes only a spare flop's D and
        RESET_B.
      - make scan-flush on the base's and on the ECO's final database (8
-       chains, 4,767 flops, runs/release_1_2.rst); check_placed in CI
+       chains, 4,767 flops, development and release passes,
+       runs/release_1_2.rst); check_placed in CI
    * - EC4
      - Synthesis maps flops to dfrbp types and uses the whole library, and
        a resynthesized register file rebuilds whole read-data cones, none of
@@ -299,4 +300,5 @@ sign-off run of the ECO configuration adds to the bench.
        make clip-taps-bad); sign-off of signoff/psync_clip.toml: frozen
        (cells added, removed, moved and resized all 0) and equiv against the
        resynthesized RTL, both passing on every routed ECO attempt of the
-       development pass (runs/release_1_2.rst)
+       development pass and in the release pass at commit d3e9c73
+       (runs/release_1_2.rst)

@@ -1,9 +1,9 @@
 Lane loads of replicated registers
 ==================================
 
-Database ``build/flow/results/ihp-sg13g2/psync/clip/6_final.odb``, written 2026-12-25 17:33
+Database ``build/flow/results/ihp-sg13g2/psync/clip/6_final.odb``, written 2026-12-25 23:06
 (md5 6df013de3f31).
-Checked by scripts/check_clones.tcl at commit 6ba1e44 with local changes.
+Checked by scripts/check_clones.tcl at commit d3e9c73.
 The lane limit is 8.
 
 Lanes of a load

@@ -1,13 +1,92 @@
-Release 1.2, development pass
-=============================
+Release 1.2
+===========
 
-Release 1.2 is not built yet. This record is of its development pass: the
-base (release 1.1 with spare cells) built to GDS and signed off, and the
-metal-only ECO of the STATUS clip flags tried four times on that base's
-final database. The release itself is one uninterrupted ``make signoff``
-from a clean checkout, which has not run.
+Release 1.2 is built from commit d3e9c73. ``make signoff`` ran from a clean
+checkout of that commit into an empty build folder at 12 threads, with
+nothing pulled into the tree or touched while it ran (19:23:39 to 23:59:23
+UTC, 4 h 36 min for the whole target, exit status 0; the base's release
+run shared the machine from 22:52, see below). Both of its sign-off runs
+passed:
 
-The base flow ran in the development tree at 12 threads with the inputs of
+- base (signoff/psync.toml, ``signoff run --record -j 12``, --out
+  build/signoff/psync): SIGNOFF PASS, 29 checks passed (frozen, rebuilt,
+  levels, faults and record not applicable);
+- release 1.2, the clip ECO on the base's final database
+  (signoff/psync_clip.toml, ``signoff run --record -j 12``, --out
+  build/signoff/psync_clip): SIGNOFF PASS, 30 checks passed (rebuilt,
+  levels, faults and record not applicable).
+
+Every own check of the target passed on both databases (views, scan flush,
+clones, clock report, stage report, view check, four-state check, spare
+report; for the base also gate duty, power tables and hold cells; for the
+ECO the integration figures and its power table). Neither record run
+changed runs/signoff.csv, since their figures equal the development pass's
+recorded below. On the same databases, in the same tree, ``signoff run
+--release`` then gave:
+
+- base: SIGNOFF PASS, 30 checks passed, record 18 of 18, goals 8 of 8
+  (--out build/signoff/psync_release, ``-j 3`` beside the target's ECO
+  stage, 22:52 to 23:44, 52 min);
+- release 1.2: SIGNOFF PASS, 31 checks passed, frozen 9 of 9, record 18
+  of 18, goals 12 of 12 (--out build/signoff/psync_clip_release, ``-j 12``,
+  00:01 to 00:35, 33 min).
+
+Power by class at the workload (sign-off's power check, typical corner,
+mode func, activity of the whole workload run on each final netlist):
+
+=================== ============ ============ ===============================
+class               base mW      ECO mW       note
+=================== ============ ============ ===============================
+clock network       4.200        4.201
+registers           2.597        2.598
+logic               0.521        0.521
+macros              0.079        0.079
+internal/switching  4.975/2.408  4.975/2.409
+leakage             0.014        0.014
+total               7.397        7.398        goal 12.0 mW; release 1.1 6.53
+=================== ============ ============ ===============================
+
+The power tables of the pass (make power-table; base 7.469 mW, ECO 7.470
+mW, estimates of the same workload) give the spare cells 0.306 mW in both,
+4.1% of the total, and agree class by class to the printed 0.001 mW: the patch runs on spares
+that the base already holds and clocks.
+
+The pass rebuilt the development pass's databases bit for bit: the clock
+tree database (md5 467cedc3) and the ECO's final database and DEF (md5
+6df013de and 78f66118) equal those of the development tree, so every figure
+of the development pass below is also the release's.
+
+Stage times of the release pass (12 threads, from the flow's log files):
+
+=============================== ========= ===================================
+stage                           time      result
+=============================== ========= ===================================
+synthesis, floorplan            1:14/0:50 43,629 cells
+placement, spares, stitching    13:09     36 spare groups, 8 chains
+clock tree and repair           3:42      setup +0.171 ns, hold +0.100 ns
+global route                    11:26     no overflow; setup -0.258 ns
+detailed route                  49:30     0 violations
+fill, finish report, GDS        7:04      setup -1.132 ns, hold -0.062 ns
+timing ECO round 1              30:23     setup -0.103 ns, hold -0.036 ns
+timing ECO round 2              23:05     setup +0.488 ns, hold -0.065 ns
+timing ECO round 3              14:52     +0.573 ns, hold +0.087 ns: met
+ECO report and GDS              5:32
+base views, own checks,         51:07     SIGNOFF PASS, 29 checks
+sign-off, power tables
+clip synthesis and taps         2:01
+clip ECO (flow/clip_eco.tcl)    7:27      17 patch cells, 2 repeaters,
+                                          1 delay cell, 62 nets changed
+new-path report, final report,  7:48
+GDS
+ECO views, own checks,          46:28     SIGNOFF PASS, 30 checks
+sign-off, integration, power
+=============================== ========= ===================================
+
+Development pass
+----------------
+
+The development pass built the same base and ECO before the release. The
+base flow ran in the development tree at 12 threads with the inputs of
 commit a6873ad (later commits change no file that the base flow reads):
 placement from 13:18:53 UTC, the timing ECO met at 15:49, 2 h 30 min, with
 synthesis and floorplan from a first start at 13:01 that stopped in the
@@ -99,7 +178,7 @@ trials until 14:40):
 =============================== ========= ===================================
 stage                           time      result
 =============================== ========= ===================================
-synthesis, floorplan            0:44, 0:27 43,629 cells, same netlist as 1.1
+synthesis, floorplan            0:44/0:27 43,629 cells, same netlist as 1.1
 placement, spares, stitching    10:01     check_placed: 0 misses
 clock tree and repair           2:47      setup +0.171 ns, hold +0.100 ns
 global route                    9:49      no overflow; setup -0.258 ns
@@ -240,10 +319,11 @@ Records
 
 The worst setup and hold paths of the base's sign-off run are excerpted in
 runs/worst_paths_base_1_2.rst, and those of the ECO's in
-runs/worst_paths_clip_1_2.rst. runs/signoff.csv holds both
-configurations' figures from the runs above. make clip-bench-bad ran on
+runs/worst_paths_clip_1_2.rst, both from the development pass's runs, on
+the databases that the release pass rebuilt bit for bit; the release pass's
+sign-off runs report the same worst slacks. runs/signoff.csv holds both
+configurations' figures, which both passes' record runs left unchanged. make clip-bench-bad ran on
 the patches of eco/ as they stand since commit 70a8671: the patched RTL
 passes all 12 runs, and each of the 9 deliberate bugs is caught
-(prod_first_load and read_next_value by test=clip alone). Not run:
-``make signoff`` from a clean checkout, and ``signoff run --release`` on
-either configuration.
+(prod_first_load and read_next_value by test=clip alone); it is not part
+of make signoff and did not run in the release pass.

@@ -89,4 +89,16 @@ trial clock layers  global route  +0.060   0         -0.077   0          -     -
 1.2 clip ECO 3      spare mapping -        -         -        -          -     -            release_1_2.rst
 1.2 clip ECO 4      metal ECO     +0.416   0         +0.087   -          0     2.17         release_1_2.rst
 1.2 clip ECO 4      sign-off      +0.555   0         +0.015   -          0     2.17         release_1_2.rst
+1.2 release pass    clock tree    +0.171   0         +0.100   -          -     -            release_1_2.rst
+1.2 release pass    global route  -0.258   -3.209    -0.070   0          -     -            release_1_2.rst
+1.2 release pass    detail route  -        -         -        -          0     -            release_1_2.rst
+1.2 release pass    finish        -1.132   -22.43    -0.062   -          0     2.17         release_1_2.rst
+1.2 release pass    ECO round 1   -0.103   -0.271    -0.036   -          0     -            release_1_2.rst
+1.2 release pass    ECO round 2   +0.488   0         -0.065   -          0     -            release_1_2.rst
+1.2 release pass    ECO round 3   +0.573   0         +0.087   -          0     2.17         release_1_2.rst
+1.2 release pass    sign-off      +0.571   0         +0.014   -          0     2.17         release_1_2.rst
+1.2 release pass    release       +0.571   0         +0.014   -          0     2.17         release_1_2.rst
+1.2 release clip    metal ECO     +0.416   0         +0.087   -          0     2.17         release_1_2.rst
+1.2 release clip    sign-off      +0.555   0         +0.015   -          0     2.17         release_1_2.rst
+1.2 release clip    release       +0.555   0         +0.015   -          0     2.17         release_1_2.rst
 =================== ============= ======== ========= ======== ========== ===== ============ ==========================

@@ -3,7 +3,8 @@ Spare cells
 
 The spare groups of the base of release 1.2 as built, from
 scripts/spare_report.tcl on the base's final database of the development
-pass (runs/release_1_2.rst). Centres are in um from the die's lower left
+pass (runs/release_1_2.rst); the release pass rebuilt that database bit for
+bit, and its spare report lists the same groups. Centres are in um from the die's lower left
 corner; every group holds 14 spares and 4 tie cells.
 
 ==================== ============ ======= ===== ========= ======

@@ -10,18 +10,25 @@ flat on IHP SG13G2 at 100 MHz with eight SRAM macros.
 
 ![routed layout](runs/routed.png)
 
-**Status: release 1.2 is in progress; release 1.1 is signed off.** Release
-1.2 adds spare cells to the layout (the base) and then the STATUS clip flags
-by a metal-only ECO on the base's routed database. In its development pass
-(runs/release_1_2.rst) the base, with the inputs of commit a6873ad, got
-SIGNOFF PASS (29 checks; power 7.40 mW against 12.0 mW, setup +0.571 ns,
-hold +0.014 ns), and the ECO's fourth attempt (commit e030098: 17 patch
-cells, 2 split buffers, 2 repeaters and 1 hold delay on spares, no cell
-added, removed, moved or resized) got SIGNOFF PASS on signoff/psync_clip.toml
-(30 checks; power 7.40 mW, setup +0.555 ns, hold +0.015 ns).
-The first attempt had failed on one antenna net, the second and third for
-want of spare buffers along three long wires. The release itself, one
-`make signoff` from a clean checkout, has not run.
+**Status: release 1.2 is signed off.** Release 1.2 adds spare cells to the
+layout (the base) and then the STATUS clip flags (STATUS[4] prod_clipped,
+STATUS[5] acc_clipped) by a metal-only ECO on the base's routed database.
+It is built from commit d3e9c73: `make signoff` from a clean checkout into
+an empty build folder (12 threads, 4 h 36 min for the whole target, exit
+status 0) got SIGNOFF PASS for the base (signoff/psync.toml, 29 checks) and
+for the ECO (signoff/psync_clip.toml, 30 checks), with every own check
+passing on both databases; `signoff run --release` on the same databases
+got SIGNOFF PASS for the base (30 checks, record 18 of 18, goals 8 of 8)
+and SIGNOFF PASS for the ECO (31 checks, frozen 9 of 9, record 18 of 18,
+goals 12 of 12) (runs/release_1_2.rst). Power is 7.40 mW against
+12.0 mW, setup +0.555 ns and hold +0.015 ns (removal, shift, fast) on the
+ECO's database. The ECO uses 22 spares (17 patch cells, 2 split buffers, 2
+repeaters, 1 hold delay), adds, removes, moves and resizes no cell,
+reroutes 76 nets and changes the masks Metal1 to Metal5 and Via1 to Via4;
+TopMetal1 and its vias are unchanged. Three earlier ECO attempts of the
+development pass failed (one antenna net, then want of spare buffers along
+long wires); the fourth is the one built. Nothing is open in
+signoff/pending.
 
 Release 1.1 is built from commit 0cb1d42:
 `make signoff` from a clean checkout of that commit into an empty build
@@ -73,14 +80,16 @@ Open, and known weaknesses:
 
 ## Targets and results
 
-Release 1.2 figures are from the development pass (runs/release_1_2.rst):
-the base's sign-off record run and that of the ECO's fourth attempt. Release
+Release 1.2 figures are from the sign-off runs of its release pass, `make
+signoff` at commit d3e9c73 (runs/release_1_2.rst): the base's and the
+ECO's; they equal the development pass's, whose databases the release
+pass rebuilt bit for bit. Release
 1.1 figures are from the sign-off record run on the database of
 `make signoff` at commit 0cb1d42 (runs/release_1_1.rst, which also keeps the
 first pass at 79d4983); release 1.0 figures are from the sign-off run on its
 ECO round 8 database (runs/clean_pass.rst, commit 8cb65a8).
 
-| target | limit | release 1.0 | release 1.1 | release 1.2 development pass | run |
+| target | limit | release 1.0 | release 1.1 | release 1.2 | run |
 |---|---|---|---|---|---|
 | power at the workload | 12.0 mW (release 1.1) | 18.97 mW | 6.53 mW (clock network 3.65 mW) | base 7.40 mW; ECO 7.40 mW | sign-off power, runs/power.rst |
 | clk_core setup | 100 MHz at slow | +0.580 ns | +0.527 ns (func, slow) | base +0.571 ns; ECO +0.555 ns | sign-off slack |
@@ -105,7 +114,7 @@ ECO round 8 database (runs/clean_pass.rst, commit 8cb65a8).
 | scan | every chain shifts | 8 chains, 4,687 flops | 8 chains, 4,695 flops, 1 lockup latch | 8 chains, 4,767 flops (base and ECO) | make scan-flush |
 | hand-off views | agree with the flat block | pass | pass | pass (base and ECO) | make check-views |
 | mutants | 26 of 30, 14 of 20 | 29/30, 17/20 | 29/30, 16/20 | pass (base and patched sources) | sign-off mutants |
-| sign-off | SIGNOFF PASS | PASS, 29 checks; release run PASS | PASS, 29 checks; release run PASS, 30 checks | base PASS, 29 checks; ECO PASS, 30 checks | sign-off |
+| sign-off | SIGNOFF PASS | PASS, 29 checks; release run PASS | PASS, 29 checks; release run PASS, 30 checks | base PASS, 29 checks, release run PASS, 30 checks; ECO PASS, 30 checks, release run PASS, 31 checks | sign-off |
 
 The function checks' figures come from `make ci`. The SRAM timing rests on
 the kit's Liberty views of the macros, whose fast view is characterized at
