@@ -125,9 +125,10 @@ reads gives L - 1 products.
 Lane accumulation
 ~~~~~~~~~~~~~~~~~
 
-Lane i reads its element e from bits 2i+1:2i of each table word in step with
-the buffer read. With the differential code d = (e[m+1] - e[m]) mod 4, the
-lane adds P(m) rotated by -d quarter turns:
+A lane reads its element e from bits 2j+1:2j of each table word in step with
+the buffer read, where j is the sequence's place in the word (ID mod 32 for
+an SA-preamble, p for a PA-preamble). With the differential code
+d = (e[m+1] - e[m]) mod 4, the lane adds P(m) rotated by -d quarter turns:
 
 ===== ================
 d     rotated product
@@ -209,13 +210,15 @@ Advanced Air Interface, PA-Preamble).
 SA partial pass
 ~~~~~~~~~~~~~~~
 
-The engine has LANES = 16 lanes, so a lane group is half of a table group:
-lane group h (0 to 47) holds IDs 16h + i (i = 0 to 15), the IDs of table group
-h div 2 whose elements sit in bits 32(h mod 2) + 2i + 1 to 32(h mod 2) + 2i of
-each word. For offset index o = 0 (f1), then o = 1 (f2), and for lane group
-h = 0 to 47, the 16 lanes correlate the IDs of lane group h over elements
-m = 0 to 48 (49 reads, 48 products) at subcarriers sa(h div 16, m) + f_o. The
-metrics, normalized by R_SA, are
+The engine has LANES lanes, 16 in the released block and 32 in the derivative
+psync32 (define PSYNC_LANES = 32). A lane group is LANES consecutive IDs of
+one table group: lane i of lane group h (0 to 768/LANES - 1) correlates ID
+LANES x h + i, which belongs to table group (LANES x h) div 32. At 16 lanes a
+lane group is half of a table group, and at 32 lanes it is the whole group.
+For offset index o = 0 (f1), then o = 1 (f2), and for each lane group h in
+increasing order, the lanes correlate the IDs of lane group h over elements
+m = 0 to 48 (49 reads, 48 products) at subcarriers sa(n, m) + f_o, where n is
+the segment of the IDs. The metrics, normalized by R_SA, are
 
 * written to the metric store, word ID, bits 15:0 for o = 0 and 31:16 for
   o = 1, and
@@ -246,6 +249,15 @@ survivor of the same lane group and offset index. A pass reads elements m = 0 to
 Its metrics go into a second survivor list, cleared at the start of the full
 pass, in the order of the passes and, within a pass, of the lanes. The second
 list is the result.
+
+Survivors with equal full metrics thus keep their partial-list order when
+they lie in different lane groups, and come out in lane order (increasing ID)
+when they share one, so their order depends on LANES. Take the partial list
+(ID 20, o = 0) then (ID 5, o = 0), with both full metrics at 65535. At 16
+lanes the IDs are in lane groups 1 and 0, the pass of ID 20 comes first, and
+beats 1 and 2 carry IDs 20 and 5. At 32 lanes both are in lane group 0, one
+pass drains lane 5 before lane 20, and the beats carry IDs 5 and 20. Expected
+results are made for the lanes built.
 
 Results
 -------

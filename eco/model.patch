@@ -8,8 +8,13 @@
  
  
  # random source
-@@ -591,6 +592,140 @@
- CASE_BUILDERS = (case_typical, case_offset, case_saturate, case_ties, case_silent, case_faint) + SHARED_BUILDERS
+@@ -655,9 +656,145 @@
+         differences.append("metric store")
+     if first.energy_register != second.energy_register:
+         differences.append("ENERGY")
++    if first.clip != second.clip:
++        differences.append("STATUS[5:4]")
+     return differences
  
  
 +# Clip flag cases, all on the shared table. Four of them search one pair of
@@ -149,15 +154,15 @@
  # output
  
  def write_case(case, folder):
-@@ -603,6 +738,7 @@
-     model.write_hex(os.path.join(folder, "results.hex"), result.beats, 8)
+@@ -671,6 +808,7 @@
+         model.write_hex(os.path.join(folder, model.results_name(lanes)), lane_result.beats, 8)
      model.write_hex(os.path.join(folder, "metric.hex"), result.metric_store, 8)
      model.write_hex(os.path.join(folder, "energy.hex"), [result.energy_register], 8)
 +    model.write_clip(folder, result)
  
  
  def counts_text(counter, kinds):
-@@ -618,11 +754,11 @@
+@@ -686,11 +824,11 @@
      true_id, pa_index, f = case.true
      found = " ".join("%d/%d" % entry[1:] for entry in result.final_list)
      return ("%s: true cell %s PA %d f %+d | found PA %d f1 %+d f2 %+d, list %s | "
@@ -171,16 +176,16 @@
  
  
  README_HEAD = """Test cases
-@@ -647,6 +783,7 @@
- results.hex     9       8      result beats 0 to 8
+@@ -717,6 +855,7 @@
+ results_32.hex  9       8      result beats 0 to 8 at 32 lanes
  metric.hex      768     8      metric store words 0 to 767 after the search
  energy.hex      1       8      ENERGY after both symbols are stored
 +clip.hex        1       1      STATUS[5:4] after the search
  =============== ======= ====== ====================================================
  
- The counts after each case are those of the model run that made the files.
-@@ -660,8 +797,36 @@
- """
+ Only the order of survivors with equal full metrics depends on the lane
+@@ -736,8 +875,36 @@
+     return ", ".join("%d/%d" % entry[1:] for entry in result.final_list)
  
  
 -def readme(cases):
@@ -218,7 +223,7 @@
      for case in cases:
          result = case.result
          lines.append(case.name)
-@@ -678,6 +843,9 @@
+@@ -757,6 +924,9 @@
                            % (counts_text(result.monitor.saturations, SATURATION_KINDS),
                               counts_text(result.monitor.ties, TIE_KINDS))))
          lines.append("")
@@ -228,7 +233,7 @@
      return "\n".join(lines)
  
  
-@@ -696,12 +864,14 @@
+@@ -775,12 +945,14 @@
  
  def main():
      parser = argparse.ArgumentParser(description="Generate the testbench cases into tests/cases.")
@@ -243,12 +248,12 @@
 -    for builder in CASE_BUILDERS:
 +    for builder in (CLIP_BUILDERS if args.clip else CASE_BUILDERS):
          case = builder()
-         case.result = model.search(case.table, case.sa, case.pa, case.ctrl)
-         try:
-@@ -709,16 +879,17 @@
-         except AssertionError as error:
-             print("FAIL %s: %s" % (case.name, error))
-             failed = True
+         case.results = {lanes: model.search(case.table, case.sa, case.pa, case.ctrl, lanes=lanes)
+                         for lanes in model.LANE_CHOICES}
+@@ -794,16 +966,17 @@
+             for difference in lane_differences(case.result, result):
+                 print("FAIL %s: %s differs at %d lanes" % (case.name, difference, lanes))
+                 failed = True
 -        write_case(case, os.path.join(args.output, case.name))
 +        write_case(case, os.path.join(output, case.name))
          print(summary(case))
@@ -271,7 +276,7 @@
  
 --- a/model/psync_model.py
 +++ b/model/psync_model.py
-@@ -222,13 +222,15 @@
+@@ -223,13 +223,15 @@
      return ctrl & 1, (ctrl >> 8) & 15, (ctrl >> 12) & 15
  
  
@@ -288,7 +293,7 @@
          self.trace_dir = trace_dir
          self.stream = None
          if trace_dir:
-@@ -255,6 +257,11 @@
+@@ -256,6 +258,11 @@
              self.saturations[kind] += 1
          return result
  
@@ -300,7 +305,7 @@
      def list_insert(self, kind, entries, candidate):
          if any(entry[0] == candidate[0] for entry in entries):
              self.ties[kind] += 1
-@@ -273,6 +280,10 @@
+@@ -296,6 +303,10 @@
  
  # one pass
  
@@ -311,7 +316,7 @@
  def correlate(symbol, subcarriers, words, lanes, prod_shift, monitor):
      """Accumulators of the enabled lanes after one pass of len(words) reads."""
      reads = [unpack_beat(symbol[k]) for k in subcarriers]
-@@ -281,6 +292,7 @@
+@@ -304,6 +315,7 @@
          d = product(reads[m], reads[m + 1])
          p = (monitor.narrow("product", d[0], prod_shift),
               monitor.narrow("product", d[1], prod_shift))
@@ -319,7 +324,7 @@
          products.append(p)
          monitor.write("product m=%d k=%d,%d D=(%d,%d) P=(%d,%d)"
                        % (m, subcarriers[m], subcarriers[m + 1], d[0], d[1], p[0], p[1]))
-@@ -301,6 +313,7 @@
+@@ -324,6 +336,7 @@
      for narrowed, component in ((a_i, acc[0]), (a_q, acc[1])):
          if narrowed != component >> acc_shift:
              monitor.saturations["accumulator"] += 1
@@ -327,7 +332,7 @@
      if s != square_sum >> 15:
          monitor.saturations["square sum"] += 1
      if value != (s * recip) >> 12:
-@@ -309,6 +322,15 @@
+@@ -332,6 +345,15 @@
      return value
  
  
@@ -343,16 +348,16 @@
  # whole search
  
  class Result:
-@@ -322,6 +344,7 @@
-         self.final_list = []
+@@ -346,6 +368,7 @@
          self.pa = None
          self.full_passes = 0
+         self.lanes = LANES
 +        self.clip = 0
          self.monitor = None
  
  
-@@ -332,6 +355,10 @@
-     result = Result()
+@@ -359,6 +382,10 @@
+     result.lanes = lanes
      result.monitor = monitor
  
 +    # the clip flags clear at every search start
@@ -362,16 +367,16 @@
      # symbol energy
      e_sa = energy(sa_symbol)
      e_pa = energy(pa_symbol)
-@@ -413,6 +440,8 @@
+@@ -428,6 +455,8 @@
      result.final_list = final
-     result.full_passes = passes
+     result.full_passes = len(plan)
  
 +    result.clip = clip_field(monitor.clipped)
 +
      # result beats
      result.beats = [pa_beat(p_star, f1, f2, pa_metric)]
      for number, entry in enumerate(final, start=1):
-@@ -420,6 +449,7 @@
+@@ -435,6 +464,7 @@
      monitor.begin("results")
      for number, beat in enumerate(result.beats):
          monitor.write("beat %d %08x" % (number, beat))
@@ -379,8 +384,8 @@
      monitor.end()
      return result
  
-@@ -447,14 +477,22 @@
-     return table, sa_symbol, pa_symbol, ctrl[0]
+@@ -466,14 +496,22 @@
+     return "results.hex" if lanes == LANES else "results_%d.hex" % lanes
  
  
 +def write_clip(folder, result):
@@ -390,7 +395,7 @@
 +# clip.hex is checked where it exists, because the base's cases were made without it
  def check_case(folder, result):
      expected = {
-         "results.hex": result.beats,
+         results_name(result.lanes): result.beats,
          "metric.hex": result.metric_store,
          "energy.hex": [result.energy_register],
 +        "clip.hex": [result.clip],
@@ -399,21 +404,25 @@
      for name, values in expected.items():
 +        if name == "clip.hex" and not os.path.exists(os.path.join(folder, name)):
 +            continue
-         stored = read_hex(os.path.join(folder, name))
-         if stored != values:
+         if not os.path.exists(os.path.join(folder, name)):
              failures += 1
-@@ -478,7 +516,9 @@
+             print("MISSING %s %s" % (folder, name))
+@@ -501,10 +539,12 @@
      parser.add_argument("case", help="folder with table.hex, sa.hex, pa.hex and ctrl.hex")
      parser.add_argument("--trace", metavar="FOLDER", help="write a per-pass trace into FOLDER (under build/)")
      parser.add_argument("--check", action="store_true",
--                        help="compare with results.hex, metric.hex and energy.hex in the case folder")
-+                        help="compare with results.hex, metric.hex, energy.hex and clip.hex in the case folder")
+-                        help="compare with results.hex (results_32.hex at 32 lanes), metric.hex and energy.hex "
+-                             "in the case folder")
++                        help="compare with results.hex (results_32.hex at 32 lanes), metric.hex, energy.hex "
++                             "and clip.hex in the case folder")
+     parser.add_argument("--lanes", type=int, default=LANES, choices=LANE_CHOICES,
+                         help="lanes of the engine (default %d)" % LANES)
 +    parser.add_argument("--write-clip", action="store_true",
 +                        help="write the expected STATUS[5:4] into clip.hex in the case folder")
      args = parser.parse_args()
  
      if args.trace and not trace_folder_allowed(args.trace):
-@@ -489,6 +529,10 @@
+@@ -515,6 +555,10 @@
      for number, beat in enumerate(result.beats):
          print("beat %d %08x" % (number, beat))
      print("energy %08x" % result.energy_register)
@@ -426,8 +435,27 @@
          failures = check_case(args.case, result)
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -113,5 +113,39 @@
-         self.assertEqual(model.cell_id(17, 5), 256 * 2 + 32 * 1 + 5)
+@@ -148,6 +148,7 @@
+ 
+ REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+ CASES = os.path.join(REPOSITORY, "tests", "cases")
++CLIP_CASES = os.path.join(REPOSITORY, "eco", "cases")
+ 
+ 
+ class CasesAt32Lanes(unittest.TestCase):
+@@ -164,6 +165,10 @@
+     def test_cases(self):
+         self.assertIn("tie_halves", self.check_folders(CASES))
+ 
++    # clip.hex holds at 32 lanes too
++    def test_clip_cases(self):
++        self.assertIn("clip_both", self.check_folders(CLIP_CASES))
++
+     def test_tie_halves_depends_on_lanes(self):
+         folder = os.path.join(CASES, "tie_halves")
+         inputs = model.load_case(folder)
+@@ -174,5 +179,39 @@
+         self.assertNotEqual(model.search(*inputs, lanes=32).beats, expected_16)
  
  
 +class ClipFlags(unittest.TestCase):

@@ -157,6 +157,7 @@ class Case:
         self.note = ""
         self.expect = None
         self.result = None
+        self.results = {}
 
 
 def case_typical():
@@ -432,6 +433,57 @@ def case_faint():
     return case
 
 
+def case_tie_halves():
+    case = Case("tie_halves")
+    source = Source(0x7008)
+    case.table = random_table(source)
+
+    # two cells of table group 9, one in each 16-lane half of its words
+    low = 256 + 32 + 12
+    high = low + 15
+    pa_index = source.index(model.PA_SEQUENCES)
+    slope = source.uniform(-0.01, 0.01)
+    gains = channel(source, 0.8, 1.2)
+    sa = blank_symbol()
+    add_sa(sa, case.table, low, 0, gains, 300.0, slope)
+    add_sa(sa, case.table, high, 0, gains, 420.0, slope)
+    add_noise(sa, source, 60.0)
+    pa = blank_symbol()
+    add_pa(pa, case.table, pa_index, 0, gains, 420.0, slope)
+    add_noise(pa, source, 60.0)
+    case.sa, _ = quantize(sa)
+    case.pa, _ = quantize(pa)
+    case.ctrl = ctrl_value(8, 2)
+
+    case.true = (high, pa_index, 0)
+    case.note = (
+        "Random table. Cells %d and %d, 15 apart in table group %d and so in "
+        "lanes %d and %d of one 32-lane group or in 16-lane groups %d and %d, "
+        "are received at offset 0 through the same channel, cell %d 3 dB "
+        "stronger, with PA-preamble %d and noise. Cell %d leads the partial "
+        "list with the larger metric and cell %d follows, and with acc_shift 2 "
+        "both full metrics saturate at 65535. At 16 lanes each has a full "
+        "pass of its own and the earlier pass keeps the first place, so beats "
+        "1 and 2 are cells %d and %d. At 32 lanes one pass drains both in lane "
+        "order, so they are %d and %d."
+        % (low, high, model.group_of(low), low % model.WORD_IDS, high % model.WORD_IDS,
+           model.pass_group_of(low, 16), model.pass_group_of(high, 16),
+           high, pa_index, high, low, high, low, low, high))
+
+    def expect(result):
+        assert result.pa[:2] == (pa_index, 0), "PA decision missed the true PA index or offset"
+        assert [entry[1:] for entry in result.partial_list[:2]] == [(high, 0), (low, 0)], \
+            "partial list does not start with cell %d, then %d" % (high, low)
+        assert result.partial_list[0][0] > result.partial_list[1][0], "partial metrics tie"
+        values = [entry[0] for entry in result.final_list]
+        assert values[:2] == [65535, 65535] and values[2] < 65535, "not exactly two full metrics saturate"
+        first = (high, low) if result.lanes == 16 else (low, high)
+        assert tuple(entry[1] for entry in result.final_list[:2]) == first, \
+            "tied cells out of order at %d lanes" % result.lanes
+    case.expect = expect
+    return case
+
+
 # The cases below share one table, so that a run of the gating bench loads it
 # once and then searches them in any order.
 
@@ -467,7 +519,8 @@ def case_last_offset():
     pa_index = case.true[1]
     case.note = (
         "Random table, shared by this case and the three below so that a bench "
-        "run loads it once. Cell %d, in lane group 47 (IDs 752 to 767), and "
+        "run loads it once. Cell %d, in the last lane group at either lane "
+        "count (IDs 752 to 767 at 16 lanes, 736 to 767 at 32), and "
         "PA-preamble %d at offset +2 with noise, so the largest PA metric "
         "comes from the last offset of the PA pass and the cell from the last "
         "lane group of the partial pass at f1. %d samples clipped."
@@ -475,7 +528,7 @@ def case_last_offset():
 
     def expect(result):
         assert result.pa[:2] == (pa_index, 2), "PA decision is not PA-preamble %d at +2" % pa_index
-        assert result.final_list[0][1:] == (true_id, 0), "cell of lane group 47 is not first"
+        assert result.final_list[0][1:] == (true_id, 0), "cell of the last lane group is not first"
     case.expect = expect
     return case
 
@@ -507,7 +560,7 @@ def case_last_group():
 
     case.true = (true_id, pa_index, f)
     case.note = (
-        "Shared table. Cell %d, in lane group 47, and PA-preamble %d at offset "
+        "Shared table. Cell %d, in the last lane group, and PA-preamble %d at offset "
         "+2 with noise. The PA symbol also carries PA-preamble %d 4 dB "
         "stronger at +1, so f1 = +1 and f2 = +2, and the cell is found in the "
         "last lane group of the last partial pass (offset index 1). %d "
@@ -515,7 +568,7 @@ def case_last_group():
 
     def expect(result):
         assert result.pa[:3] == (other_pa, strong_f, f), "PA decision is not the planned one"
-        assert result.final_list[0][1:] == (true_id, 1), "cell of lane group 47 is not first at offset index 1"
+        assert result.final_list[0][1:] == (true_id, 1), "cell of the last lane group is not first at offset index 1"
     case.expect = expect
     return case
 
@@ -588,7 +641,21 @@ def check_shared(cases):
     return failures
 
 
-CASE_BUILDERS = (case_typical, case_offset, case_saturate, case_ties, case_silent, case_faint) + SHARED_BUILDERS
+CASE_BUILDERS = (case_typical, case_offset, case_saturate, case_ties, case_silent, case_faint,
+                 case_tie_halves) + SHARED_BUILDERS
+
+
+# Only the order of the full list may depend on LANES. The other expected
+# files are written once and must hold at every lane count.
+def lane_differences(first, second):
+    differences = []
+    if first.partial_list != second.partial_list:
+        differences.append("partial list")
+    if first.metric_store != second.metric_store:
+        differences.append("metric store")
+    if first.energy_register != second.energy_register:
+        differences.append("ENERGY")
+    return differences
 
 
 # output
@@ -600,7 +667,8 @@ def write_case(case, folder):
     model.write_hex(os.path.join(folder, "sa.hex"), case.sa, 12)
     model.write_hex(os.path.join(folder, "pa.hex"), case.pa, 12)
     model.write_hex(os.path.join(folder, "ctrl.hex"), [case.ctrl], 8)
-    model.write_hex(os.path.join(folder, "results.hex"), result.beats, 8)
+    for lanes, lane_result in sorted(case.results.items()):
+        model.write_hex(os.path.join(folder, model.results_name(lanes)), lane_result.beats, 8)
     model.write_hex(os.path.join(folder, "metric.hex"), result.metric_store, 8)
     model.write_hex(os.path.join(folder, "energy.hex"), [result.energy_register], 8)
 
@@ -632,7 +700,8 @@ Each folder below holds the inputs and the expected outputs of one whole
 search. The files are generated by model/gen_cases.py from fixed seeds, and
 running it again gives identical files. The expected outputs come from the
 reference model in model/psync_model.py, which also checks a folder on its
-own (``python3 model/psync_model.py tests/cases/NAME --check``).
+own (``python3 model/psync_model.py tests/cases/NAME --check``, with
+``--lanes 32`` against results_32.hex).
 
 Every file is plain hexadecimal for ``$readmemh``, one word per line and
 without comments.
@@ -644,12 +713,15 @@ table.hex       4096    16     sequence table, word 0 first, unread words 0
 sa.hex          512     12     SA-preamble symbol, fft_data of subcarrier 0 to 511
 pa.hex          512     12     PA-preamble symbol, fft_data of subcarrier 0 to 511
 ctrl.hex        1       8      CTRL value to write, enable set
-results.hex     9       8      result beats 0 to 8
+results.hex     9       8      result beats 0 to 8 at 16 lanes
+results_32.hex  9       8      result beats 0 to 8 at 32 lanes
 metric.hex      768     8      metric store words 0 to 767 after the search
 energy.hex      1       8      ENERGY after both symbols are stored
 =============== ======= ====== ====================================================
 
-The counts after each case are those of the model run that made the files.
+Only the order of survivors with equal full metrics depends on the lane
+count, and a list at 32 lanes is given below where it differs. The counts
+after each case are those of the model run at 16 lanes.
 A saturation is counted once for each value that the narrowing clamps (I and
 Q separately for products and accumulators), and a tie once for each
 candidate that meets an equal metric already in the list, or for each metric
@@ -658,6 +730,10 @@ equal to the winner in the PA decision and the choice of f2.
 Cases
 -----
 """
+
+
+def list_text(result):
+    return ", ".join("%d/%d" % entry[1:] for entry in result.final_list)
 
 
 def readme(cases):
@@ -669,10 +745,13 @@ def readme(cases):
         lines.append("")
         lines.append(wrap(case.note))
         lines.append("")
-        lines.append(wrap("CTRL is 0x%08x. The model finds PA-preamble %d with f1 = %+d and "
-                          "f2 = %+d, and the list %s (cell ID/offset index)."
-                          % (case.ctrl, result.pa[0], result.pa[1], result.pa[2],
-                             ", ".join("%d/%d" % entry[1:] for entry in result.final_list))))
+        text = ("CTRL is 0x%08x. The model finds PA-preamble %d with f1 = %+d and "
+                "f2 = %+d, and the list %s (cell ID/offset index)."
+                % (case.ctrl, result.pa[0], result.pa[1], result.pa[2], list_text(result)))
+        for lanes, lane_result in sorted(case.results.items()):
+            if lane_result.final_list != result.final_list:
+                text += " At %d lanes the list is %s." % (lanes, list_text(lane_result))
+        lines.append(wrap(text))
         lines.append("")
         lines.append(wrap("Saturations: %s. Ties: %s."
                           % (counts_text(result.monitor.saturations, SATURATION_KINDS),
@@ -703,12 +782,18 @@ def main():
     failed = False
     for builder in CASE_BUILDERS:
         case = builder()
-        case.result = model.search(case.table, case.sa, case.pa, case.ctrl)
-        try:
-            case.expect(case.result)
-        except AssertionError as error:
-            print("FAIL %s: %s" % (case.name, error))
-            failed = True
+        case.results = {lanes: model.search(case.table, case.sa, case.pa, case.ctrl, lanes=lanes)
+                        for lanes in model.LANE_CHOICES}
+        case.result = case.results[model.LANES]
+        for lanes, result in sorted(case.results.items()):
+            try:
+                case.expect(result)
+            except AssertionError as error:
+                print("FAIL %s at %d lanes: %s" % (case.name, lanes, error))
+                failed = True
+            for difference in lane_differences(case.result, result):
+                print("FAIL %s: %s differs at %d lanes" % (case.name, difference, lanes))
+                failed = True
         write_case(case, os.path.join(args.output, case.name))
         print(summary(case))
         cases.append(case)

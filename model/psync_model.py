@@ -7,6 +7,7 @@ from collections import Counter
 WORD_IDS = 32
 # lanes of the engine: a full pass covers the survivors that share a lane group
 LANES = 16
+LANE_CHOICES = (16, 32)
 SUBCARRIERS = 512
 TABLE_WORDS = 4096
 SA_GROUPS = 24
@@ -44,8 +45,8 @@ def group_of(cell_id):
     return cell_id // WORD_IDS
 
 
-def pass_group_of(cell_id):
-    return cell_id // LANES
+def pass_group_of(cell_id, lanes=LANES):
+    return cell_id // lanes
 
 
 def cell_id(group, lane):
@@ -271,6 +272,28 @@ def format_list(entries):
     return "[" + " ".join(format_entry(entry) for entry in entries) + "]"
 
 
+# full-pass plan
+
+# The first survivor not yet covered starts a pass over its lane group and
+# offset index. A pass drains its lanes in order, so survivors with equal full
+# metrics keep list order across lane groups and take lane order within one.
+def full_pass_plan(survivors, lanes=LANES):
+    """(table group, offset index, lanes in the word) of each pass in order."""
+    plan = []
+    covered = [False] * len(survivors)
+    for first, (_, identity, offset_index) in enumerate(survivors):
+        if covered[first]:
+            continue
+        word_lanes = []
+        for index in range(first, len(survivors)):
+            other = survivors[index]
+            if pass_group_of(other[1], lanes) == pass_group_of(identity, lanes) and other[2] == offset_index:
+                covered[index] = True
+                word_lanes.append(other[1] % WORD_IDS)
+        plan.append((group_of(identity), offset_index, sorted(word_lanes)))
+    return plan
+
+
 # one pass
 
 def correlate(symbol, subcarriers, words, lanes, prod_shift, monitor):
@@ -322,14 +345,18 @@ class Result:
         self.final_list = []
         self.pa = None
         self.full_passes = 0
+        self.lanes = LANES
         self.monitor = None
 
 
-def search(table, sa_symbol, pa_symbol, ctrl, monitor=None):
+def search(table, sa_symbol, pa_symbol, ctrl, monitor=None, lanes=LANES):
+    if lanes not in LANE_CHOICES:
+        raise ValueError("LANES must be 16 or 32, not %r" % lanes)
     if monitor is None:
         monitor = Monitor()
     _, prod_shift, acc_shift = ctrl_fields(ctrl)
     result = Result()
+    result.lanes = lanes
     result.monitor = monitor
 
     # symbol energy
@@ -350,9 +377,9 @@ def search(table, sa_symbol, pa_symbol, ctrl, monitor=None):
     for f in OFFSETS:
         monitor.begin("pa_f%+d" % f)
         subcarriers = [pa_subcarrier(m) + f for m in range(PA_ELEMENTS)]
-        lanes = range(PA_SEQUENCES)
-        accumulators = correlate(pa_symbol, subcarriers, pa_words, lanes, prod_shift, monitor)
-        row = [lane_metric(accumulators[p], acc_shift, r_pa, monitor, "p=%d" % p) for p in lanes]
+        sequences = range(PA_SEQUENCES)
+        accumulators = correlate(pa_symbol, subcarriers, pa_words, sequences, prod_shift, monitor)
+        row = [lane_metric(accumulators[p], acc_shift, r_pa, monitor, "p=%d" % p) for p in sequences]
         result.pa_metrics.append(row)
 
     p_star, f1, f2, pa_metric = pa_decision(result.pa_metrics)
@@ -385,33 +412,21 @@ def search(table, sa_symbol, pa_symbol, ctrl, monitor=None):
 
     # SA full passes
     final = []
-    covered = [False] * len(survivors)
-    passes = 0
-    for first, (_, identity, offset_index) in enumerate(survivors):
-        if covered[first]:
-            continue
-        group = group_of(identity)
-        lanes = []
-        for index in range(first, len(survivors)):
-            other = survivors[index]
-            if pass_group_of(other[1]) == pass_group_of(identity) and other[2] == offset_index:
-                covered[index] = True
-                lanes.append(other[1] % WORD_IDS)
-        lanes.sort()
-        monitor.begin("full_pass%d" % passes)
-        monitor.write("group=%d o=%d lanes=%s" % (group, offset_index, lanes))
+    plan = full_pass_plan(survivors, lanes)
+    for number, (group, offset_index, word_lanes) in enumerate(plan):
+        monitor.begin("full_pass%d" % number)
+        monitor.write("group=%d o=%d lanes=%s" % (group, offset_index, word_lanes))
         segment = group // 8
         f = offsets[offset_index]
         subcarriers = [sa_subcarrier(segment, m) + f for m in range(SA_ELEMENTS)]
         words = [table[sa_word(group, m)] for m in range(SA_ELEMENTS)]
-        accumulators = correlate(sa_symbol, subcarriers, words, lanes, prod_shift, monitor)
-        for lane in lanes:
+        accumulators = correlate(sa_symbol, subcarriers, words, word_lanes, prod_shift, monitor)
+        for lane in word_lanes:
             identity = cell_id(group, lane)
             value = lane_metric(accumulators[lane], acc_shift, r_sa, monitor, "id=%d" % identity)
             final = monitor.list_insert("full list", final, (value, identity, offset_index))
-        passes += 1
     result.final_list = final
-    result.full_passes = passes
+    result.full_passes = len(plan)
 
     # result beats
     result.beats = [pa_beat(p_star, f1, f2, pa_metric)]
@@ -447,14 +462,22 @@ def load_case(folder):
     return table, sa_symbol, pa_symbol, ctrl[0]
 
 
+def results_name(lanes):
+    return "results.hex" if lanes == LANES else "results_%d.hex" % lanes
+
+
 def check_case(folder, result):
     expected = {
-        "results.hex": result.beats,
+        results_name(result.lanes): result.beats,
         "metric.hex": result.metric_store,
         "energy.hex": [result.energy_register],
     }
     failures = 0
     for name, values in expected.items():
+        if not os.path.exists(os.path.join(folder, name)):
+            failures += 1
+            print("MISSING %s %s" % (folder, name))
+            continue
         stored = read_hex(os.path.join(folder, name))
         if stored != values:
             failures += 1
@@ -478,21 +501,24 @@ def main():
     parser.add_argument("case", help="folder with table.hex, sa.hex, pa.hex and ctrl.hex")
     parser.add_argument("--trace", metavar="FOLDER", help="write a per-pass trace into FOLDER (under build/)")
     parser.add_argument("--check", action="store_true",
-                        help="compare with results.hex, metric.hex and energy.hex in the case folder")
+                        help="compare with results.hex (results_32.hex at 32 lanes), metric.hex and energy.hex "
+                             "in the case folder")
+    parser.add_argument("--lanes", type=int, default=LANES, choices=LANE_CHOICES,
+                        help="lanes of the engine (default %d)" % LANES)
     args = parser.parse_args()
 
     if args.trace and not trace_folder_allowed(args.trace):
         parser.error("trace folder must be under build/ or outside the repository")
 
     table, sa_symbol, pa_symbol, ctrl = load_case(args.case)
-    result = search(table, sa_symbol, pa_symbol, ctrl, Monitor(args.trace))
+    result = search(table, sa_symbol, pa_symbol, ctrl, Monitor(args.trace), args.lanes)
     for number, beat in enumerate(result.beats):
         print("beat %d %08x" % (number, beat))
     print("energy %08x" % result.energy_register)
 
     if args.check:
         failures = check_case(args.case, result)
-        print("check %s: %s" % (args.case, "FAIL" if failures else "PASS"))
+        print("check %s at %d lanes: %s" % (args.case, args.lanes, "FAIL" if failures else "PASS"))
         return 1 if failures else 0
     return 0
 

@@ -113,5 +113,66 @@ class Decisions(unittest.TestCase):
         self.assertEqual(model.cell_id(17, 5), 256 * 2 + 32 * 1 + 5)
 
 
+class LaneGroups(unittest.TestCase):
+
+    # every survivor of the plan gets a saturated full metric
+    def saturated_order(self, survivors, lanes):
+        final = []
+        for group, offset_index, word_lanes in model.full_pass_plan(survivors, lanes):
+            for lane in word_lanes:
+                final = model.insert(final, (65535, model.cell_id(group, lane), offset_index))
+        return [entry[1:] for entry in final]
+
+    def test_pass_groups(self):
+        self.assertEqual([model.pass_group_of(identity, 16) for identity in (5, 20, 767)], [0, 1, 47])
+        self.assertEqual([model.pass_group_of(identity, 32) for identity in (5, 20, 767)], [0, 0, 23])
+
+    def test_tie_across_halves(self):
+        survivors = [(40000, 20, 0), (30000, 5, 0)]
+        self.assertEqual(model.full_pass_plan(survivors, 16), [(0, 0, [20]), (0, 0, [5])])
+        self.assertEqual(model.full_pass_plan(survivors, 32), [(0, 0, [5, 20])])
+        self.assertEqual(self.saturated_order(survivors, 16), [(20, 0), (5, 0)])
+        self.assertEqual(self.saturated_order(survivors, 32), [(5, 0), (20, 0)])
+
+    def test_offset_and_word_split_passes(self):
+        # IDs 32 apart sit in different words, and each offset index has its own passes
+        survivors = [(900, 40, 0), (800, 8, 0), (700, 21, 1), (600, 3, 1), (500, 7, 0)]
+        self.assertEqual(self.saturated_order(survivors, 16), [(40, 0), (7, 0), (8, 0), (21, 1), (3, 1)])
+        self.assertEqual(self.saturated_order(survivors, 32), [(40, 0), (7, 0), (8, 0), (3, 1), (21, 1)])
+
+    def test_lane_count_checked(self):
+        with self.assertRaises(ValueError):
+            model.search([0] * model.TABLE_WORDS, [0] * model.SUBCARRIERS, [0] * model.SUBCARRIERS, 1, lanes=24)
+        self.assertEqual([model.results_name(lanes) for lanes in (16, 32)], ["results.hex", "results_32.hex"])
+
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(REPOSITORY, "tests", "cases")
+
+
+class CasesAt32Lanes(unittest.TestCase):
+
+    def check_folders(self, cases):
+        names = sorted(name for name in os.listdir(cases) if os.path.isfile(os.path.join(cases, name, "ctrl.hex")))
+        for name in names:
+            with self.subTest(case=name):
+                folder = os.path.join(cases, name)
+                result = model.search(*model.load_case(folder), lanes=32)
+                self.assertEqual(model.check_case(folder, result), 0)
+        return names
+
+    def test_cases(self):
+        self.assertIn("tie_halves", self.check_folders(CASES))
+
+    def test_tie_halves_depends_on_lanes(self):
+        folder = os.path.join(CASES, "tie_halves")
+        inputs = model.load_case(folder)
+        expected_16 = model.read_hex(os.path.join(folder, "results.hex"))
+        expected_32 = model.read_hex(os.path.join(folder, "results_32.hex"))
+        self.assertNotEqual(expected_16, expected_32)
+        self.assertEqual(model.search(*inputs, lanes=16).beats, expected_16)
+        self.assertNotEqual(model.search(*inputs, lanes=32).beats, expected_16)
+
+
 if __name__ == "__main__":
     unittest.main()
