@@ -1,11 +1,25 @@
 NUM_CORES ?= 12
 PYTHON_EXE ?= python3
 FLOW_HOME ?= /opt/orfs/flow
+
+# psync (16 lanes, release 1.2) or the derivative psync32 (32 lanes on its
+# own outline), each in a build folder and flow variant of its own
+DESIGN ?= psync
+ifeq ($(DESIGN),psync32)
+FLOW_CONFIG := $(CURDIR)/flow/psync32.mk
+FLOW_WORK := $(CURDIR)/build/psync32/flow
+FLOW_MAIN := psync32
+DESIGN_BUILD := $(CURDIR)/build/psync32
+else
+FLOW_CONFIG := $(CURDIR)/flow/config.mk
 FLOW_WORK := $(CURDIR)/build/flow
-FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/psync/base
-FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/psync/base
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-       WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
+FLOW_MAIN := base
+DESIGN_BUILD := $(CURDIR)/build
+endif
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/psync/$(FLOW_MAIN)
+FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/psync/$(FLOW_MAIN)
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
+       WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_MAIN)
 PLACED ?= $(FLOW_RESULTS)/3_place.odb
 
 # the routed database that the views, checks and sign-off read: the timing ECO's
@@ -18,6 +32,15 @@ PICTURE = $(FLOW_WORK)/pictures/placed.png
 
 synth:
 	$(ORFS) synth
+
+# psync32's sources: release 1.2's, copied and patched at 32 lanes
+.PHONY: psync32-sources
+psync32-sources:
+	scripts/clip_sources.sh 32
+
+ifeq ($(DESIGN),psync32)
+synth: psync32-sources
+endif
 
 floorplan: synth
 	$(ORFS) floorplan
@@ -58,6 +81,23 @@ check-floorplan-bad:
 	grep -q "^MISS pins: fft_valid .* not on the west edge" $(BAD_LOG)
 	grep -q "^MISS layers: the flow routes signals on Metal1 to TopMetal1" $(BAD_LOG)
 	@echo "check_floorplan rejects the bad case"
+
+# the synthesized netlist against release 1.2's, both written without attributes
+.PHONY: netlist-hash netlist-hash-bad
+NETLIST_HASH_BAD = $(CURDIR)/build/checks/netlist_hash_bad
+
+netlist-hash:
+	scripts/netlist_hash.sh $(FLOW_RESULTS)/1_2_yosys.v
+
+# the first nand2 of the netlist turned into a nor2 must fail
+netlist-hash-bad:
+	mkdir -p $(NETLIST_HASH_BAD)
+	sed '0,/^  sg13g2_nand2_1 /s//  sg13g2_nor2_1 /' $(FLOW_RESULTS)/1_2_yosys.v > $(NETLIST_HASH_BAD)/1_2_yosys.v
+	if cmp -s $(FLOW_RESULTS)/1_2_yosys.v $(NETLIST_HASH_BAD)/1_2_yosys.v; then echo "no sg13g2_nand2_1 to change"; exit 1; fi
+	status=0; scripts/netlist_hash.sh $(NETLIST_HASH_BAD)/1_2_yosys.v > $(NETLIST_HASH_BAD)/netlist_hash.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ]; then cat $(NETLIST_HASH_BAD)/netlist_hash.log; echo "netlist_hash gave $$status on the changed gate"; exit 1; fi
+	grep -q "^netlist_hash: FAIL, the netlist has [0-9a-f]\{64\} and .* has [0-9a-f]\{64\}$$" $(NETLIST_HASH_BAD)/netlist_hash.log
+	@echo "netlist_hash rejects the changed gate"
 
 # placement with macros, blockages, pins and cell density in 20 um bins
 picture:
@@ -116,7 +156,7 @@ worst-paths:
 	mv $(WORST_PATHS).tmp $(WORST_PATHS)
 
 # hand-off views of VIEW_DB into build/views, one openroad session a corner
-VIEWS = $(CURDIR)/build/views
+VIEWS = $(DESIGN_BUILD)/views
 VIEW_DB ?= $(FINAL_RESULTS)/6_final.odb
 VIEW_WORK = $(VIEWS)/work
 VIEW_SDC = $(VIEW_WORK)/psync_func_model.sdc
@@ -141,7 +181,7 @@ views:
 # the abstract against the database, and each Liberty in sta against the
 # flat block's port timing at its corner, records in build/views/check
 .PHONY: check-views check-views-bad
-VIEW_CHECK = $(CURDIR)/build/views/check
+VIEW_CHECK = $(DESIGN_BUILD)/views/check
 
 check-views:
 	mkdir -p $(VIEW_CHECK)
@@ -185,7 +225,7 @@ ECO_INPUTS = flow/eco.tcl flow/hooks/electrical.tcl flow/hooks/repair.tcl flow/h
   flow/rc.tcl flow/config.mk scripts/eco_stage.sh scripts/eco_decide.tcl
 ECO_BASE_ODB ?= $(FLOW_RESULTS)/6_final.odb
 ECO_BASE_SPEF ?= $(FLOW_RESULTS)/6_final_
-ECO_BASE_DRC ?= $(FLOW_WORK)/reports/ihp-sg13g2/psync/base/5_route_drc.rpt
+ECO_BASE_DRC ?= $(FLOW_WORK)/reports/ihp-sg13g2/psync/$(FLOW_MAIN)/5_route_drc.rpt
 ECO_STAGE = ECO_ORFS="$(ORFS)" ECO_WORK=$(FLOW_WORK) ECO_BASE_ODB=$(ECO_BASE_ODB) \
   ECO_BASE_SPEF=$(ECO_BASE_SPEF) ECO_BASE_DRC=$(ECO_BASE_DRC) ECO_ROUNDS=$(ECO_ROUNDS) \
   ECO_SETTINGS="$(ECO_SETTINGS)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_INPUTS="$(ECO_INPUTS)" \
@@ -247,6 +287,24 @@ clip-sources:
 # top of it, where some run must fail (about 25 minutes at 4 jobs)
 clip-bench-bad:
 	CLIP_BAD_DIR=$(CLIP)/bad CLIP_BAD_JOBS=4 scripts/clip_bench_bad.sh
+
+# the same on the 32-lane sources of build/psync32 (about 21 minutes at 4 jobs)
+PSYNC32_SOURCES = $(CURDIR)/build/psync32
+.PHONY: psync32-bench-bad psync32-expect-bad
+
+psync32-bench-bad:
+	CLIP_BAD_LANES=32 CLIP_BAD_DIR=$(PSYNC32_SOURCES)/bad CLIP_BAD_JOBS=4 scripts/clip_bench_bad.sh
+
+# the 32-lane bench against the 16-lane beats of tie_halves must fail its cases run
+PSYNC32_EXPECT_BAD = $(PSYNC32_SOURCES)/expect_bad
+
+psync32-expect-bad:
+	if PSYNC32_EXPECT_DIR=$(PSYNC32_EXPECT_BAD) scripts/psync32_expect_bad.sh; \
+	  then echo "the 32-lane bench passed the 16-lane beats of tie_halves"; exit 1; fi
+	grep -q "^BENCH FAIL at .*: tie_halves: result beat 1 is 112cffff, expected 113bffff$$" $(PSYNC32_EXPECT_BAD)/run.log
+	grep -q "^BENCH FAIL at .*: tie_halves: result beat 2 is 213bffff, expected 212cffff$$" $(PSYNC32_EXPECT_BAD)/run.log
+	grep -q "^BENCH FAIL: [0-9]* errors$$" $(PSYNC32_EXPECT_BAD)/run.log
+	@echo "the 32-lane bench rejects the 16-lane beats of tie_halves"
 
 clip-synth: clip-sources
 	$(ORFS) FLOW_VARIANT=clip VERILOG_FILES="$(CLIP_RTL_FILES)" $(CLIP_RESULTS)/1_2_yosys.v
@@ -368,10 +426,10 @@ ci:
 	NUM_CORES=$(NUM_CORES) scripts/ci.sh
 
 # scan flush, lane copies and clock arrivals on CHECK_DB, the final database unless given
-CHECKS = $(CURDIR)/build/checks
+CHECKS = $(DESIGN_BUILD)/checks
 CHECK_DB ?= $(FINAL_RESULTS)/6_final.odb
 CHECK_THREADS ?= 3
-SCAN_REPORT ?= $(FLOW_WORK)/reports/ihp-sg13g2/psync/base/scan_chains.rpt
+SCAN_REPORT ?= $(FLOW_WORK)/reports/ihp-sg13g2/psync/$(FLOW_MAIN)/scan_chains.rpt
 CHECK_RUN = openroad -no_init -exit -threads $(CHECK_THREADS)
 SCAN_FLUSH = SCAN_DB=$(CHECK_DB) SCAN_REPORT=$(SCAN_REPORT) SCAN_THREADS=$(CHECK_THREADS) scripts/scan_flush.sh
 

@@ -18,7 +18,8 @@ run               content
 workload          table load, SA and PA symbols with gaps, the nine beats, the
                   registers and all 768 metric store words (case typical);
                   prints FIGURE search_cycles and FIGURE lanes
-cases             cases saturate, silent and faint, one with PA first
+cases             cases saturate, silent, faint and tie_halves, the second and
+                  fourth with PA first
 busy              case offset; symbols and refused accesses during a search,
                   dropped count, res_ready low for 3,000 cycles, a CTRL change
                   during a search, a core reset in mid-search, a search through
@@ -163,7 +164,9 @@ Other checks
 check                        content
 ============================ ===================================================
 model/test_model.py          hand-worked products, narrowing, insert rule,
-                             reciprocal, PA decision and beat packing
+                             reciprocal, PA decision, beat packing and the
+                             order of tied survivors at 16 and 32 lanes, and
+                             every case at 32 lanes against results_32.hex
 scripts/xcheck.sh            Icarus from an all-X state: every control output
                              known after both resets, on the RTL or a netlist
 scripts/scan_flush.sh        runs and a walking one through all eight chains of
@@ -175,11 +178,14 @@ scripts/stage_report.tcl     worst delay of every stage of both arithmetic
                              paths and their spread
 scripts/check_floorplan.tcl  outline, macros, halos, pins, layers, chains
 scripts/check_placed.tcl     constraints, macros and supplies after placement
+scripts/netlist_hash.sh      the synthesized netlist, written without
+                             attributes, has release 1.2's sha256
 ============================ ===================================================
 
 Each of these is shown to fail on a bad input by a Makefile target
 (xcheck-bad, scan-flush-bad, check-clones-bad, clock-report-bad,
-check-floorplan-bad, check-placed-bad) or by the CI step stages_bad.
+check-floorplan-bad, check-placed-bad, netlist-hash-bad) or by the CI step
+stages_bad.
 
 Mutants that survive
 --------------------
@@ -290,6 +296,26 @@ and metric), no start clear, no core reset, the two bits swapped, a read
 returning the next value, a STATUS write that clears, and an AHB reset that
 clears. Some run must fail for each.
 
+At 32 lanes
+-----------
+
+The testbench takes LANES from the define PSYNC_LANES (16 without it), prints
+it as FIGURE lanes and reads the expected beats of each case from
+results_32.hex at 32 lanes and from results.hex at 16. The patched bench reads
+its cases from build/psync32/src at 32 lanes and from build/clip/src at 16.
+Nothing else in the bench depends on the lane count. The waits for the result
+beats (20,000 cycles) hold at both counts, and the resets placed in mid-search
+fall at most about 3,100 cycles after the last subcarrier, inside the shortest
+32-lane search (3,270 cycles, with one full pass).
+
+The case tie_halves gives beats 315, 300 at 16 lanes and 300, 315 at 32.
+make psync32-expect-bad runs the 32-lane cases run on a copy whose
+results_32.hex of tie_halves holds the 16-lane beats, and the run must fail
+on result beats 1 and 2. make psync32-bench-bad runs the release 1.2 bench
+and every deliberate bug of eco/bad on the 32-lane sources in build/psync32,
+built with PSYNC_LANES=32 as sign-off builds them, and some run must fail for
+each bug.
+
 Known weaknesses
 ----------------
 
@@ -314,10 +340,6 @@ Known weaknesses
   the whole power-up reset it keeps its unknown power-up value, so the
   four-state check drives HREADY high outside data phases, as an
   interconnect's default slave does.
-* No committed case has two survivors of one table group in different lane
-  halves with equal full metrics, where the 16-lane pass order decides the
-  final order. The model follows the 16-lane order, and the RTL matched it
-  on every case.
 * The case generator uses floating-point noise before quantization. The
   files were identical under both installed Python versions.
 * The reset values of CTRL (prod_shift 8, acc_shift 4) saturate the

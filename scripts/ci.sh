@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# the checks of every landing: model, function, flow through global placement, early sign-off, floorplan
+# the checks of every landing: model, function, flow through global placement, netlist hash, early sign-off, floorplan
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -42,6 +42,10 @@ clip_function_job=$!
 
 # flow through global placement, with check_placed
 step gpl make gpl NUM_CORES=$((cores > 4 ? cores - 4 : cores))
+
+# synthesized netlist against release 1.2's, and a changed gate rejected
+step netlist_hash make netlist-hash
+step netlist_hash_bad make netlist-hash-bad
 
 wait $function_job
 function_status=$?

@@ -2,38 +2,36 @@
 # usage: scripts/clip_bench_bad.sh
 # The release 1.2 bench on the patched RTL alone, which must pass every run,
 # and with each eco/bad/*.patch on top, which some run must fail. Builds and
-# runs as sign-off's bench check does. CLIP_BAD_DIR sets the work folder and
-# CLIP_BAD_JOBS the builds and runs at a time (4).
+# runs as sign-off's bench check does. CLIP_BAD_LANES sets the lanes (16, the
+# sources of build/clip, or 32, those of build/psync32 with PSYNC_LANES
+# defined), CLIP_BAD_DIR the work folder and CLIP_BAD_JOBS the builds and runs
+# at a time (4).
 set -u
 
 cd "$(dirname "$0")/.."
-work=${CLIP_BAD_DIR:-build/clip/bad}
+lanes=${CLIP_BAD_LANES:-16}
+case $lanes in
+  16) clip=build/clip ;;
+  32) clip=build/psync32 ;;
+  *) echo "clip_bench_bad: FAIL: CLIP_BAD_LANES is 16 or 32, not $lanes"; exit 1 ;;
+esac
+work=${CLIP_BAD_DIR:-$clip/bad}
 jobs=${CLIP_BAD_JOBS:-4}
-sram=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 fail() {
   echo "clip_bench_bad: FAIL: $*"
   exit 1
 }
 
-command -v verilator >/dev/null || fail "verilator not found"
 command -v patch >/dev/null || fail "patch not found"
-[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-models=(tb/models/sg13g2_slgcp_1.v)
-for name in 256x48 1024x64 1024x32; do
-  models+=("$sram/RM_IHPSG13_1P_${name}_c2_bm_bist.v")
-done
-models+=("$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-for model in "${models[@]}"; do
-  [ -f "$model" ] || fail "model $model missing"
-done
 
-scripts/clip_sources.sh || fail "release 1.2 sources not built"
-mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("build/clip/design.json"))["files"]))') \
-  || fail "build/clip/design.json unreadable"
-mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("build/clip/design.json"))["bench"]["files"]))')
-mapfile -t plusargs < <(python3 -c 'import json; print("\n".join(json.load(open("build/clip/design.json"))["bench"]["plusargs"]))')
-[ "${#plusargs[@]}" -gt 0 ] || fail "build/clip/design.json lists no runs"
+scripts/clip_sources.sh "$lanes" || fail "release 1.2 sources at $lanes lanes not built"
+mapfile -t design < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$clip/design.json") \
+  || fail "$clip/design.json unreadable"
+mapfile -t plusargs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$clip/design.json")
+[ "${#plusargs[@]}" -gt 0 ] || fail "$clip/design.json lists no runs"
+defined=$(python3 -c 'import json, sys; print((json.load(open(sys.argv[1])).get("defines") or {}).get("PSYNC_LANES", 16))' "$clip/design.json")
+[ "$defined" = "$lanes" ] || fail "$clip/design.json builds $defined lanes, not $lanes"
 
 # one RTL copy for each variant, "none" being the patched RTL alone
 variants=(none)
@@ -45,33 +43,21 @@ done
 rm -rf "$work"
 for variant in "${variants[@]}"; do
   mkdir -p "$work/$variant" || fail "cannot create $work/$variant"
-  cp -r build/clip/src/rtl "$work/$variant/rtl" || fail "cannot copy the RTL"
+  cp -r "$clip/src/rtl" "$work/$variant/rtl" || fail "cannot copy the RTL"
   if [ "$variant" != none ]; then
     patch -p1 -d "$work/$variant" --forward --batch --fuzz=0 --no-backup-if-mismatch -r - \
       < "eco/bad/$variant.patch" > "$work/$variant/patch.log" 2>&1 \
       || { cat "$work/$variant/patch.log"; fail "eco/bad/$variant.patch does not apply on the patched RTL"; }
   fi
   for file in "${design[@]}"; do
-    echo "$work/$variant/rtl/${file#build/clip/src/rtl/}"
+    echo "$work/$variant/rtl/${file#"$clip"/src/rtl/}"
   done > "$work/$variant/files.txt"
 done
 
-# builds, with sign-off's options
-build() {
-  local dir=$1
-  mapfile -t files < "$dir/files.txt"
-  verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir "$dir/obj" --cc --main --exe \
-    --prefix Vbench --top-module psync_tb -o bench --x-initial unique --x-assign unique --output-groups 4 \
-    --output-split-cfuncs 1000 -Ibuild/clip/src/tb -I"$dir/rtl" $MODEL_FILES "${files[@]}" $BENCH_FILES \
-    > "$dir/build.log" 2>&1 \
-    && make -s -C "$dir/obj" -f Vbench.mk -j 1 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= >> "$dir/build.log" 2>&1 \
-    || echo "build failed" > "$dir/build.failed"
-}
-export -f build
-export MODEL_FILES="${models[*]}"
-export BENCH_FILES="${bench[*]}"
-printf '%s\n' "${variants[@]}" | xargs -P "$jobs" -I{} bash -c 'build "$0/{}"' "$work"
+# builds, with sign-off's options and the defines of the design description
+printf '%s\n' "${variants[@]}" | xargs -P "$jobs" -I{} sh -c \
+  'scripts/bench_build.sh "$0/{}" "$1" > "$0/{}/bench_build.log" 2>&1 || echo "build failed" > "$0/{}/build.failed"' \
+  "$work" "$clip/design.json"
 for variant in "${variants[@]}"; do
   [ -f "$work/$variant/build.failed" ] && fail "build of $variant failed, see $work/$variant/build.log"
 done
@@ -111,7 +97,7 @@ for variant in "${variants[@]}"; do
   done
   if [ "$variant" = none ]; then
     [ "${#failed[@]}" -eq 0 ] || fail "the patched RTL fails ${failed[*]}, see $work/none"
-    echo "clip_bench_bad: the patched RTL passes all ${#plusargs[@]} runs"
+    echo "clip_bench_bad: the patched RTL passes all ${#plusargs[@]} runs at $lanes lanes"
   elif [ "${#failed[@]}" -eq 0 ]; then
     echo "clip_bench_bad: $variant NOT CAUGHT ($(sed -n '1s/^deliberate test bug: //p' "eco/bad/$variant.patch"))"
     caught_all=0
@@ -120,4 +106,4 @@ for variant in "${variants[@]}"; do
   fi
 done
 [ "$caught_all" -eq 1 ] || fail "a deliberate bug passed every run"
-echo "clip_bench_bad: PASS, all $((${#variants[@]} - 1)) deliberate bugs caught"
+echo "clip_bench_bad: PASS, all $((${#variants[@]} - 1)) deliberate bugs caught at $lanes lanes"

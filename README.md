@@ -131,8 +131,9 @@ KLayout and Python 3.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, regenerated cases, `signoff run --only lock,design,bench,coverage,mutants` of the base and of the release 1.2 sources, the tap proofs of the clip ECO, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan, stage and four-state checks |
+| `make ci` | the test command: model self-checks, regenerated cases, `signoff run --only lock,design,bench,coverage,mutants` of the base and of the release 1.2 sources, the tap proofs of the clip ECO, the flow through global placement with its checks, the netlist hash, `signoff run --early` on the placed database, the floorplan, stage and four-state checks |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages into build/flow |
+| `make netlist-hash`, `make netlist-hash-bad` | the synthesized netlist, written without attributes, against the sha256 of release 1.2's in flow/psync.netlist.sha256; a netlist with one gate changed must fail |
 | `make cts`, `make route`, `make final` | the later stages into build/flow |
 | `make eco` | the timing ECO on the routed database: rounds until its figures are met (at most 6), the met round as flow variant eco; redone when its inputs' md5 changes |
 | `make views` | the hand-off views of VIEW_DB (the timing ECO's database unless given) into build/views |
@@ -140,6 +141,7 @@ KLayout and Python 3.
 | `make clip-taps`, `make clip-taps-bad` | the nets of the base that the gate patch eco/clip_gates.v reads, each proved on the synthesized netlist; a wrong tap must fail |
 | `make clip-eco` | the metal-only ECO of the clip flags on the base's final database, as flow variant clip: spares mapped, repeaters and delay cells from spares, changed nets rerouted, new paths timed (flow/clip_report.tcl); redone when its inputs' md5 changes |
 | `make clip-bench-bad` | the release 1.2 testbench on the patched RTL, then on each deliberate bug of eco/bad, every one of which some run must catch (about 25 min) |
+| `make psync32-bench-bad`, `make psync32-expect-bad` | the same on the 32-lane sources of build/psync32, built with PSYNC_LANES=32 (about 21 min); the 32-lane cases run against the 16-lane beats of tie_halves must fail |
 | `make spare-report`, `make spare-picture`, `make layer-changes` | spare groups of SPARE_DB with the spares in use, their picture, and the ECO's wires and vias against the base layer by layer |
 | `make signoff` | the base to GDS with its timing ECO, its views, own checks, spare report and `signoff run --record` of signoff/psync.toml, power tables and hold cells; then the clip ECO on its final database, the hand-off views of the ECO's database, the own checks on it and `signoff run --record` of signoff/psync_clip.toml, the integration figures and power table; names every check that failed |
 | `make xcheck` | four-state reset check in Icarus |
