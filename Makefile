@@ -366,7 +366,7 @@ spare-report:
 # of a run), with the gates' duty from the RTL for gates the run lacks. With
 # no POWER_SPEF the parasitics are estimated from placement, or from the
 # stored global routes with POWER_ROUTES=global.
-POWER_WORK = $(CURDIR)/build/power
+POWER_WORK = $(DESIGN_BUILD)/power
 POWER_NAME ?= power
 POWER_ACTIVITY ?= $(CURDIR)/build/signoff/psync/activity/activity.tcl
 POWER_SPEF ?=
@@ -578,3 +578,30 @@ signoff-clip: clip-eco
 	  POWER_ACTIVITY=$(CURDIR)/build/signoff/psync_clip/activity/activity.tcl \
 	  POWER_SPEF=$(CURDIR)/build/signoff/psync_clip/parasitics/typ_1p20V_25C.spef || failed="$$failed power-table"; \
 	if [ -n "$$failed" ]; then echo "make signoff-clip: failed:$$failed"; exit 1; fi
+
+# psync32 from a clean checkout through its sign-off run, apart from psync's
+# make signoff: the flow to GDS with its timing ECO, the hand-off views, the
+# own checks, the spare report, signoff run --record of signoff/psync32.toml
+# and the power table, with its records in build/psync32
+.PHONY: psync32-signoff signoff-psync32
+
+psync32-signoff:
+	$(MAKE) --no-print-directory signoff-psync32 DESIGN=psync32
+
+signoff-psync32: eco
+	failed=""; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CLONE_REPORT=build/psync32/checks/clones.rst \
+	    CLOCK_SPEF_SLOW=$(VIEWS)/psync_slow.spef CLOCK_SPEF_FAST=$(VIEWS)/psync_fast.spef \
+	    || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) --no-print-directory xcheck XCHECK_DIR=$(CHECKS)/xcheck XCHECK_NETLIST=$(VIEWS)/psync.v \
+	  || failed="$$failed xcheck"; \
+	$(MAKE) --no-print-directory spare-report SPARE_REPORT=build/psync32/checks/spares.rst || failed="$$failed spare-report"; \
+	signoff run signoff/psync32.toml -j $(NUM_CORES) --record --out build/signoff/psync32 || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory power-table POWER_NAME=psync32 \
+	  POWER_ACTIVITY=$(CURDIR)/build/signoff/psync32/activity/activity.tcl \
+	  POWER_SPEF=$(CURDIR)/build/signoff/psync32/parasitics/typ_1p20V_25C.spef || failed="$$failed power-table"; \
+	$(MAKE) --no-print-directory hold-cells HOLD_DB=$(FLOW_RESULTS)/4_cts.odb > $(POWER_WORK)/hold_cells.txt || failed="$$failed hold-cells"; \
+	if [ -n "$$failed" ]; then echo "make psync32-signoff: failed:$$failed"; exit 1; fi

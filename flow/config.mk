@@ -39,6 +39,7 @@ export SYNTH_HIERARCHICAL ?= 0
 # floorplan
 export MACRO_PLACEMENT_TCL = $(REPO_DIR)/flow/floorplan.tcl
 export PRE_FLOORPLAN_TCL = $(REPO_DIR)/flow/floorplan.tcl
+export FLOORPLAN_PLAN ?= $(REPO_DIR)/flow/plan_psync.tcl
 export MACRO_PLACE_HALO = 40 40
 export TAPCELL_TCL = $(REPO_DIR)/flow/hooks/tapcell.tcl
 export MAKE_TRACKS = $(REPO_DIR)/flow/hooks/tracks.tcl

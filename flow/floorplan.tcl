@@ -11,9 +11,8 @@ foreach lib [$db getLibs] {
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 
-# outline in whole sites and rows
-set core_sites 4942
-set core_rows 418
+# outline in whole sites and rows, and the macro plan, of the configuration
+source $::env(FLOORPLAN_PLAN)
 set core_width [expr { $core_sites * $site_width }]
 set core_height [expr { $core_rows * $row_height }]
 
@@ -42,17 +41,6 @@ if { [$core dx] != $core_width || [$core dy] != $core_height } {
   utl::error FLW 101 "core is [$core dx] x [$core dy] dbu, the plan has $core_width x $core_height"
 }
 
-# macros: instance, master, lower-left in the core (um), orientation, pin edge
-set plan {
-  u_table?u_bank0?u_macro          RM_IHPSG13_1P_1024x64_c2_bm_bist  640.32 1239.84 R0 south
-  u_table?u_bank1?u_macro          RM_IHPSG13_1P_1024x64_c2_bm_bist 1584.96 1239.84 R0 south
-  u_table?u_bank2?u_macro          RM_IHPSG13_1P_1024x64_c2_bm_bist  640.32    3.78 MX north
-  u_table?u_bank3?u_macro          RM_IHPSG13_1P_1024x64_c2_bm_bist 1584.96    3.78 MX north
-  u_buffer?u_sb0?u_macro           RM_IHPSG13_1P_256x48_c2_bm_bist     2.40 1459.08 R0 south
-  u_buffer?u_pb?u_macro            RM_IHPSG13_1P_256x48_c2_bm_bist     2.40  876.96 R0 south
-  u_buffer?u_sb1?u_macro           RM_IHPSG13_1P_256x48_c2_bm_bist     2.40    3.78 MX north
-  u_metric_store?u_store?u_macro   RM_IHPSG13_1P_1024x32_c2_bm_bist 1915.20  623.70 R0 south
-}
 
 set macros {}
 foreach inst [$block getInsts] {
@@ -60,13 +48,13 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-if { [llength $macros] != [expr { [llength $plan] / 6 }] } {
-  utl::error FLW 102 "netlist has [llength $macros] macros, the plan [expr { [llength $plan] / 6 }]"
+if { [llength $macros] != [expr { [llength $macro_plan] / 6 }] } {
+  utl::error FLW 102 "netlist has [llength $macros] macros, the plan [expr { [llength $macro_plan] / 6 }]"
 }
 
 set inside [expr { round(2.0 * $dbu) }]
 set placed {}
-foreach {pattern master_name x y orient facing} $plan {
+foreach {pattern master_name x y orient facing} $macro_plan {
   set found {}
   foreach inst $macros {
     if { [string match $pattern [$inst getName]] } {

@@ -9,9 +9,8 @@ export FLOORPLAN_PLAN = $(REPO_DIR)/flow/plan_psync32.tcl
 
 # lane columns and table bands for global placement (um)
 export PRE_GLOBAL_PLACE_TCL = $(REPO_DIR)/flow/lane_regions.tcl
-export LANE_ARRAY_X0 = 1080
-export LANE_COLUMN_WIDTH = 224
-export LANE_SPINE_HEIGHT = 40
+export LANE_ARRAY_X0 = 760
+export LANE_COLUMN_WIDTH = 304
 export LANE_SPINE_COPIES = u_product.prod_*
 
 # spare groups of sixteen cells

@@ -5,6 +5,18 @@ namespace eval replicate {
   variable forward [dict create]
   variable sync_first_pattern *meta_q*
 
+  # the spine runs at mid-channel, halfway between the two table rows
+  if {[info exists ::env(LANE_SPINE_COPIES)]} {
+    foreach inst [$block getInsts] {
+      if {[string match u_table?u_bank0?u_macro [$inst getName]]} {
+        set upper_row [[$inst getBBox] yMin]
+      } elseif {[string match u_table?u_bank2?u_macro [$inst getName]]} {
+        set lower_row [[$inst getBBox] yMax]
+      }
+    }
+    variable spine_y [expr {($upper_row + $lower_row) / 2}]
+  }
+
   foreach register [all_registers -cells] {
     dict set registers [sta::sta_to_db_inst $register] 1
   }
@@ -268,11 +280,16 @@ foreach register [all_registers -edge_triggered -cells] {
   # registers serving more than eight lanes
   # Lanes are grouped by index, eight to a copy, and each copy is placed at
   # the centroid of its own loads.
+  # With lane columns (psync32) a copy serves one column of eight lanes.
   set group_count [expr {([llength $lane_list] + $replicate::lane_limit - 1) / $replicate::lane_limit}]
   set group_of [dict create]
   set position 0
   foreach lane $lane_list {
-    dict set group_of $lane [expr {$position * $group_count / [llength $lane_list]}]
+    if {[info exists ::env(LANE_COLUMN_WIDTH)]} {
+      dict set group_of $lane [expr {$lane / $replicate::lane_limit}]
+    } else {
+      dict set group_of $lane [expr {$position * $group_count / [llength $lane_list]}]
+    }
     incr position
   }
   set groups [dict create]
@@ -333,6 +350,9 @@ foreach register [all_registers -edge_triggered -cells] {
       }
     }
     lassign [replicate::centroid $load_iterms] x y
+    if {[info exists ::env(LANE_SPINE_COPIES)] && [string match $::env(LANE_SPINE_COPIES) $name]} {
+      set y $replicate::spine_y
+    }
     set nets [dict create]
     foreach pin $members {
       lassign $pin load load_mask output kind inverter

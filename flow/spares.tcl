@@ -17,6 +17,13 @@ namespace eval spares {
     sg13g2_dlygate4sd3_1  1
   }
 
+  # Release 1.2's ECO ran short of buffers along long wires, so psync32's
+  # groups carry two buffers and two delay cells.
+  if {[info exists ::env(SPARE_BUFFERS)]} {
+    dict set mix sg13g2_buf_2 $::env(SPARE_BUFFERS)
+    dict set mix sg13g2_dlygate4sd3_1 $::env(SPARE_BUFFERS)
+  }
+
   # The kit's fanout limit of 8 holds for tie nets too, so each tie cell
   # drives at most 8 spare inputs. Reset pins and the NAND inputs take the
   # high tie, all other inputs the low one.

@@ -55,12 +55,15 @@ if { $site_width == 0 } {
   set rows [expr { [$core dy] / double($row_height) }]
   set die_sites [expr { [$die dx] / double($site_width) }]
   set die_rows [expr { [$die dy] / double($row_height) }]
-  if { $sites != 4942 || $rows != 418 } {
-    miss "outline: core is $sites sites x $rows rows, the frozen outline has 4942 x 418"
-  } elseif { $die_sites != 4974 || $die_rows != 422 } {
-    miss "outline: die is $die_sites sites x $die_rows rows, the frozen outline has 4974 x 422"
+  source $::env(FLOORPLAN_PLAN)
+  set plan_die_sites [expr { $core_sites + 32 }]
+  set plan_die_rows [expr { $core_rows + 4 }]
+  if { $sites != $core_sites || $rows != $core_rows } {
+    miss "outline: core is $sites sites x $rows rows, the frozen outline has $core_sites x $core_rows"
+  } elseif { $die_sites != $plan_die_sites || $die_rows != $plan_die_rows } {
+    miss "outline: die is $die_sites sites x $die_rows rows, the frozen outline has $plan_die_sites x $plan_die_rows"
   } else {
-    pass "outline: core [um [$core dx]] x [um [$core dy]] um, 4942 sites x 418 rows, die [um [$die dx]] x [um [$die dy]] um"
+    pass "outline: core [um [$core dx]] x [um [$core dy]] um, $core_sites sites x $core_rows rows, die [um [$die dx]] x [um [$die dy]] um"
   }
 }
 

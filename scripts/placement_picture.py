@@ -28,6 +28,10 @@ for line in open(data_file):
     elif fields[0] == "pin":
         x0, y0, x1, y1 = map(int, fields[1:5])
         top.shapes(pin_layer).insert(db.Box(x0, y0, x1, y1).enlarged(3000))
+    elif fields[0] == "box":
+        x0, y0, x1, y1 = map(int, fields[1:5])
+        level = sum(float(fields[5]) > limit for limit in levels)
+        top.shapes(density_layers[level]).insert(db.Box(x0, y0, x1, y1))
     elif fields[0] == "bin":
         column, row, density = int(fields[1]), int(fields[2]), float(fields[3])
         level = sum(density > limit for limit in levels)

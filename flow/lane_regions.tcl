@@ -1,0 +1,281 @@
+# the flow sources its hooks inside a procedure, and this script keeps its
+# tables at the global level
+if { [info level] > 0 } {
+  uplevel #0 [list source [info script]]
+  return
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# sequential cells end a cone; clock gates pass it on to their flops
+proc is_register { inst } {
+  set master [$inst getMaster]
+  if { [$master isBlock] } {
+    return 1
+  }
+  set name [$master getName]
+  return [expr { [string match sg13g2_df* $name] || [string match sg13g2_sdf* $name] \
+    || [string match sg13g2_dl* $name] && ![string match sg13g2_dlygate* $name] }]
+}
+
+proc output_nets { inst } {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+proc input_drivers { inst } {
+  set drivers {}
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if { [$driver isOutputSignal] } {
+        lappend drivers [$driver getInst]
+      }
+    }
+  }
+  return $drivers
+}
+
+# groups: 0 to 3 hold lanes 8g to 8g+7, 4 is every other sink
+set lanes_per_group 8
+set other_bit [expr { 1 << 4 }]
+array set group_of {}
+foreach inst [$block getInsts] {
+  if { [regexp {^u_lanes\.g_lane\\\[([0-9]+)\\\]\.} [$inst getName] -> lane] } {
+    set group_of([$inst getName]) [expr { $lane / $lanes_per_group }]
+  }
+}
+puts "lane regions: [array size group_of] lane cells by name"
+
+# forward mask: the groups that a cell's outputs reach through logic
+proc forward_mask { inst } {
+  global forward group_of other_bit
+  set name [$inst getName]
+  if { [info exists forward($name)] } {
+    return $forward($name)
+  }
+  set forward($name) 0
+  set mask 0
+  foreach net [output_nets $inst] {
+    if { [llength [$net getBTerms]] > 0 } {
+      set mask [expr { $mask | $other_bit }]
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      if { [info exists group_of([$load getName])] } {
+        set mask [expr { $mask | (1 << $group_of([$load getName])) }]
+      } elseif { [is_register $load] } {
+        set mask [expr { $mask | $other_bit }]
+      } else {
+        set mask [expr { $mask | [forward_mask $load] }]
+      }
+    }
+  }
+  set forward($name) $mask
+  return $mask
+}
+
+proc single_group { mask } {
+  foreach group {0 1 2 3} {
+    if { $mask == (1 << $group) } {
+      return $group
+    }
+  }
+  return -1
+}
+
+# registers whose loads lie in one group join it, until no more do
+for { set round 0 } { $round < 4 } { incr round } {
+  array unset forward
+  set joined 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [info exists group_of($name)] || ![is_register $inst] || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set group [single_group [forward_mask $inst]]
+    if { $group >= 0 } {
+      set group_of($name) $group
+      incr joined
+    }
+  }
+  puts "lane regions: round $round, $joined registers join a group"
+  if { $joined == 0 } {
+    break
+  }
+}
+array unset forward
+set logic 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [info exists group_of($name)] || [is_register $inst] || [[$inst getMaster] getType] != "CORE" } {
+    continue
+  }
+  set group [single_group [forward_mask $inst]]
+  if { $group >= 0 } {
+    set group_of($name) $group
+    incr logic
+  }
+}
+puts "lane regions: $logic logic cells join a group by their loads"
+
+# backward mask: the groups whose registers feed a cell through logic, for
+# the first level of the drain mux
+proc backward_mask { inst } {
+  global backward group_of
+  set name [$inst getName]
+  if { [info exists backward($name)] } {
+    return $backward($name)
+  }
+  set backward($name) 0
+  set mask 0
+  foreach driver [input_drivers $inst] {
+    if { [info exists group_of([$driver getName])] && [is_register $driver] } {
+      set mask [expr { $mask | (1 << $group_of([$driver getName])) }]
+    } elseif { ![is_register $driver] } {
+      set mask [expr { $mask | [backward_mask $driver] }]
+    }
+  }
+  set backward($name) $mask
+  return $mask
+}
+
+set drain 0
+set crossing {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [info exists group_of($name)] || [is_register $inst] || [[$inst getMaster] getType] != "CORE" } {
+    continue
+  }
+  set mask [backward_mask $inst]
+  set group [single_group $mask]
+  if { $group >= 0 } {
+    set group_of($name) $group
+    incr drain
+  } elseif { $mask != 0 } {
+    lappend crossing $inst
+  }
+}
+puts "lane regions: $drain logic cells join a group by their drivers, [llength $crossing] combine groups"
+
+# bands: bank read registers and the selections between the two banks of a row
+array set band_of {}
+foreach inst [$block getInsts] {
+  if { [regexp {^u_table\.u_bank([0-3])\.rdata} [$inst getName] -> bank] } {
+    set band_of([$inst getName]) [expr { $bank < 2 ? "upper" : "lower" }]
+  }
+}
+proc bank_rows { inst } {
+  global rows band_of
+  set name [$inst getName]
+  if { [info exists rows($name)] } {
+    return $rows($name)
+  }
+  set rows($name) {}
+  set result {}
+  foreach driver [input_drivers $inst] {
+    if { [info exists band_of([$driver getName])] && [is_register $driver] } {
+      lappend result $band_of([$driver getName])
+    } elseif { ![is_register $driver] } {
+      lappend result {*}[bank_rows $driver]
+    }
+  }
+  set rows($name) [lsort -unique $result]
+  return $rows($name)
+}
+set selections 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [is_register $inst] || [[$inst getMaster] getType] != "CORE" } {
+    continue
+  }
+  set row [bank_rows $inst]
+  if { [llength $row] == 1 } {
+    set band_of($name) $row
+    incr selections
+  }
+}
+puts "lane regions: [array size band_of] band cells, $selections of them selections"
+
+# macros by query
+proc macro_inst { pattern } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] && [string match $pattern [$inst getName]] } {
+      return $inst
+    }
+  }
+  utl::error FLW 301 "no macro matches $pattern"
+}
+proc box_of { inst } {
+  set box [$inst getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set bank0 [macro_inst u_table?u_bank0?u_macro]
+lassign [box_of $bank0] t0_x0 t0_y0 t0_x1 t0_y1
+lassign [box_of [macro_inst u_table?u_bank1?u_macro]] t1_x0 t1_y0 t1_x1 t1_y1
+lassign [box_of [macro_inst u_table?u_bank2?u_macro]] t2_x0 t2_y0 t2_x1 t2_y1
+set halo [[$bank0 getHalo] xMin]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Bands of five rows in front of the pin edges of the two table rows hold
+# the bank read registers and the selection between the banks of a row, so
+# that the pairs meet on horizontal wires and only one word per row runs down
+# the channel. A region this thin does not converge in global placement, so
+# flow/lane_bands.tcl moves the band cells in after it, and detailed
+# placement makes room.
+set band_height [expr { 5 * $row_height }]
+set upper_top [expr { $t0_y0 - $halo }]
+set upper_bottom [expr { $upper_top - $band_height }]
+set lower_bottom [expr { $t2_y1 + $halo }]
+set lower_top [expr { $lower_bottom + $band_height }]
+
+# Each group of eight lanes gets a column of the lane array between the
+# bands, in the order of its bits along the banks. The columns fill the
+# channel from the west part to the metric store, so that the logic shared
+# by the lanes stands west and east of the array.
+set array_x0 [expr { round($::env(LANE_ARRAY_X0) * $dbu) }]
+set column_width [expr { round($::env(LANE_COLUMN_WIDTH) * $dbu) }]
+set array_bottom [expr { $lower_top + $row_height }]
+set array_top [expr { $upper_bottom - $row_height }]
+foreach group {0 1 2 3} {
+  set x0 [expr { $array_x0 + $group * $column_width }]
+  set x1 [expr { $x0 + $column_width }]
+  set region [odb::dbRegion_create $block lanes_$group]
+  odb::dbBox_create $region $x0 $array_bottom $x1 $array_top
+  set columns($group) [odb::dbGroup_create $region lanes_$group]
+}
+foreach name [array names group_of] {
+  if { ![info exists band_of($name)] } {
+    $columns($group_of($name)) addInst [$block findInst $name]
+  }
+}
+
+# areas
+foreach group {0 1 2 3} { set area($group) 0.0; set count($group) 0 }
+foreach name [array names group_of] {
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  set group $group_of($name)
+  set area($group) [expr { $area($group) + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
+  incr count($group)
+}
+foreach group {0 1 2 3} {
+  puts [format "lane regions: group %d, %d cells, %.0f um2" $group $count($group) $area($group)]
+}
+foreach group {0 1 2 3} {
+  set x0 [expr { $array_x0 + $group * $column_width }]
+  set capacity [expr { $column_width * double($array_top - $array_bottom) / ($dbu * $dbu) }]
+  puts [format "lane regions: column %d at x %.2f um, %.0f um2, %.1f%% of it in cells" $group \
+    [expr { $x0 / double($dbu) }] $capacity [expr { 100.0 * $area($group) / $capacity }]]
+}
