@@ -99,6 +99,18 @@ netlist-hash-bad:
 	grep -q "^netlist_hash: FAIL, the netlist has [0-9a-f]\{64\} and .* has [0-9a-f]\{64\}$$" $(NETLIST_HASH_BAD)/netlist_hash.log
 	@echo "netlist_hash rejects the changed gate"
 
+# functional setup of the placed database at slow against 5% of the period
+.PHONY: placed-timing placed-timing-bad
+placed-timing:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing
+
+# a limit of +5 ns must fail
+placed-timing-bad:
+	if $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing_bad \
+	  PLACED_TIMING_LIMIT_NS=5 >/dev/null; then echo "placed_timing passed the bad limit"; exit 1; fi
+	grep -q "^placed_timing: FAIL: setup .* ns at slow, the limit is 5.000 ns$$" $(FLOW_LOGS)/placed_timing_bad.log
+	@echo "placed_timing rejects the bad limit"
+
 # placement with macros, blockages, pins and cell density in 20 um bins
 picture:
 	mkdir -p $(dir $(PICTURE))

@@ -302,3 +302,80 @@ sign-off run of the ECO configuration adds to the bench.
        resynthesized RTL, both passing on every routed ECO attempt of the
        development pass and in the release pass at commit d3e9c73
        (runs/release_1_2.rst)
+
+Derivative psync32 cases
+------------------------
+
+These cases were worked through the plan of psync32, the 32-lane derivative
+with release 1.2's function on an outline of its own, against the RTL,
+model, testbench, scripts and run records of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DV1
+     - rtl/ holds release 1.1's RTL and the clip flags exist only in
+       eco/rtl.patch. On case saturate release 1.2 reads STATUS[5:4] as 11,
+       a psync32 built from rtl/ would read 00, and the unpatched testbench
+       masks STATUS with 0x0000_000F.
+     - high
+     - psync32 is built from release 1.2's sources: scripts/clip_sources.sh
+       32 applies eco/ to copies in build/psync32, as the clip configuration
+       does, so rtl/ stays the RTL that psync's release 1.2 is built from.
+       The patched testbench with its clip run is psync32's bench.
+     - signoff run signoff/psync32.toml --only lock,design,bench,coverage,
+       mutants (run clip among the 12 runs); make psync32-bench-bad (all 9
+       deliberate bugs of eco/bad caught at 32 lanes)
+   * - DV2
+     - With a partial list (ID 20, o=0) then (ID 5, o=0) and both full
+       metrics at 65535, 16 lanes give beats 20, 5 and 32 lanes give 5, 20.
+       The model had LANES = 16 and no case told the two orders apart.
+     - medium
+     - The model and the case generator take --lanes. Every case has
+       results_32.hex beside results.hex, the specification states the
+       order of tied survivors in terms of LANES, and the testbench reads
+       the file of the lanes built. The new case tie_halves (IDs 315 and
+       300 of one word) gives 315, 300 at 16 lanes and 300, 315 at 32.
+     - model/test_model.py; test=cases at 16 and at 32 lanes; make
+       psync32-expect-bad (the 32-lane run fails on the 16-lane beats)
+   * - DV3
+     - The 32-lane trial left 4,361 overflow, 3,734 on Metal4, over the lane
+       array. The lanes' span across the channel is set by the banks' bit
+       pitch, so a larger outline adds no vertical tracks over them.
+     - high
+     - Candidate floorplans are taken through placement and global route
+       before the outline is fixed: the selections between the banks of a
+       row in bands in front of the pin edges, each group of eight lanes in
+       a placement region, the product copies at mid-channel, and the drain
+       mux in two levels. The congestion map of each candidate decides the
+       next.
+     - runs/psync32_floorplan.rst (candidates, overflow by layer and
+       congestion maps)
+   * - DV4
+     - yosys keeps source lines, columns and absolute paths as attributes in
+       the synthesized netlist, so a moved line or another checkout folder
+       changes the text of an unchanged netlist.
+     - medium
+     - The check compares psync's synthesized netlist written without
+       attributes (and without yosys's title line) against release 1.2's
+       sha256 in the same form, and the LANES line of psync.sv stays one
+       line.
+     - make netlist-hash in CI; make netlist-hash-bad (one nand2 turned
+       into a nor2 fails)
+   * - DV5
+     - The plan gave 55,000 as the synthesized count where the trial
+       synthesized 95,017 (49,897 buffers), and its copy list named
+       registers that reach at most eight lanes while missing lane_step.
+     - low
+     - The synthesized count and the count after the floorplan's buffer
+       removal are both recorded, and the registers to copy are found by
+       the replication query: the 32 product bits, lane_clear, lane_step and
+       shadow_load with three copies each, and any other register over
+       eight lanes.
+     - runs/psync32_synthesis.rst; the clone report of psync32's placement

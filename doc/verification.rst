@@ -316,6 +316,17 @@ and every deliberate bug of eco/bad on the 32-lane sources in build/psync32,
 built with PSYNC_LANES=32 as sign-off builds them, and some run must fail for
 each bug.
 
+``signoff run signoff/psync32.toml --only lock,design,bench,coverage,mutants``
+on the sources of commit 88ffbeb (build/signoff/psync32_function) passes all
+five checks: the workload prints FIGURE search_cycles 3990 and FIGURE lanes
+32, the runs reach 99.8% of the lines and 98.6% of the branches, and the
+mutant check catches 29 of 30 over all modules and 16 of 20 in control logic.
+The survivors are the stream's frozen flag, the table's engine_d2_q, the
+energy unit's step counter without its reset, the sequencer's lane_kind_q
+load and the energy unit's PA pending flag: the four of the table above other
+than the clock gate's, and the step counter of release 1.1, with the reasons
+and tests tried given there.
+
 Known weaknesses
 ----------------
 

@@ -4,6 +4,11 @@ if { [info level] > 0 } {
   return
 }
 
+# the floorplan's blockages again
+foreach box $saved_blockages {
+  odb::dbBlockage_create $block {*}$box
+}
+
 # Each band cell keeps its x from global placement and moves to the middle
 # of its band; detailed placement then spreads them over the band's rows.
 set moved 0

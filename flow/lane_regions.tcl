@@ -44,9 +44,11 @@ proc input_drivers { inst } {
   return $drivers
 }
 
-# groups: 0 to 3 hold lanes 8g to 8g+7, 4 is every other sink
-set lanes_per_group 8
-set other_bit [expr { 1 << 4 }]
+# Region g holds lanes LANE_REGION_LANES x g and up; the bit above the last
+# region stands for every other sink.
+set lanes_per_group $::env(LANE_REGION_LANES)
+set group_count [expr { 32 / $lanes_per_group }]
+set other_bit [expr { 1 << $group_count }]
 array set group_of {}
 foreach inst [$block getInsts] {
   if { [regexp {^u_lanes\.g_lane\\\[([0-9]+)\\\]\.} [$inst getName] -> lane] } {
@@ -87,7 +89,8 @@ proc forward_mask { inst } {
 }
 
 proc single_group { mask } {
-  foreach group {0 1 2 3} {
+  global group_count
+  for { set group 0 } { $group < $group_count } { incr group } {
     if { $mask == (1 << $group) } {
       return $group
     }
@@ -228,6 +231,18 @@ lassign [box_of [macro_inst u_table?u_bank2?u_macro]] t2_x0 t2_y0 t2_x1 t2_y1
 set halo [[$bank0 getHalo] xMin]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
+# Global placement counts the floorplan's blockages into every region's
+# fixed area wherever they lie, which leaves a region smaller than them no
+# room at all. flow/lane_bands.tcl puts them back after global placement,
+# and detailed placement moves out whatever landed on them.
+set saved_blockages {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend saved_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbBlockage_destroy $blockage
+}
+puts "lane regions: [llength $saved_blockages] floorplan blockages held back from global placement"
+
 # Bands of five rows in front of the pin edges of the two table rows hold
 # the bank read registers and the selection between the banks of a row, so
 # that the pairs meet on horizontal wires and only one word per row runs down
@@ -243,17 +258,27 @@ set lower_top [expr { $lower_bottom + $band_height }]
 # Each group of eight lanes gets a column of the lane array between the
 # bands, in the order of its bits along the banks. The columns fill the
 # channel from the west part to the metric store, so that the logic shared
-# by the lanes stands west and east of the array.
+# by the lanes stands west and east of the array. With fewer lanes a region,
+# a column holds its regions one above the other, with a strip between them
+# for the logic that serves several of them.
 set array_x0 [expr { round($::env(LANE_ARRAY_X0) * $dbu) }]
 set column_width [expr { round($::env(LANE_COLUMN_WIDTH) * $dbu) }]
+set strip [expr { round($::env(LANE_REGION_STRIP) * $dbu) }]
 set array_bottom [expr { $lower_top + $row_height }]
 set array_top [expr { $upper_bottom - $row_height }]
-foreach group {0 1 2 3} {
-  set x0 [expr { $array_x0 + $group * $column_width }]
+set slots [expr { 8 / $lanes_per_group }]
+set slot_height [expr { ($array_top - $array_bottom) / $slots }]
+for { set group 0 } { $group < $group_count } { incr group } {
+  set column [expr { $group / $slots }]
+  set slot [expr { $group % $slots }]
+  set x0 [expr { $array_x0 + $column * $column_width }]
   set x1 [expr { $x0 + $column_width }]
+  set y0 [expr { $array_bottom + $slot * $slot_height + ($slot > 0 ? $strip / 2 : 0) }]
+  set y1 [expr { $array_bottom + ($slot + 1) * $slot_height - ($slot < $slots - 1 ? $strip / 2 : 0) }]
   set region [odb::dbRegion_create $block lanes_$group]
-  odb::dbBox_create $region $x0 $array_bottom $x1 $array_top
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
   set columns($group) [odb::dbGroup_create $region lanes_$group]
+  set capacity($group) [expr { double($x1 - $x0) * ($y1 - $y0) / ($dbu * $dbu) }]
 }
 foreach name [array names group_of] {
   if { ![info exists band_of($name)] } {
@@ -262,20 +287,20 @@ foreach name [array names group_of] {
 }
 
 # areas
-foreach group {0 1 2 3} { set area($group) 0.0; set count($group) 0 }
+for { set group 0 } { $group < $group_count } { incr group } {
+  set area($group) 0.0
+  set count($group) 0
+}
 foreach name [array names group_of] {
-  set inst [$block findInst $name]
-  set master [$inst getMaster]
+  if { [info exists band_of($name)] } {
+    continue
+  }
+  set master [[$block findInst $name] getMaster]
   set group $group_of($name)
   set area($group) [expr { $area($group) + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
   incr count($group)
 }
-foreach group {0 1 2 3} {
-  puts [format "lane regions: group %d, %d cells, %.0f um2" $group $count($group) $area($group)]
-}
-foreach group {0 1 2 3} {
-  set x0 [expr { $array_x0 + $group * $column_width }]
-  set capacity [expr { $column_width * double($array_top - $array_bottom) / ($dbu * $dbu) }]
-  puts [format "lane regions: column %d at x %.2f um, %.0f um2, %.1f%% of it in cells" $group \
-    [expr { $x0 / double($dbu) }] $capacity [expr { 100.0 * $area($group) / $capacity }]]
+for { set group 0 } { $group < $group_count } { incr group } {
+  puts [format "lane regions: region %d, %d cells, %.0f um2, %.1f%% of its %.0f um2" $group $count($group) \
+    $area($group) [expr { 100.0 * $area($group) / $capacity($group) }] $capacity($group)]
 }

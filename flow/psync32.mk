@@ -11,6 +11,8 @@ export FLOORPLAN_PLAN = $(REPO_DIR)/flow/plan_psync32.tcl
 export PRE_GLOBAL_PLACE_TCL = $(REPO_DIR)/flow/lane_regions.tcl
 export LANE_ARRAY_X0 = 760
 export LANE_COLUMN_WIDTH = 304
+export LANE_REGION_LANES = 8
+export LANE_REGION_STRIP = 12
 export LANE_SPINE_COPIES = u_product.prod_*
 
 # spare groups of sixteen cells

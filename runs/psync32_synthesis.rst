@@ -35,3 +35,9 @@ cells, 1,400 a lane more than psync for the second half of the lane array
 
 The 32 clock gates added are one a lane. The delay cells are
 sg13g2_dlygate4sd2_1 from ABC's mapping; where they sit was not examined.
+
+The drain OR of the lane array was then written in two levels at 32 lanes
+(an OR of each group of eight lanes, then of the four groups). Synthesis of
+the sources before and after that change gave the same netlist, byte for
+byte (1_2_yosys.v md5 444d83b5 in the candidate variants cand2 and cand3 of
+build/psync32/flow), so every figure above holds for both.

@@ -101,4 +101,9 @@ trial clock layers  global route  +0.060   0         -0.077   0          -     -
 1.2 release clip    metal ECO     +0.416   0         +0.087   -          0     2.17         release_1_2.rst
 1.2 release clip    sign-off      +0.555   0         +0.015   -          0     2.17         release_1_2.rst
 1.2 release clip    release       +0.555   0         +0.015   -          0     2.17         release_1_2.rst
+psync32 synthesis   synthesis     -        -         -        -          -     2.14         psync32_synthesis.rst
+psync32 cand0       placement     -0.360   -3.94     -0.576   6,987      -     2.34         psync32_floorplan.rst
+psync32 cand1       placement     -0.851   -21.56    -0.603   30,489     -     2.35         psync32_floorplan.rst
+psync32 cand2       placement     -0.571   -13.76    -0.586   25,498     -     2.35         psync32_floorplan.rst
+psync32 cand2       clock tree    +0.083   0         +0.054   -          -     -            psync32_floorplan.rst
 =================== ============= ======== ========= ======== ========== ===== ============ ==========================

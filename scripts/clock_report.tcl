@@ -80,6 +80,34 @@ proc arrival {pin} {
   return [expr {([lindex $times 0] + [lindex $times 1]) / 2 * 1e12}]
 }
 
+# A flop is gated when its clock net leads up, through buffers and
+# inverters, to a clock gate's output.
+proc behind_gate {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    if {[$driver findITerm GCLK] ne "NULL"} {
+      return 1
+    }
+    set next NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set next [$iterm getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -96,6 +124,7 @@ foreach clock {clk_core clk_ahb} {
   # flops and macros of the clock
   set flops [dict create]
   set memories [dict create]
+  set classes [dict create free {} gated {}]
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set time [arrival $pin]
     if {$time eq ""} {
@@ -106,6 +135,7 @@ foreach clock {clk_core clk_ahb} {
       dict set memories $owner $time
     } else {
       dict set flops $owner $time
+      dict lappend classes [expr {[behind_gate $pin] ? "gated" : "free"}] $time
     }
   }
   if {![dict size $flops]} {
@@ -120,6 +150,12 @@ foreach clock {clk_core clk_ahb} {
   puts "$clock, period [format %.0f $period_ps] ps"
   puts [format "  %-34s %8.1f %8.1f %8.1f ps (%d flops)" "insertion min, mean, max" $low $average $high [dict size $flops]]
   puts [format "  %-34s %8.1f ps" "skew among flops" [expr {$high - $low}]]
+  dict for {class times} $classes {
+    if {[llength $times]} {
+      puts [format "  %-34s %8.1f %8.1f %8.1f ps (%d flops)" "$class flops min, mean, max" \
+        [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times] [llength $times]]
+    }
+  }
 
   foreach name [lsort [dict keys $memories]] {
     set time [dict get $memories $name]

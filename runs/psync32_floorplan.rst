@@ -1,0 +1,133 @@
+psync32 floorplan candidates
+============================
+
+Each candidate is psync32's netlist (release 1.2's sources at 32 lanes) on
+the outline of flow/plan_psync32.tcl, taken through the flow's placement
+(``make place`` stages in a candidate variant of build/psync32/flow, the
+timing-driven and routability-driven global placement, copies, spares,
+chains, resizing and detailed placement), then through global route of the
+placed database by scripts/congestion_map.tcl (the flow's layers and
+adjustments, 30 extra iterations). The congestion maps shade each gcell that
+overflows by its overflow (darkest at ten tracks or more); the placement
+pictures shade cell density in 20 um bins. Placed timing is
+scripts/placed_timing.tcl at slow: scan controls held at 0, ideal clocks,
+placement parasitics, the SDC's 5% derates and uncertainty, against -0.5 ns
+(5% of the period).
+
+Outline
+-------
+
+The floorplan-stage design area of psync32's netlist is 2,137,247 um2 with
+the macros (runs/psync32_synthesis.rst). The candidate outline is a core of
+5,167 sites by 436 rows (2,480.16 x 1,648.08 um, 1.505:1), 52.29% at the
+floorplan, with psync's margin of 16 sites and 2 rows (die 2,495.52 x
+1,663.20 um). The topology is psync's. The upper banks sit 68 um higher than
+in psync, the gap between T0 and T1 (and T2 and T3) widens from 160 um to
+268 um, the PA buffer moves up 34 um, and the metric store stays 40 um from
+the east edge, centred on the channel.
+
+Candidates
+----------
+
+=========== ============================================= ========== ======== ======== ============ ========
+candidate   structure                                     placed     overflow Metal4   wirelength   copies
+                                                          setup ns            overflow um
+=========== ============================================= ========== ======== ======== ============ ========
+cand0       psync's flow unchanged                        -0.360     6,987    3,065    9,278,049    105
+cand1       four 8-lane columns at 56%, split by a 40 um  -0.851     30,489   15,398   10,873,497   108
+            spine at mid-channel, bands, spine copies
+cand2       four 8-lane columns at 39%, full height,      -0.571     25,498   13,347   10,790,978   126
+            bands, product copies at mid-channel
+=========== ============================================= ========== ======== ======== ============ ========
+
+Overflow by layer (Metal1 / Metal2 / Metal3 / Metal4 / Metal5):
+
+* cand0: 321 / 2,715 / 462 / 3,065 / 424
+* cand1: 1,203 / 11,066 / 1,212 / 15,398 / 1,610
+* cand2: 1,214 / 9,076 / 993 / 13,347 / 868
+
+cand0
+~~~~~
+
+psync's flow on the new outline. Global placement packs the lane array
+along the line from the PA buffer to the metric store, and the overflow is
+a band of vertical overflow (5,817 of 6,987) across the channel at
+y 650 to 800 um, right under that line (runs/psync32_cand0_congestion.png,
+runs/psync32_cand0_placed.png). The nets in the overflowing gcells are the
+lanes' own: accumulator and shadow bits (acc_i_q, acc_q_q, shadow_i_q,
+shadow_q_q, about 10,800 of the listed nets) and the unnamed lane logic.
+Cell density there is 0.59 to 0.65, against about 0.57 elsewhere in the
+channel.
+
+cand1
+~~~~~
+
+flow/lane_regions.tcl gives each group of eight lanes a column of the
+channel (x 1,080 to 1,976 um, 224 um a column) for global placement, split
+at mid-channel by a 40 um spine. The lanes' cells are found by query: the
+cells named by lane, then every register and logic cell whose loads all lie
+in one group (the table's code and element registers join in two rounds,
+15,982 logic cells), then the drain legs whose drivers lie in one group
+(1,070). Bands of five rows in front of the two table rows' pin edges take
+the bank read registers and the selections between the two banks of a row
+(1,150 cells), which global placement cannot hold in a region that thin, so
+flow/lane_bands.tcl moves them in after it. The regions are removed before
+the copies, spares and chains.
+
+The spine drew every cell that serves several columns (the sequencer's lane
+controls, product registers and copies, drain merges): 44,119 um2 of cells
+in 35,840 um2 after global placement. The overflow is the same band, now
+centred on the spine, and four times larger (runs/psync32_cand1_congestion.png).
+
+cand2
+~~~~~
+
+The spine is dropped and the columns fill the channel from x 760 um to the
+metric store (304 um a column, 39% of each in cells), so that the shared
+logic stands west and east of the array (runs/psync32_cand2_placed.png).
+The band of overflow stays, at y 750 to 1,050 um, although cell density
+there is 0.49 to 0.58 like the rest of the columns
+(runs/psync32_cand2_congestion.png). Each lane's accumulator and shadow
+flops span 500 to 760 um of its column's height (lane 0: y 552 to
+1,179 um): global placement lays the eight lanes of a column out bit by
+bit, so every lane's carry chain and shadow bits run the column's height,
+and the overflow peaks where all those vertical nets cross mid-channel.
+
+The copy query found 42 registers over eight lanes here, 126 copies: the 35
+of the plan and drain_select of lanes 24 to 30, whose and-or gates synthesis
+shares with the drain legs of lanes of the first column.
+
+Conclusion so far
+-----------------
+
+The overflow is not a lack of tracks over the array but the lanes' layout
+inside it: as long as a lane's bits spread over the height of the channel,
+its vertical nets cross mid-channel together. The next candidate holds each
+lane in a region of its own, eight stacked in each column with a 12 um
+strip between them for the logic that serves several lanes.
+
+Clock tree trial on cand2
+-------------------------
+
+The flow's clock tree step (its CTS settings and post_cts hook, 4 threads)
+ran on cand2's placed database in the variant ctsA, and again with
+``-balance_levels`` added in ctsB. This OpenROAD reports that option as
+obsolete (CTS-0132), and ctsB built the same tree. After the tree step's
+repair the placed timing is setup +0.083 ns at slow and hold +0.054 ns at
+fast. scripts/clock_report.tcl on ctsA's 4_cts.odb (placement parasitics):
+
+============================== ============ ============ ============
+clk_core flops at slow         min ps       mean ps      max ps
+============================== ============ ============ ============
+all (6,439)                    3,099        3,961        4,357
+free-running (441)             3,732        3,932        4,097
+behind a clock gate (5,998)    3,099        3,963        4,357
+============================== ============ ============ ============
+
+Skew among clk_core flops is 1,257 ps at slow and 550 ps at fast. Unlike
+release 1.2, whose gated subtrees sat about 0.9 ns below the free flops,
+the two means agree within 31 ps here: the skew is the spread among the
+gated subtrees themselves, from the gate of table bank 3 (112 flops, mean
+3,132 ps) to the metric unit's first stage (37 flops, 4,277 ps), with the
+lanes' 64 gates at 3,811 to 4,340 ps. Balancing the gated subtrees against
+each other is not done yet; the aim is 0.5 ns at slow.

@@ -30,6 +30,27 @@ development pass failed (one antenna net, then want of spare buffers along
 long wires); the fourth is the one built. Nothing is open in
 signoff/pending.
 
+**psync32, in progress.** psync32 is the same block at 32 lanes with
+release 1.2's function (the clip flags included) on an outline of its own,
+so that the search meets 4,600 cycles directly. Release 1.2 above remains
+the signed-off release, and `make signoff` still builds it: psync's
+synthesized netlist, written without attributes, keeps release 1.2's
+sha256 (make netlist-hash, in CI), and its floorplan and global placement
+databases rebuild bit for bit. psync32 is built from release 1.2's sources,
+eco/ applied to copies in build/psync32 with PSYNC_LANES=32, by `make
+DESIGN=psync32 ...` and `make psync32-signoff`, against
+signoff/psync32.toml, which includes the locked psync32 limits. At commit
+88ffbeb `signoff run signoff/psync32.toml --only
+lock,design,bench,coverage,mutants` passes: the workload searches in 3,990
+cycles at 32 lanes (goal 4,600), coverage reaches 99.8% of lines and 98.6%
+of branches, and the mutant check catches 29 of 30 and 16 of 20. Every
+deliberate bug of eco/bad is caught at 32 lanes. Synthesis gives 95,345
+cells, 45,331 after the floorplan removes ABC's buffers
+(runs/psync32_synthesis.rst). Floorplan candidates are being taken through
+placement and global route (runs/psync32_floorplan.rst); none is free of
+overflow yet, so the outline is not frozen, and the clock tree, routing,
+timing ECO and sign-off of psync32's layout have not run.
+
 Release 1.1 is built from commit 0cb1d42:
 `make signoff` from a clean checkout of that commit into an empty build
 folder (12 threads, 3 h 05 min for the whole target), then, on the same
@@ -120,6 +141,15 @@ The function checks' figures come from `make ci`. The SRAM timing rests on
 the kit's Liberty views of the macros, whose fast view is characterized at
 -55 C against the cells' -40 C.
 
+CI runs psync32's function and flow through global placement, and of
+psync only the netlist hash, the testbench without coverage and mutants,
+the clip taps and the four-state check. Out of CI, and run by `make
+signoff` or by hand: psync's flow through global placement with its
+`signoff run --early`, floorplan and stage checks; psync's coverage and
+mutants; and the release 1.2 bench with coverage and mutants of
+signoff/psync_clip.toml (`signoff run signoff/psync_clip.toml --only
+lock,design,bench,coverage,mutants` after `make clip-sources`).
+
 ## Tools
 
 The project needs the `signoff` command, which is the project's sign-off,
@@ -131,8 +161,11 @@ KLayout and Python 3.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, regenerated cases, `signoff run --only lock,design,bench,coverage,mutants` of the base and of the release 1.2 sources, the tap proofs of the clip ECO, the flow through global placement with its checks, the netlist hash, `signoff run --early` on the placed database, the floorplan, stage and four-state checks |
+| `make ci` | the test command: model self-checks, regenerated cases; for psync32 its sources, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan and stage checks; for psync the netlist hash, `signoff run --only lock,design,bench`, the tap proofs of the clip ECO and the four-state check |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages into build/flow |
+| `make DESIGN=psync32 synth` (and every flow, view and check target) | the same for psync32, from its sources in build/psync32/src, into build/psync32 |
+| `make psync32-signoff` | psync32 from a clean checkout through its timing ECO, views, own checks, spare report, `signoff run --record` of signoff/psync32.toml and power table |
+| `make psync32-sources` | release 1.2's sources at 32 lanes in build/psync32 (scripts/clip_sources.sh 32) |
 | `make netlist-hash`, `make netlist-hash-bad` | the synthesized netlist, written without attributes, against the sha256 of release 1.2's in flow/psync.netlist.sha256; a netlist with one gate changed must fail |
 | `make cts`, `make route`, `make final` | the later stages into build/flow |
 | `make eco` | the timing ECO on the routed database: rounds until its figures are met (at most 6), the met round as flow variant eco; redone when its inputs' md5 changes |
