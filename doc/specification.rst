@@ -668,3 +668,31 @@ a metal-only ECO, in which no cell is added, removed, moved or resized.
      - Sticky prod_clipped_q and acc_clipped_q next to the STATUS read
        multiplexer, cleared with STATUS.result valid when busy rises.
      - Firmware raises prod_shift or acc_shift when a bit is set.
+
+Derivative psync32
+------------------
+
+psync32 is psync at LANES = 32, with release 1.2's function (the clip flags
+of STATUS included), the same ports, pin sides, clocks, modes, memories,
+register map, latencies and limits, on an outline of its own. Its sources
+are release 1.2's: scripts/clip_sources.sh 32 applies the patches of eco/
+to copies of rtl/, tb/, model/ and the cases in build/psync32, and its
+design description defines PSYNC_LANES = 32 for the RTL and the testbench.
+The sign-off configuration is signoff/psync32.toml.
+
+At 32 lanes a table word serves one lane group, so the SA partial pass takes
+24 groups of 49 reads for each of the two offsets, and a group's 32-cycle
+drain overlaps the next group's reads. The workload's search takes 3,990
+cycles from the last preamble subcarrier to the last result beat, against
+6,454 at 16 lanes. Tied survivors follow the lane-group rule above with
+LANES = 32.
+
+Synthesis gives 95,345 cells with the macros, of which 49,978 are buffers
+on the nets that reach every lane, which the floorplan removes; the design
+then starts with 45,331 cells and a floorplan-stage area of 2,137,247 um2,
+and about 55,000 cells are expected after repair, copies and spares. The
+outline is fixed at psync32's RTL freeze at 52% starting utilization and
+about 1.5:1. The candidate outline, a core of 5,167 sites by 436 rows
+(2,480.16 x 1,648.08 um, 52.29%), keeps psync's topology with the channel
+between the two table rows 68 um taller and the gaps between T0 and T1 and
+between T2 and T3 widened to 268 um.

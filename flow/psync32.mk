@@ -15,6 +15,9 @@ export LANE_REGION_LANES = 8
 export LANE_REGION_STRIP = 12
 export LANE_SPINE_COPIES = u_product.prod_*
 
+# scan chains in band order
+export SCAN_BAND_ORDER = 1
+
 # spare groups of sixteen cells
 export SPARE_BUFFERS = 2
 

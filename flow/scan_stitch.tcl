@@ -363,7 +363,16 @@ foreach domain $domain_order {
     }
     lappend keyed [list $band $along $unit $domain]
   }
-  foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+  # lsort is stable, so the later sort is the primary key. Release 1.2 sorts
+  # by band last, which orders a domain by its place along the bands alone
+  # and hops between bands; psync32 (SCAN_BAND_ORDER) takes the bands in
+  # turn, as the serpentine intends.
+  if {[info exists ::env(SCAN_BAND_ORDER)] && $::env(SCAN_BAND_ORDER)} {
+    set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+  } else {
+    set ordered [lsort -integer -index 1 [lsort -integer -index 0 $keyed]]
+  }
+  foreach entry $ordered {
     lappend units [lrange $entry 2 3]
   }
 }

@@ -97,14 +97,82 @@ The copy query found 42 registers over eight lanes here, 126 copies: the 35
 of the plan and drain_select of lanes 24 to 30, whose and-or gates synthesis
 shares with the drain legs of lanes of the first column.
 
+cand3: one region a lane
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With LANE_REGION_LANES = 1, flow/lane_regions.tcl gives each lane a region
+of its own, eight stacked in each 304 um column (lane 8c at the bottom of
+column c), with a 12 um strip between regions for the cells that serve
+several lanes of a column. Each lane holds about 12,600 um2 of cells, 44 to
+47% of its region. The first run showed that global placement counts the
+floorplan's 14 blockages (41,385 um2 at the core edges and between macros)
+into the fixed area of every region, wherever they lie, so that each lane
+region had negative free area and the placement did not converge. The
+blockages are now held back from global placement and put back after it,
+before detailed placement.
+
+The flow then stopped twice in the global placement stage:
+
+* with timing-driven placement, the resizer's buffering of
+  u_sequencer.drain_select[7] ended the run (``[CRITICAL RSZ-2008]
+  buffering pin u_sequencer.drain_select\[7\]$_DFFE_PN0P_/Q: wire step
+  options empty``);
+* without it (GPL_TIMING_DRIVEN=0), global placement ended, and scan
+  stitching stopped: ``[ERROR FLW-0921] scan_stitch: chain 1 has no flop
+  with a clk_core reset to end on``.
+
+Neither is solved yet, so the committed configuration keeps cand2's columns
+(LANE_REGION_LANES = 8).
+
+Probes of the lane layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+scripts/region_probe.tcl places the same io-placed database with the lane
+regions and the bands, without timing-driven mode and without the copies,
+spares and chains of the flow's hook, then runs detailed placement and the
+same global route. Probe 1 has a region a lane, probe 8 a column of eight
+lanes (cand2's layout):
+
+=========== ============== ========== ============ ============
+probe       regions        overflow   wirelength   routed nets
+                                      um
+=========== ============== ========== ============ ============
+probe1      32 lanes       0          4,591,231    52,728
+probe8      4 columns      0          4,673,361    52,728
+=========== ============== ========== ============ ============
+
+Probe 1 routes with no overflow on any layer (Metal2 37%, Metal4 14% used)
+and less than half of cand2's wirelength (runs/psync32_probe1_placed.png).
+Probe 8, with cand2's four columns, routes with no overflow too, at about
+the same wirelength. The lane layout is therefore not what overflows in
+cand2, and the difference lies in what the flow's hook adds after global
+placement.
+
+Scan chains
+~~~~~~~~~~~
+
+On cand2's placed database the 6,537 connections from a flop's output to
+the next flop's scan input add up to 2,191,686 um (335 um each on average),
+and the nets that carry them to 2,650,095 um of the design's 6,016,575 um
+of half-perimeter wirelength. flow/scan_stitch.tcl orders each clock
+domain along a serpentine over horizontal bands, but it sorts by band first
+and by the place along the band last, and Tcl's lsort keeps the order of
+equal keys, so the last sort decides: a domain is ordered by x alone, and
+consecutive flops of a chain lie anywhere up the die's height. Every
+accumulator and shadow flop's output thus gets a long vertical branch, which
+is the band of vertical overflow in cand0 to cand2, whose congested gcells
+list mostly acc_*_q and shadow_*_q nets. At 16 lanes the same order routes
+(release 1.2), and its chains stay as they are, since psync's layout must
+rebuild bit for bit; psync32 sets SCAN_BAND_ORDER, which sorts by band
+last.
+
 Conclusion so far
 -----------------
 
-The overflow is not a lack of tracks over the array but the lanes' layout
-inside it: as long as a lane's bits spread over the height of the channel,
-its vertical nets cross mid-channel together. The next candidate holds each
-lane in a region of its own, eight stacked in each column with a 12 um
-strip between them for the logic that serves several lanes.
+The overflow of the candidates comes from the scan chain order, not from a
+lack of tracks over the lane array: the probes without chains route with
+no overflow with a region a lane and with a column of eight lanes alike.
+cand4 is cand2's floorplan with the chains in band order.
 
 Clock tree trial on cand2
 -------------------------
@@ -131,3 +199,7 @@ gated subtrees themselves, from the gate of table bank 3 (112 flops, mean
 3,132 ps) to the metric unit's first stage (37 flops, 4,277 ps), with the
 lanes' 64 gates at 3,811 to 4,340 ps. Balancing the gated subtrees against
 each other is not done yet; the aim is 0.5 ns at slow.
+
+The tree step added 1,733 hold cells (make hold-cells on ctsA's 4_cts.odb):
+1,221 on scan data, 246 on logic, 147 on SRAM inputs (131 on A_DIN), 118 on
+register data and 1 on a clock gate's enable, against 1,300 in release 1.1's release pass at 16 lanes.
