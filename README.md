@@ -79,6 +79,18 @@ and the density rules are left to the modem top, which fills the die.
 
 Open, and known weaknesses:
 
+- psync32: the floorplan is not chosen and the outline is not frozen. The
+  overflow of the first three candidates came from the scan chain order
+  (runs/psync32_floorplan.rst), which psync32 now takes band by band;
+  a region a lane stops the flow's global placement stage in the resizer
+  (RSZ-2008) and in scan stitching; the trial tree has 1.26 ns of skew among
+  clk_core flops at slow, spread among the gated subtrees, against an aim
+  of 0.5 ns; CI takes 32 minutes against an aim of 20.
+- psync's scan chains follow x alone within each clock domain (the sort
+  meant to take horizontal bands in turn keeps x as its primary key), so
+  consecutive flops can lie far apart vertically. Release 1.2 routes and
+  signs off with them, and they stay so that it rebuilds bit for bit.
+
 - Release 1.2: one buf_2 and one delay cell a spare group leave little for
   a patch with several long wires (runs/release_1_2.rst); the spares cost
   about 0.9 mW at the workload against the plan's 0.35 mW, most
@@ -143,7 +155,10 @@ the kit's Liberty views of the macros, whose fast view is characterized at
 
 CI runs psync32's function and flow through global placement, and of
 psync only the netlist hash, the testbench without coverage and mutants,
-the clip taps and the four-state check. Out of CI, and run by `make
+the clip taps and the four-state check. It took 32 min 12 s at commit
+0229ad0 (19 steps passed), against an aim of 20 minutes: psync32's flow
+through global placement takes 25 min, with its function checks (32 min at
+3 jobs) beside it. Out of CI, and run by `make
 signoff` or by hand: psync's flow through global placement with its
 `signoff run --early`, floorplan and stage checks; psync's coverage and
 mutants; and the release 1.2 bench with coverage and mutants of
