@@ -355,8 +355,10 @@ model, testbench, scripts and run records of release 1.2.
        a placement region, the product copies at mid-channel, and the drain
        mux in two levels. The congestion map of each candidate decides the
        next.
-     - runs/psync32_floorplan.rst (candidates, overflow by layer and
-       congestion maps)
+     - runs/psync32_floorplan.rst: candidates cand0 to cand2 overflow 6,987
+       to 30,489, all from the scan chain order rather than the lanes;
+       cand4 (chains in band order) routes globally with 0 overflow; the
+       frozen floorplan's global route follows with the first full pass
    * - DV4
      - yosys keeps source lines, columns and absolute paths as attributes in
        the synthesized netlist, so a moved line or another checkout folder

@@ -38,6 +38,7 @@ cand1       four 8-lane columns at 56%, split by a 40 um  -0.851     30,489   15
             spine at mid-channel, bands, spine copies
 cand2       four 8-lane columns at 39%, full height,      -0.571     25,498   13,347   10,790,978   126
             bands, product copies at mid-channel
+cand4       cand2 with the scan chains in band order      +0.190     0        0        5,856,544    129
 =========== ============================================= ========== ======== ======== ============ ========
 
 Overflow by layer (Metal1 / Metal2 / Metal3 / Metal4 / Metal5):
@@ -45,6 +46,7 @@ Overflow by layer (Metal1 / Metal2 / Metal3 / Metal4 / Metal5):
 * cand0: 321 / 2,715 / 462 / 3,065 / 424
 * cand1: 1,203 / 11,066 / 1,212 / 15,398 / 1,610
 * cand2: 1,214 / 9,076 / 993 / 13,347 / 868
+* cand4: 0 on every layer (Metal2 42.6%, Metal4 19.0% used)
 
 cand0
 ~~~~~
@@ -166,13 +168,34 @@ list mostly acc_*_q and shadow_*_q nets. At 16 lanes the same order routes
 rebuild bit for bit; psync32 sets SCAN_BAND_ORDER, which sorts by band
 last.
 
-Conclusion so far
------------------
+cand4
+~~~~~
 
-The overflow of the candidates comes from the scan chain order, not from a
-lack of tracks over the lane array: the probes without chains route with
-no overflow with a region a lane and with a column of eight lanes alike.
-cand4 is cand2's floorplan with the chains in band order.
+cand2's floorplan with SCAN_BAND_ORDER (commit b731793, the configuration
+that CI builds). The scan hops add up to 198,980 um (30 um each) instead of
+2,191,686 um, and the design's half-perimeter wirelength falls from
+6,016,575 to 4,184,576 um. Global route ends with no overflow on any layer
+in 39 s, at 5,856,544 um of wire, and the placed setup at slow is
++0.190 ns (worst path into u_table.u_bank3.rdata[28], the bank read
+register in the lower band), within 5% of the period
+(runs/psync32_cand4_placed.png; no gcell overflows, so there is no
+congestion map). The copy query finds 43 registers over eight lanes: the
+35 of the plan and drain_select of lanes 24 to 31,
+129 copies, and scripts/check_clones.tcl passes on the placed database with
+2,417 registers driving lane loads, at most 8 lanes each
+(runs/psync32_clones.rst).
+
+Chosen floorplan
+----------------
+
+cand4 is the floorplan that psync32's first full pass will take: the
+candidate outline (5,167 sites by 436 rows, 52.29%, 1.505:1), four 8-lane
+columns of the channel for global placement from x 760 um, the bank-row
+selections in bands in front of the pin edges, the product copies at
+mid-channel and the chains in band order. The outline is frozen at
+psync32's RTL freeze, after that pass. A region a lane (cand3) routes as
+well in the probe but does not yet pass the flow's placement stage, so it
+is not taken.
 
 Clock tree trial on cand2
 -------------------------

@@ -106,4 +106,8 @@ psync32 cand0       placement     -0.360   -3.94     -0.576   6,987      -     2
 psync32 cand1       placement     -0.851   -21.56    -0.603   30,489     -     2.35         psync32_floorplan.rst
 psync32 cand2       placement     -0.571   -13.76    -0.586   25,498     -     2.35         psync32_floorplan.rst
 psync32 cand2       clock tree    +0.083   0         +0.054   -          -     -            psync32_floorplan.rst
+psync32 cand3       placement     -        -         -        -          -     -            psync32_floorplan.rst
+psync32 probe1      global route  -        -         -        0          -     -            psync32_floorplan.rst
+psync32 probe8      global route  -        -         -        0          -     -            psync32_floorplan.rst
+psync32 cand4       placement     +0.190   0         -0.596   0          -     2.35         psync32_floorplan.rst
 =================== ============= ======== ========= ======== ========== ===== ============ ==========================

@@ -46,9 +46,15 @@ cycles at 32 lanes (goal 4,600), coverage reaches 99.8% of lines and 98.6%
 of branches, and the mutant check catches 29 of 30 and 16 of 20. Every
 deliberate bug of eco/bad is caught at 32 lanes. Synthesis gives 95,345
 cells, 45,331 after the floorplan removes ABC's buffers
-(runs/psync32_synthesis.rst). Floorplan candidates are being taken through
-placement and global route (runs/psync32_floorplan.rst); none is free of
-overflow yet, so the outline is not frozen, and the clock tree, routing,
+(runs/psync32_synthesis.rst). Of the floorplan candidates taken through
+placement and global route (runs/psync32_floorplan.rst), cand4 (commit
+b731793: four 8-lane columns for global placement, the bank-row selections
+in bands at the pin edges, the chains in band order) routes with no
+overflow, its placed setup is +0.190 ns at slow, and every lane-wide
+register is copied down to 8 lanes (129 copies of 43 registers,
+runs/psync32_clones.rst). The outline (5,167 sites by 436 rows, 52.29%) is
+frozen at psync32's RTL freeze, which needs its first full pass: the
+clock tree has only been tried (1.26 ns of skew at slow), and routing, the
 timing ECO and sign-off of psync32's layout have not run.
 
 Release 1.1 is built from commit 0cb1d42:
@@ -79,7 +85,7 @@ and the density rules are left to the modem top, which fills the die.
 
 Open, and known weaknesses:
 
-- psync32: the floorplan is not chosen and the outline is not frozen. The
+- psync32: the outline is not frozen and no full pass has run. The
   overflow of the first three candidates came from the scan chain order
   (runs/psync32_floorplan.rst), which psync32 now takes band by band;
   a region a lane stops the flow's global placement stage in the resizer
