@@ -226,3 +226,28 @@ each other is not done yet; the aim is 0.5 ns at slow.
 The tree step added 1,733 hold cells (make hold-cells on ctsA's 4_cts.odb):
 1,221 on scan data, 246 on logic, 147 on SRAM inputs (131 on A_DIN), 118 on
 register data and 1 on a clock gate's enable, against 1,300 in release 1.1's release pass at 16 lanes.
+
+Stage report at placement
+-------------------------
+
+scripts/stage_report.tcl on cand4's placed database (slow, placement
+parasitics) passes: the four stages after the SRAM read of the correlation
+path spread 1.338 ns (worst 8.002 ns, product copy into lane 15's
+accumulator) and the six of the metric path 1.651 ns (worst 6.958 ns,
+square rows into the scaled metric), against 4.0 ns. The table read into
+the bank read register in the lower band takes 9.042 ns, 0.303 ns of
+slack.
+
+Clock tree on cand4
+-------------------
+
+The flow's tree step on cand4's placed database (variant cts4, 4 threads)
+ends at setup +0.128 ns at slow and hold +0.099 ns at fast (placement
+parasitics). Among clk_core flops the insertion at slow is 2,916 to
+4,211 ps (mean 3,825), 1,295 ps of skew; the 444 free-running flops sit at
+3,469 to 3,821 ps (mean 3,666) and the 5,998 gated flops at 2,916 to
+4,211 ps (mean 3,836). At fast the skew is 549 ps. The tree step added
+2,063 hold cells: 1,183 on scan data, 408 on SRAM inputs (364 on A_DIN),
+265 on logic, 206 on register data and 1 on a clock gate's enable. The
+skew is still spread among the gated subtrees, and balancing them is the
+next step of the full pass.

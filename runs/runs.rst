@@ -110,4 +110,5 @@ psync32 cand3       placement     -        -         -        -          -     -
 psync32 probe1      global route  -        -         -        0          -     -            psync32_floorplan.rst
 psync32 probe8      global route  -        -         -        0          -     -            psync32_floorplan.rst
 psync32 cand4       placement     +0.190   0         -0.596   0          -     2.35         psync32_floorplan.rst
+psync32 cand4       clock tree    +0.128   0         +0.099   -          -     -            psync32_floorplan.rst
 =================== ============= ======== ========= ======== ========== ===== ============ ==========================

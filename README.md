@@ -54,7 +54,7 @@ overflow, its placed setup is +0.190 ns at slow, and every lane-wide
 register is copied down to 8 lanes (129 copies of 43 registers,
 runs/psync32_clones.rst). The outline (5,167 sites by 436 rows, 52.29%) is
 frozen at psync32's RTL freeze, which needs its first full pass: the
-clock tree has only been tried (1.26 ns of skew at slow), and routing, the
+clock tree has only been tried (1.29 ns of skew at slow on cand4), and routing, the
 timing ECO and sign-off of psync32's layout have not run.
 
 Release 1.1 is built from commit 0cb1d42:
@@ -89,7 +89,7 @@ Open, and known weaknesses:
   overflow of the first three candidates came from the scan chain order
   (runs/psync32_floorplan.rst), which psync32 now takes band by band;
   a region a lane stops the flow's global placement stage in the resizer
-  (RSZ-2008) and in scan stitching; the trial tree has 1.26 ns of skew among
+  (RSZ-2008) and in scan stitching; the trial tree on cand4 has 1.29 ns of skew among
   clk_core flops at slow, spread among the gated subtrees, against an aim
   of 0.5 ns; CI takes 32 minutes against an aim of 20.
 - psync's scan chains follow x alone within each clock domain (the sort
