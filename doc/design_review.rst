@@ -380,4 +380,5 @@ model, testbench, scripts and run records of release 1.2.
        the replication query: the 32 product bits, lane_clear, lane_step and
        shadow_load with three copies each, and any other register over
        eight lanes.
-     - runs/psync32_synthesis.rst; the clone report of psync32's placement
+     - runs/psync32_synthesis.rst; runs/psync32_clones.rst (cand4's placed
+       database: 129 copies of 43 registers, at most 8 lanes each)
