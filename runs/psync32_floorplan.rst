@@ -251,3 +251,14 @@ parasitics). Among clk_core flops the insertion at slow is 2,916 to
 265 on logic, 206 on register data and 1 on a clock gate's enable. The
 skew is still spread among the gated subtrees, and balancing them is the
 next step of the full pass.
+
+Spares on cand4
+---------------
+
+make spare-report on cand4's placed database: 43 groups of 16 cells (two
+buffers and two delay cells a group), 688 spares and 172 tie cells,
+13,263 um2, none in use. The unit group of the metric unit stands at
+(635, 593) um, west of the lane array, where the unit's own cells have
+their centre in this placement; that was not looked into further. The
+power table of the spares needs a sign-off run's activity and has not run
+at 32 lanes.
