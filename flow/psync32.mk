@@ -21,4 +21,10 @@ export SCAN_BAND_ORDER = 1
 # spare groups of sixteen cells
 export SPARE_BUFFERS = 2
 
+# clk_core's gated and free subtrees balanced at slow after the tree builder
+# (flow/hooks/clock_balance.tcl, trials in runs/psync32_clock.rst)
+export CLOCK_BALANCE_WINDOW = 400
+export CLOCK_BALANCE_STEP = 130
+export CLOCK_BALANCE_CELL = sg13g2_buf_4
+
 include $(REPO_DIR)/flow/config.mk

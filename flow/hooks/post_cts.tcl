@@ -3,6 +3,16 @@
 # the flow has dropped SDC_FILE by this stage, so FUNC_SDC_FILE names it.
 source $::env(REPO_DIR)/flow/hooks/repair.tcl
 source $::env(REPO_DIR)/flow/hooks/clock_leaves.tcl
+
+# clk_core's gated and free subtrees balanced at slow, where the
+# configuration asks for it (psync32: flow/hooks/clock_balance.tcl)
+if {[info exists ::env(CLOCK_BALANCE_WINDOW)] && $::env(CLOCK_BALANCE_WINDOW) ne ""} {
+  source $::env(REPO_DIR)/flow/hooks/clock_balance.tcl
+  set_propagated_clock [all_clocks]
+  psync_place_clock_leaves 60
+  detailed_placement
+  psync_balance_clock $::env(CLOCK_BALANCE_WINDOW) $::env(CLOCK_BALANCE_CELL) $::env(CLOCK_BALANCE_STEP)
+}
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
 
