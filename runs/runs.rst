@@ -111,4 +111,8 @@ psync32 probe1      global route  -        -         -        0          -     -
 psync32 probe8      global route  -        -         -        0          -     -            psync32_floorplan.rst
 psync32 cand4       placement     +0.190   0         -0.596   0          -     2.35         psync32_floorplan.rst
 psync32 cand4       clock tree    +0.128   0         +0.099   -          -     -            psync32_floorplan.rst
+psync32 bal1        clock tree    +0.066   0         +0.099   -          -     -            psync32_clock.rst
+psync32 bal2        clock tree    +0.061   0         +0.099   -          -     -            psync32_clock.rst
+psync32 bal3        clock tree    +0.050   0         +0.099   -          -     -            psync32_clock.rst
+psync32 bal4        clock tree    +0.094   0         +0.093   -          -     -            psync32_clock.rst
 =================== ============= ======== ========= ======== ========== ===== ============ ==========================
