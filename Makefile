@@ -250,6 +250,15 @@ eco: final
 eco-stage:
 	$(ECO_STAGE)
 
+# a first pass whose ECO has not met the stop rule: round ECO_ROUND becomes
+# variant eco with its misses written to eco/NOT_MET; then
+# 'make -o eco signoff-psync32' (or signoff-base) goes on from it
+ECO_ROUND ?=
+.PHONY: eco-promote
+eco-promote:
+	ECO_ORFS="$(ORFS)" ECO_WORK=$(FLOW_WORK) ECO_ROUND=$(ECO_ROUND) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  scripts/eco_promote.sh
+
 eco-report:
 	cp $(FINAL_RESULTS)/6_1_fill.sdc $(FINAL_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) do-6_report do-gds
