@@ -621,7 +621,7 @@ signoff-psync32: eco
 	  || failed="$$failed xcheck"; \
 	$(MAKE) --no-print-directory spare-report SPARE_REPORT=build/psync32/checks/spares.rst || failed="$$failed spare-report"; \
 	signoff run signoff/psync32.toml -j $(NUM_CORES) --record --out build/signoff/psync32 || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory power-table POWER_NAME=psync32 \
+	$(MAKE) --no-print-directory power-table POWER_NAME=psync32 POWER_DB=$(FINAL_RESULTS)/6_final.odb \
 	  POWER_ACTIVITY=$(CURDIR)/build/signoff/psync32/activity/activity.tcl \
 	  POWER_SPEF=$(CURDIR)/build/signoff/psync32/parasitics/typ_1p20V_25C.spef || failed="$$failed power-table"; \
 	$(MAKE) --no-print-directory hold-cells HOLD_DB=$(FLOW_RESULTS)/4_cts.odb > $(POWER_WORK)/hold_cells.txt || failed="$$failed hold-cells"; \

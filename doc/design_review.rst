@@ -357,8 +357,9 @@ model, testbench, scripts and run records of release 1.2.
        next.
      - runs/psync32_floorplan.rst: candidates cand0 to cand2 overflow 6,987
        to 30,489, all from the scan chain order rather than the lanes;
-       cand4 (chains in band order) routes globally with 0 overflow; the
-       frozen floorplan's global route follows with the first full pass
+       cand4 (chains in band order) routes globally with 0 overflow; its
+       first full pass (runs/psync32_full_pass.rst) routes globally with 0
+       overflow after the tree and routes in detail with 0 violations
    * - DV4
      - yosys keeps source lines, columns and absolute paths as attributes in
        the synthesized netlist, so a moved line or another checkout folder
@@ -381,4 +382,6 @@ model, testbench, scripts and run records of release 1.2.
        shadow_load with three copies each, and any other register over
        eight lanes.
      - runs/psync32_synthesis.rst; runs/psync32_clones.rst (cand4's placed
-       database: 129 copies of 43 registers, at most 8 lanes each)
+       database: 129 copies of 43 registers, at most 8 lanes each); make
+       check-clones on the first full pass's final database passes (2,417
+       registers, 129 copies, runs/psync32_full_pass.rst)

@@ -690,9 +690,13 @@ LANES = 32.
 Synthesis gives 95,345 cells with the macros, of which 49,978 are buffers
 on the nets that reach every lane, which the floorplan removes; the design
 then starts with 45,331 cells and a floorplan-stage area of 2,137,247 um2,
-and about 55,000 cells are expected after repair, copies and spares. The
-outline is fixed at psync32's RTL freeze at 52% starting utilization and
-about 1.5:1. The candidate outline, a core of 5,167 sites by 436 rows
-(2,480.16 x 1,648.08 um, 52.29%), keeps psync's topology with the channel
+and the first full pass ends with 65,915 cells (fill and antenna diodes
+left out) after the tree, repair, copies, spares and its timing ECO
+(runs/psync32_full_pass.rst). The outline is
+frozen at psync32's RTL freeze: a core of 5,167 sites by 436 rows
+(2,480.16 x 1,648.08 um, 52.29% at the floorplan, 1.505:1, the long side
+west to east) inside a die of 2,495.52 x 1,663.20 um (4.150 mm2). It
+keeps psync's topology, pin sides and macro orientations, with the channel
 between the two table rows 68 um taller and the gaps between T0 and T1 and
-between T2 and T3 widened to 268 um.
+between T2 and T3 widened to 268 um; flow/plan_psync32.tcl places the
+macros by query.

@@ -72,7 +72,7 @@ bal2 groups free flops under the highest net that clocks free flops alone
 and moves the leaves first: 107 of its 138 buffers serve free flops, 31
 serve 13 gates (table bank 3's gate takes 7 stages, SB0's 4, bank 1's 3).
 
-bal2 is the flow's setting (commit of this record). Its insertion at slow
+bal2's settings are the flow's (flow/psync32.mk, commit fea852f). Its insertion at slow
 is 3,665 to 4,231 ps (mean 3,915, against 3,825 without balancing); the
 SRAM clock pins lie between -173 ps (table bank 1) and +97 ps (PB) of the
 flops' mean, each with its own gate's registers.
@@ -84,8 +84,10 @@ hook's earliest. The hook uses the flow's layer parasitics (flow/rc.tcl),
 the report the platform's; the difference is largest on the long wires to
 the banks. A tighter window (bal3) does not move that group in the report
 and adds 107 buffers, so the window stays at 400 ps. The aim of 500 ps at
-slow is not met at placement (566 ps); the routed figure comes from the
-extracted parasitics of the full pass.
+slow is not met at placement (566 ps). Routed and extracted (the flow's
+final report parasitics, before any ECO), bal2's tree reads 978 ps at slow
+and 445 ps at fast, against 1,602 and 810 ps for cts4's tree on the same
+placement (runs/psync32_full_pass.rst): the aim is not met routed either.
 
 Hold cells after the tree step, by the endpoint their chain ends on
 (make hold-cells):

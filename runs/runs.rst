@@ -115,4 +115,12 @@ psync32 bal1        clock tree    +0.066   0         +0.099   -          -     -
 psync32 bal2        clock tree    +0.061   0         +0.099   -          -     -            psync32_clock.rst
 psync32 bal3        clock tree    +0.050   0         +0.099   -          -     -            psync32_clock.rst
 psync32 bal4        clock tree    +0.094   0         +0.093   -          -     -            psync32_clock.rst
+psync32 pass 1      clock tree    +0.128   0         +0.099   -          -     -            psync32_full_pass.rst
+psync32 pass 1      global route  -0.102   -0.444    -0.295   0          -     -            psync32_full_pass.rst
+psync32 pass 1      detail route  -        -         -        -          0     -            psync32_full_pass.rst
+psync32 pass 1      finish        -1.684   -21.32    -0.313   -          0     -            psync32_full_pass.rst
+psync32 pass 1      ECO round 1   -5.297   -25.29    -0.484   -          0     -            psync32_full_pass.rst
+psync32 pass 1      sign-off      -5.297   -25.29    -0.484   -          0     2.46         psync32_full_pass.rst
+psync32 balanced    global route  -0.738   -2.626    -0.348   0          -     -            psync32_full_pass.rst
+psync32 balanced    finish        -1.056   -9.70     -0.295   -          0     -            psync32_full_pass.rst
 =================== ============= ======== ========= ======== ========== ===== ============ ==========================

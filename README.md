@@ -27,8 +27,9 @@ repeaters, 1 hold delay), adds, removes, moves and resizes no cell,
 reroutes 76 nets and changes the masks Metal1 to Metal5 and Via1 to Via4;
 TopMetal1 and its vias are unchanged. Three earlier ECO attempts of the
 development pass failed (one antenna net, then want of spare buffers along
-long wires); the fourth is the one built. Nothing is open in
-signoff/pending.
+long wires); the fourth is the one built. Nothing of psync or its ECO
+configuration is open in signoff/pending, which now holds only psync32's
+rows.
 
 **psync32, in progress.** psync32 is the same block at 32 lanes with
 release 1.2's function (the clip flags included) on an outline of its own,
@@ -52,10 +53,20 @@ b731793: four 8-lane columns for global placement, the bank-row selections
 in bands at the pin edges, the chains in band order) routes with no
 overflow, its placed setup is +0.190 ns at slow, and every lane-wide
 register is copied down to 8 lanes (129 copies of 43 registers,
-runs/psync32_clones.rst). The outline (5,167 sites by 436 rows, 52.29%) is
-frozen at psync32's RTL freeze, which needs its first full pass: the
-clock tree has only been tried (1.29 ns of skew at slow on cand4), and routing, the
-timing ECO and sign-off of psync32's layout have not run.
+runs/psync32_clones.rst). psync32's RTL and outline are frozen: a core of
+5,167 sites by 436 rows (2,480.16 x 1,648.08 um, 52.29%) in a die of
+2,495.52 x 1,663.20 um. Its first full pass (runs/psync32_full_pass.rst,
+from cand4's placement, the flow of commit 7b388b8 and round 1 of the
+timing ECO, promoted by `make eco-promote` at commit c45cda5) ends with
+SIGNOFF FAIL: 26 checks pass, drc, lvs, antenna, equiv and goals among
+them, with the workload at 9.121 mW against 12.0 mW; slack, clocks and
+electrical fail, each row in signoff/pending. Routed setup is -1.684 ns
+against -0.102 ns at global route, and the ECO's first round took it to
+-5.297 ns by stringing 78 rebuffer cells along one path of the product
+unit. Clock balancing (commit fea852f, runs/psync32_clock.rst) takes the
+skew among clk_core flops at slow from 1,295 to 566 ps at the tree step
+and, routed, from 1,602 to 978 ps; the full pass above ran without
+it.
 
 Release 1.1 is built from commit 0cb1d42:
 `make signoff` from a clean checkout of that commit into an empty build
@@ -85,13 +96,22 @@ and the density rules are left to the modem top, which fills the die.
 
 Open, and known weaknesses:
 
-- psync32: the outline is not frozen and no full pass has run. The
-  overflow of the first three candidates came from the scan chain order
-  (runs/psync32_floorplan.rst), which psync32 now takes band by band;
-  a region a lane stops the flow's global placement stage in the resizer
-  (RSZ-2008) and in scan stitching; the trial tree on cand4 has 1.29 ns of skew among
-  clk_core flops at slow, spread among the gated subtrees, against an aim
-  of 0.5 ns; CI takes 32 minutes against an aim of 20.
+- psync32, first full pass (runs/psync32_full_pass.rst): setup -5.297 ns,
+  hold -0.589 ns, removal -0.008 ns in shift mode, clock slew 685.6 ps on
+  2 pins, 4 slew and 8 capacitance pins over, all in signoff/pending; the
+  own stage report fails on the correlation path (6.492 ns of spread
+  against 4.0, the product's sum stage through the ECO's rebuffer chain),
+  which the locked pending list cannot hold. The timing ECO ran one round,
+  which made setup worse; its rebuffer chains need a limit before more
+  rounds. Routed setup fell 1.58 ns below global route's (aim 0.3 ns), from
+  weak gates on long wires in the product unit. Skew among clk_core flops
+  after the ECO is 2.202 ns at slow (aim 0.5 ns); the balanced tree reads
+  978 ps routed and has not been through an ECO or sign-off.
+- psync32: the overflow of the first three candidates came from the scan
+  chain order (runs/psync32_floorplan.rst), which psync32 now takes band
+  by band; a region a lane stops the flow's global placement stage in the
+  resizer (RSZ-2008) and in scan stitching; CI takes 32 minutes against an
+  aim of 20.
 - psync's scan chains follow x alone within each clock domain (the sort
   meant to take horizontal bands in turn keeps x as its primary key), so
   consecutive flops can lie far apart vertically. Release 1.2 routes and
@@ -191,6 +211,7 @@ KLayout and Python 3.
 | `make netlist-hash`, `make netlist-hash-bad` | the synthesized netlist, written without attributes, against the sha256 of release 1.2's in flow/psync.netlist.sha256; a netlist with one gate changed must fail |
 | `make cts`, `make route`, `make final` | the later stages into build/flow |
 | `make eco` | the timing ECO on the routed database: rounds until its figures are met (at most 6), the met round as flow variant eco; redone when its inputs' md5 changes |
+| `make eco-promote ECO_ROUND=N` | for a first pass: ECO round N becomes variant eco without meeting the stop rule, its misses in eco/NOT_MET; `make -o eco signoff-psync32` then goes on from it |
 | `make views` | the hand-off views of VIEW_DB (the timing ECO's database unless given) into build/views |
 | `make clip-sources`, `make clip-synth` | the release 1.2 RTL, model and testbench: the patches of eco/ applied to copies in build/clip, and the patched RTL synthesized for the equivalence check |
 | `make clip-taps`, `make clip-taps-bad` | the nets of the base that the gate patch eco/clip_gates.v reads, each proved on the synthesized netlist; a wrong tap must fail |
