@@ -182,8 +182,9 @@ the kit's Liberty views of the macros, whose fast view is characterized at
 CI runs psync32's function and flow through global placement, and of
 psync only the netlist hash, the testbench without coverage and mutants,
 the clip taps and the four-state check. It took 32 min 12 s at commit
-0229ad0 and 31 min 51 s at commit b731793 (19 steps passed each time, on a
-clean clone), against an aim of 20 minutes: psync32's flow through global
+0229ad0, 31 min 51 s at commit b731793, 31 min 0 s at commit c45cda5 and
+39 min 48 s at commit 9e1047b beside a 6-thread flow run (19 steps passed
+each time, on a clean clone), against an aim of 20 minutes: psync32's flow through global
 placement takes 25 to 26 min, with its function checks (32 min at 3 jobs)
 beside it. Out of CI, and run by `make
 signoff` or by hand: psync's flow through global placement with its
