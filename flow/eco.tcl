@@ -103,6 +103,60 @@ puts "eco: [psync_fix_clock_slew 0.15 100] clock nets split"
 puts "eco: [psync_fix_electrical $::env(ECO_CHECK_MARGIN)] nets buffered"
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
   -match_cell_footprint -verbose
+# Where ECO_CHAIN_LIMIT is given (on the command line; no configuration
+# sets it yet), chains of more than that many rebuffer cells that this
+# round's setup repair added in series are removed again, and setup is
+# repaired once more without buffering: on psync32 such a chain of 78
+# cells, legalized far apart, took a round to -5.3 ns
+# (runs/psync32_full_pass.rst).
+if { [info exists ::env(ECO_CHAIN_LIMIT)] && $::env(ECO_CHAIN_LIMIT) ne "" } {
+  set new_rebuffers {}
+  foreach inst [$block getInsts] {
+    if { ![dict exists $masters [$inst getName]] && [string match rebuffer* [$inst getName]] } {
+      dict set new_rebuffers [$inst getName] $inst
+    }
+  }
+  # the upstream neighbour of each new rebuffer that is itself one
+  set up {}
+  set has_down {}
+  dict for {name inst} $new_rebuffers {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        foreach other [[$iterm getNet] getITerms] {
+          if { [$other isOutputSignal] && [dict exists $new_rebuffers [[$other getInst] getName]] } {
+            dict set up $name [[$other getInst] getName]
+            dict set has_down [[$other getInst] getName] 1
+          }
+        }
+      }
+    }
+  }
+  set removed {}
+  set chains 0
+  dict for {name inst} $new_rebuffers {
+    # walk up from each chain's last cell
+    if { [dict exists $has_down $name] } {
+      continue
+    }
+    set chain [list $name]
+    set cell $name
+    while { [dict exists $up $cell] && [llength $chain] < 1000 } {
+      set cell [dict get $up $cell]
+      lappend chain $cell
+    }
+    if { [llength $chain] > $::env(ECO_CHAIN_LIMIT) } {
+      lappend removed {*}$chain
+      incr chains
+    }
+  }
+  set removed [lsort -unique $removed]
+  puts "eco: [llength $removed] rebuffer cells in $chains chains of more than $::env(ECO_CHAIN_LIMIT) removed"
+  if { [llength $removed] } {
+    remove_buffers {*}$removed
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+      -match_cell_footprint -skip_buffering -verbose
+  }
+}
 psync_hold_scan_controls 0
 repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose

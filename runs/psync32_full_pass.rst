@@ -115,6 +115,33 @@ at fast, 0 overflow), routed -1.056 ns (hold -0.295 at fast, -0.549 at
 slow), 0.318 ns between them. Its routed skew is 978 ps at slow and 445 ps
 at fast. With the same placement, only the tree differs.
 
+ECO trial on the balanced tree
+------------------------------
+
+One ECO round on the balanced trial's routed database (``make
+DESIGN=psync32 NUM_CORES=6 eco-stage ECO_ROUNDS=1 ECO_SETTINGS="SETUP_SLACK_MARGIN=0.5
+ECO_DESIGN_MARGIN=5 ECO_CHECK_MARGIN=0.5 ECO_CHAIN_LIMIT=4"`` in a clone of
+commit fea852f with flow/eco.tcl's chain removal of the commit of this
+record; 10:28 to 11:23 UTC, beside a CI run). After the setup repair,
+166 rebuffer cells in 6 chains of more than 4 were removed and setup was
+repaired again by sizing alone:
+
+========================= =========== =========== =========== ===========
+figure                    before      estimate    after       pass 1
+========================= =========== =========== =========== ===========
+setup at slow, ns         -1.056      -0.005      -0.182      -5.297
+hold at fast, ns          -0.295      +0.100      -0.633      -0.484
+hold at slow, ns          -0.549      +0.110      -0.803      -0.589
+slew/cap/fanout pins      152/121/48  50/72/0     9/15/12     4/8/6
+router violations         0           -           0           0
+========================= =========== =========== =========== ===========
+
+(pass 1: round 1 of the first pass, after its reroute.) The round added
+966 cells and resized 244. Setup now stays within 0.18 ns of the
+estimate; hold is lost in the reroute again, by more than in pass 1, and
+the round misses the stop rule. Not signed off; the stop rule's hold and
+electrical misses need the next rounds.
+
 Own checks on the promoted database
 -----------------------------------
 
@@ -176,10 +203,9 @@ the promoted database). Worst paths: runs/worst_paths_psync32_pass1.rst.
 Next
 ----
 
-- The ECO: limit repair_timing's buffering on one path (its -sequence or
-  -max_buffer_percent, or remove chains of more than a few rebuffer
-  cells before legalization), and legalize new cells with room near
-  their drivers.
+- The ECO: the chain removal (ECO_CHAIN_LIMIT) keeps setup near its
+  estimate in the trial above; hold, lost in every reroute, needs its own
+  margin or a repair on the rerouted database.
 - The product unit: keep its adders with their sum registers (a region,
   or a maximum wire length in the repair at global route), so that the
   routed timing stays near global route's.

@@ -123,4 +123,5 @@ psync32 pass 1      ECO round 1   -5.297   -25.29    -0.484   -          0     -
 psync32 pass 1      sign-off      -5.297   -25.29    -0.484   -          0     2.46         psync32_full_pass.rst
 psync32 balanced    global route  -0.738   -2.626    -0.348   0          -     -            psync32_full_pass.rst
 psync32 balanced    finish        -1.056   -9.70     -0.295   -          0     -            psync32_full_pass.rst
+psync32 balanced    ECO round 1   -0.182   -0.182    -0.633   -          0     -            psync32_full_pass.rst
 =================== ============= ======== ========= ======== ========== ===== ============ ==========================

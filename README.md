@@ -102,8 +102,10 @@ Open, and known weaknesses:
   own stage report fails on the correlation path (6.492 ns of spread
   against 4.0, the product's sum stage through the ECO's rebuffer chain),
   which the locked pending list cannot hold. The timing ECO ran one round,
-  which made setup worse; its rebuffer chains need a limit before more
-  rounds. Routed setup fell 1.58 ns below global route's (aim 0.3 ns), from
+  which made setup worse through chains of rebuffer cells. One round on
+  the balanced tree with those chains removed (ECO_CHAIN_LIMIT=4, not yet
+  in any configuration) ends at -0.182 ns of setup but -0.633 ns of hold
+  at fast after its reroute, not signed off. Routed setup fell 1.58 ns below global route's (aim 0.3 ns), from
   weak gates on long wires in the product unit. Skew among clk_core flops
   after the ECO is 2.202 ns at slow (aim 0.5 ns); the balanced tree reads
   978 ps routed and has not been through an ECO or sign-off.
