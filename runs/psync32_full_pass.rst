@@ -26,14 +26,15 @@ How it ran
   round 1 the variant eco and wrote its misses to eco/NOT_MET; then ``make
   -o eco DESIGN=psync32 NUM_CORES=8 signoff-psync32`` at commit c45cda5
   ran the views, the own checks, the four-state check, the spare report,
-  ``signoff run signoff/psync32.toml --record -j 8`` (09:11 to 10:06) and
+  ``signoff run signoff/psync32.toml --record -j 8`` and
   the hold cells. Its power table stopped on a missing POWER_DB argument
   of the target (fixed in the Makefile since) and was run by hand with the
   same inputs.
 
 Stage times (flow logs): global route 12:19, detailed route with three
 antenna rounds 1:00:34, fill 0:07, final report 6:25, GDS 0:23, ECO round
-1 about 58 min; the sign-off run 55 min at 8 jobs.
+1 about 58 min; the sign-off target 09:10 to 10:05 UTC, of which the
+sign-off run about 41 min at 8 jobs (its drc check ended 2,444 s in).
 
 Timing by stage
 ---------------
@@ -122,7 +123,7 @@ One ECO round on the balanced trial's routed database (``make
 DESIGN=psync32 NUM_CORES=6 eco-stage ECO_ROUNDS=1 ECO_SETTINGS="SETUP_SLACK_MARGIN=0.5
 ECO_DESIGN_MARGIN=5 ECO_CHECK_MARGIN=0.5 ECO_CHAIN_LIMIT=4"`` in a clone of
 commit fea852f with flow/eco.tcl's chain removal of the commit of this
-record; 10:28 to 11:23 UTC, beside a CI run). After the setup repair,
+record; 10:15 to 11:19 UTC, beside a CI run). After the setup repair,
 166 rebuffer cells in 6 chains of more than 4 were removed and setup was
 repaired again by sizing alone:
 
