@@ -105,10 +105,13 @@ Open, and known weaknesses:
   which made setup worse through chains of rebuffer cells. One round on
   the balanced tree with those chains removed (ECO_CHAIN_LIMIT=4, not yet
   in any configuration) ends at -0.182 ns of setup but -0.633 ns of hold
-  at fast after its reroute, not signed off. Routed setup fell 1.58 ns below global route's (aim 0.3 ns), from
-  weak gates on long wires in the product unit. Skew among clk_core flops
-  after the ECO is 2.202 ns at slow (aim 0.5 ns); the balanced tree reads
-  978 ps routed and has not been through an ECO or sign-off.
+  at fast after its reroute, not signed off. Routed setup fell 1.58 ns
+  below global route's (aim 0.3 ns), from weak gates on long wires in the
+  product unit. Skew among clk_core flops after the ECO is 2.202 ns at
+  slow (aim 0.5 ns); the balanced tree reads 978 ps routed and has had
+  one ECO round and no sign-off. The ECO stage's stamp reads
+  flow/config.mk but not flow/psync32.mk, so a change to psync32's
+  configuration alone does not redo psync32's ECO.
 - psync32: the overflow of the first three candidates came from the scan
   chain order (runs/psync32_floorplan.rst), which psync32 now takes band
   by band; a region a lane stops the flow's global placement stage in the
