@@ -101,7 +101,7 @@ Open, and known weaknesses:
   2 pins, 4 slew and 8 capacitance pins over, all in signoff/pending; the
   own stage report fails on the correlation path (6.492 ns of spread
   against 4.0, the product's sum stage through the ECO's rebuffer chain),
-  which the locked pending list cannot hold. The timing ECO ran one round,
+  listed in signoff/pending under the own key psync32-stage-report. The timing ECO ran one round,
   which made setup worse through chains of rebuffer cells. One round on
   the balanced tree with those chains removed (ECO_CHAIN_LIMIT=4, not yet
   in any configuration) ends at -0.182 ns of setup but -0.633 ns of hold
