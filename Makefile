@@ -10,6 +10,8 @@ FLOW_CONFIG := $(CURDIR)/flow/psync32.mk
 FLOW_WORK := $(CURDIR)/build/psync32/flow
 FLOW_MAIN := psync32
 DESIGN_BUILD := $(CURDIR)/build/psync32
+# the own checks estimate with the flow's parasitics
+export ESTIMATE_RC := $(CURDIR)/flow/rc_psync32.tcl
 else
 FLOW_CONFIG := $(CURDIR)/flow/config.mk
 FLOW_WORK := $(CURDIR)/build/flow
@@ -235,6 +237,9 @@ ECO_SETUP_MARGIN = 0.5
 ECO_SETTINGS = SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) ECO_DESIGN_MARGIN=5 ECO_CHECK_MARGIN=0.5
 ECO_INPUTS = flow/eco.tcl flow/hooks/electrical.tcl flow/hooks/repair.tcl flow/hooks/clock_leaves.tcl \
   flow/rc.tcl flow/config.mk scripts/eco_stage.sh scripts/eco_decide.tcl
+ifeq ($(DESIGN),psync32)
+ECO_INPUTS += flow/psync32.mk flow/rc_psync32.tcl
+endif
 ECO_BASE_ODB ?= $(FLOW_RESULTS)/6_final.odb
 ECO_BASE_SPEF ?= $(FLOW_RESULTS)/6_final_
 ECO_BASE_DRC ?= $(FLOW_WORK)/reports/ihp-sg13g2/psync/$(FLOW_MAIN)/5_route_drc.rpt

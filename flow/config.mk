@@ -59,7 +59,7 @@ export GPL_ROUTABILITY_DRIVEN ?= 1
 export POST_GLOBAL_PLACE_TCL = $(REPO_DIR)/flow/hooks/post_global_place.tcl
 
 # parasitics of the estimates, per corner as sign-off extracts them
-export LAYER_PARASITICS_FILE = $(REPO_DIR)/flow/rc.tcl
+export LAYER_PARASITICS_FILE ?= $(REPO_DIR)/flow/rc.tcl
 
 # clock tree
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most

@@ -40,7 +40,7 @@ proc net_pins { block } {
 # final report, scaled as sign-off scales them, are read here, and extraction
 # waits until the result is written.
 read_db $::env(ECO_ODB)
-source $::env(REPO_DIR)/flow/rc.tcl
+source $::env(LAYER_PARASITICS_FILE)
 source $::env(REPO_DIR)/flow/hooks/repair.tcl
 source $::env(REPO_DIR)/flow/hooks/clock_leaves.tcl
 source $::env(REPO_DIR)/flow/hooks/electrical.tcl
@@ -77,7 +77,15 @@ set pins_before [net_pins $block]
 global_route -start_incremental
 
 # clock leaves far from their flops
-set moved_leaves [psync_place_clock_leaves 60]
+# Where ECO_CLOCK_FIXED is set (psync32), the clock nets belong to the tree
+# step: the round moves, splits and buffers none of them, since on psync32
+# the 36 clock nets that round 1 split took the skew from 1.60 to 2.20 ns
+# and left 685.6 ps of slew on two clock pins (runs/psync32_full_pass.rst).
+set clock_fixed [expr { [info exists ::env(ECO_CLOCK_FIXED)] && $::env(ECO_CLOCK_FIXED) }]
+set moved_leaves {}
+if { !$clock_fixed } {
+  set moved_leaves [psync_place_clock_leaves 60]
+}
 
 # targeted fixes on the extracted parasitics
 # These run ahead of repair_design, which judges the nets it buffers from
@@ -99,15 +107,16 @@ repair_design -match_cell_footprint {*}$design_margins
 psync_hold_scan_controls 1
 # what repair_design left: clock pins over 0.15 ns at slow (sign-off's
 # limit is 150 ps at typ), and slew, capacitance and fanout at both corners
-puts "eco: [psync_fix_clock_slew 0.15 100] clock nets split"
+if { !$clock_fixed } {
+  puts "eco: [psync_fix_clock_slew 0.15 100] clock nets split"
+}
 puts "eco: [psync_fix_electrical $::env(ECO_CHECK_MARGIN)] nets buffered"
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
   -match_cell_footprint -verbose
-# Where ECO_CHAIN_LIMIT is given (on the command line; no configuration
-# sets it yet), chains of more than that many rebuffer cells that this
-# round's setup repair added in series are removed again, and setup is
-# repaired once more without buffering: on psync32 such a chain of 78
-# cells, legalized far apart, took a round to -5.3 ns
+# Where ECO_CHAIN_LIMIT is given (psync32), chains of more than that many
+# rebuffer cells that this round's setup repair added in series are removed
+# again, and setup is repaired once more without buffering: on psync32 such
+# a chain of 78 cells, legalized far apart, took a round to -5.3 ns
 # (runs/psync32_full_pass.rst).
 if { [info exists ::env(ECO_CHAIN_LIMIT)] && $::env(ECO_CHAIN_LIMIT) ne "" } {
   set new_rebuffers {}

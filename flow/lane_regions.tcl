@@ -304,3 +304,80 @@ for { set group 0 } { $group < $group_count } { incr group } {
   puts [format "lane regions: region %d, %d cells, %.0f um2, %.1f%% of its %.0f um2" $group $count($group) \
     $area($group) [expr { 100.0 * $area($group) / $capacity($group) }] $capacity($group)]
 }
+
+# The product's last stage (rows_q, the two 26-bit adders, sum_q, and the
+# narrowing and clip logic behind it) gets a region of its own just west of
+# the lane array, under the PA buffer's halo. Without it the narrowing and
+# clip logic, which reads every sum bit, holds the 52 sum registers in one
+# cluster near prod_shift and the register file, while each ripple-carry
+# adder follows its rows_q registers down the west zone, up to 500 um away.
+if { [info exists ::env(PRODUCT_REGION_FILL)] && $::env(PRODUCT_REGION_FILL) ne "" } {
+  proc product_cone { inst direction } {
+    global product_cells group_of band_of
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+        continue
+      }
+      if { $direction == "back" && (![$iterm isInputSignal] || ([is_register $inst] && [[$iterm getMTerm] getName] != "D")) } {
+        continue
+      }
+      if { $direction == "forward" && ![$iterm isOutputSignal] } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if { $direction == "back" ? ![$other isOutputSignal] : ![$other isInputSignal] } {
+          continue
+        }
+        set next [$other getInst]
+        set next_name [$next getName]
+        if { [is_register $next] || [[$next getMaster] getType] != "CORE" || [info exists product_cells($next_name)]
+             || [info exists group_of($next_name)] || [info exists band_of($next_name)] } {
+          continue
+        }
+        set product_cells($next_name) 1
+        product_cone $next $direction
+      }
+    }
+  }
+
+  array set product_cells {}
+  set sums {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [is_register $inst] && [regexp {^u_product\.(re|im)_(rows|sum)_q} $name -> part stage] } {
+      set product_cells($name) 1
+      if { $stage == "sum" } {
+        lappend sums $inst
+      }
+    }
+  }
+  foreach inst $sums {
+    product_cone $inst back
+    product_cone $inst forward
+  }
+
+  set product_area 0.0
+  foreach name [array names product_cells] {
+    set master [[$block findInst $name] getMaster]
+    set product_area [expr { $product_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
+  }
+
+  # square at the given fill, its east edge on the lane array and its top
+  # under the PA buffer's halo
+  set product_side [expr { round(sqrt($product_area / $::env(PRODUCT_REGION_FILL)) * $dbu) }]
+  set buffer_bottom [expr { [[[macro_inst u_buffer?u_pb?u_macro] getBBox] yMin] - $halo }]
+  set product_x1 $array_x0
+  set product_x0 [expr { $product_x1 - $product_side }]
+  set product_y1 $buffer_bottom
+  set product_y0 [expr { $product_y1 - $product_side }]
+  set region [odb::dbRegion_create $block product]
+  odb::dbBox_create $region $product_x0 $product_y0 $product_x1 $product_y1
+  set product_group [odb::dbGroup_create $region product]
+  foreach name [array names product_cells] {
+    $product_group addInst [$block findInst $name]
+  }
+  puts [format "product region: %d cells (%d sum registers), %.0f um2 in (%.1f %.1f) (%.1f %.1f)" \
+    [array size product_cells] [llength $sums] $product_area [expr { $product_x0 / double($dbu) }] \
+    [expr { $product_y0 / double($dbu) }] [expr { $product_x1 / double($dbu) }] [expr { $product_y1 / double($dbu) }]]
+}

@@ -4,6 +4,10 @@ PSYNC32_DESIGN = $(REPO_DIR)/build/psync32/design.json
 export VERILOG_FILES = $(shell python3 -c "import json; print(' '.join('$(REPO_DIR)/' + f for f in json.load(open('$(PSYNC32_DESIGN)'))['files']))")
 export VERILOG_DEFINES = -D PSYNC_LANES=32
 
+# estimates' parasitics fitted on psync32's routed extraction
+# (runs/psync32_rc.rst)
+export LAYER_PARASITICS_FILE = $(REPO_DIR)/flow/rc_psync32.tcl
+
 # outline and macros
 export FLOORPLAN_PLAN = $(REPO_DIR)/flow/plan_psync32.tcl
 
@@ -15,8 +19,18 @@ export LANE_REGION_LANES = 8
 export LANE_REGION_STRIP = 12
 export LANE_SPINE_COPIES = u_product.prod_*
 
-# scan chains in band order
+# global placement without the routability mode, whose inflation rounds
+# never lowered the overflow on this outline (572 to 645, then reverted)
+# and took half of the stage; the placement without it routes with no
+# overflow (runs/psync32_runtime.rst)
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# scan chains in band order, by clock gate within windows of 300 um
 export SCAN_BAND_ORDER = 1
+export SCAN_CLOCK_GROUPS = 300
+
+# removal from the reset ports repaired as in scan shift (flow/psync_func.sdc)
+export RESET_REMOVAL = 1
 
 # spare groups of sixteen cells
 export SPARE_BUFFERS = 2
@@ -26,5 +40,15 @@ export SPARE_BUFFERS = 2
 export CLOCK_BALANCE_WINDOW = 400
 export CLOCK_BALANCE_STEP = 130
 export CLOCK_BALANCE_CELL = sg13g2_buf_4
+
+# timing ECO
+# Setup repair strung 78 rebuffer cells in series on one product path, which
+# legalization spread over 92 x 276 um (-5.3 ns after the reroute). A wire
+# needs at most three or four repeaters at this size, so longer chains are
+# removed and their paths repaired by sizing: on the balanced trial this left
+# setup within 0.18 ns of its estimate (runs/psync32_full_pass.rst).
+export ECO_CHAIN_LIMIT = 4
+# the clock nets belong to the tree step
+export ECO_CLOCK_FIXED = 1
 
 include $(REPO_DIR)/flow/config.mk

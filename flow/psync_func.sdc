@@ -100,8 +100,15 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ahb]
 set_input_delay {*}$core_clock 0.0 [get_ports rst_core_n]
 set_input_delay {*}$ahb_clock 0.0 [get_ports rst_ahb_n]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_ahb_n}] -to [all_registers]
-# asynchronous assertion has no hold relation to either clock
-set_false_path -hold -from [get_ports {rst_core_n rst_ahb_n}]
+# Asynchronous assertion has no hold relation to either clock. In scan shift
+# the tester releases the resets in step with the clock, and the first stage
+# of each synchronizer is clocked after the mean arrival that anchors the
+# port, so psync32's flow keeps removal from the reset ports (RESET_REMOVAL)
+# and its hold repair pads the reset wire.
+if {!([info exists ::env(RESET_REMOVAL)] && $::env(RESET_REMOVAL)
+      && [info exists ::env(SCAN_CONTROLS_FREE)] && $::env(SCAN_CONTROLS_FREE))} {
+  set_false_path -hold -from [get_ports {rst_core_n rst_ahb_n}]
+}
 
 # The flow's free-scan variant only: test_mode selects the AHB reset bypass,
 # so it reaches ahb_hreadyout and ahb_hresp through the slave's reset pins

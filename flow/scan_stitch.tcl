@@ -61,6 +61,27 @@ namespace eval scan_stitch {
     utl::error FLW 912 "scan_stitch: no clock port found for [$inst getName]"
   }
 
+  # The clock gate that drives a flop's clock pin through buffers, or the
+  # clock port for a free flop. Before the tree this is the flop's subtree.
+  proc clock_group {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+      foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+      }
+      set source [driver $net]
+      if {$source eq "NULL"} {
+        break
+      }
+      set cell [$source getInst]
+      if {[$cell findITerm GATE] ne "NULL"} {
+        return [$cell getName]
+      }
+      set net [[lindex [loads_of_inst $cell] 0] getNet]
+    }
+    return ""
+  }
+
   # whether a flop's clock reaches it from the port without a clock gate
   proc on_free_clock {inst} {
     set net [[$inst findITerm CLK] getNet]
@@ -363,17 +384,50 @@ foreach domain $domain_order {
     }
     lappend keyed [list $band $along $unit $domain]
   }
-  # lsort is stable, so the later sort is the primary key. Release 1.2 sorts
-  # by band last, which orders a domain by its place along the bands alone
-  # and hops between bands; psync32 (SCAN_BAND_ORDER) takes the bands in
-  # turn, as the serpentine intends.
-  if {[info exists ::env(SCAN_BAND_ORDER)] && $::env(SCAN_BAND_ORDER)} {
-    set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+
+  # clock groups along a band
+  # A shift path between flops under different clock gates carries the skew
+  # between their subtrees, which hold repair pays for in delay cells. With
+  # SCAN_CLOCK_GROUPS (psync32) each band is cut into windows of that many
+  # um, and a window takes its flops gate by gate, in the order of each
+  # gate's median place along the band. Whole bands would halve the
+  # crossings again but double the scan wire (runs/psync32_hold.rst).
+  if {[info exists ::env(SCAN_CLOCK_GROUPS)] && $::env(SCAN_CLOCK_GROUPS) > 0} {
+    set window_length [expr {$::env(SCAN_CLOCK_GROUPS) * [$block getDbUnitsPerMicron]}]
+    set places [dict create]
+    set index 0
+    foreach entry $keyed {
+      lassign $entry band along unit unit_domain
+      set window [expr {int(floor(($along - ($band % 2 ? -$x_low : $x_low)) / double($window_length)))}]
+      set group [scan_stitch::clock_group [lindex $unit 0]]
+      lset keyed $index [list $band $window $group $along $unit $unit_domain]
+      dict lappend places [list $band $window $group] $along
+      incr index
+    }
+    set index 0
+    foreach entry $keyed {
+      lassign $entry band window group along unit unit_domain
+      set alongs [lsort -integer [dict get $places [list $band $window $group]]]
+      lset keyed $index [list $band $window [lindex $alongs [expr {[llength $alongs] / 2}]] $group $along $unit $unit_domain]
+      incr index
+    }
+    set ordered [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 [lsort -index 3 [lsort -integer -index 4 $keyed]]]]]
+    foreach entry $ordered {
+      lappend units [lrange $entry 5 6]
+    }
   } else {
-    set ordered [lsort -integer -index 1 [lsort -integer -index 0 $keyed]]
-  }
-  foreach entry $ordered {
-    lappend units [lrange $entry 2 3]
+    # lsort is stable, so the later sort is the primary key. Release 1.2
+    # sorts by band last, which orders a domain by its place along the bands
+    # alone and hops between bands; psync32 (SCAN_BAND_ORDER) takes the
+    # bands in turn, as the serpentine intends.
+    if {[info exists ::env(SCAN_BAND_ORDER)] && $::env(SCAN_BAND_ORDER)} {
+      set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+    } else {
+      set ordered [lsort -integer -index 1 [lsort -integer -index 0 $keyed]]
+    }
+    foreach entry $ordered {
+      lappend units [lrange $entry 2 3]
+    }
   }
 }
 set keyed {}

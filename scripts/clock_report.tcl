@@ -51,15 +51,20 @@ if {[info exists ::env(CLOCK_FAULT)] && $::env(CLOCK_FAULT)} {
 unset -nocomplain ::env(SCAN_CONTROLS_FREE)
 set ::clock_tree_built 1
 source $sdc
+# estimates' parasitics: the flow's own where ESTIMATE_RC names them (psync32)
+set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+if {[info exists ::env(ESTIMATE_RC)]} {
+  set rc_file $::env(ESTIMATE_RC)
+}
 if {[info exists ::env(CLOCK_SPEF)]} {
   read_spef $::env(CLOCK_SPEF)
   set parasitics "extracted ($::env(CLOCK_SPEF))"
 } elseif {[info exists ::env(CLOCK_ROUTES)] && $::env(CLOCK_ROUTES) eq "global"} {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source $rc_file
   estimate_parasitics -global_routing
   set parasitics "estimated from global routes"
 } else {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source $rc_file
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }

@@ -11,10 +11,15 @@ read_db $::env(PORT_DB)
 set ::clock_tree_built 1
 unset -nocomplain ::env(SCAN_CONTROLS_FREE)
 source flow/psync_func.sdc
+# estimates' parasitics: the flow's own where ESTIMATE_RC names them (psync32)
+set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+if {[info exists ::env(ESTIMATE_RC)]} {
+  set rc_file $::env(ESTIMATE_RC)
+}
 if {[info exists ::env(PORT_SPEF)] && $::env(PORT_SPEF) ne ""} {
   read_spef $::env(PORT_SPEF)
 } else {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source $rc_file
   if {[info exists ::env(PORT_ROUTES)] && $::env(PORT_ROUTES) eq "global"} {
     estimate_parasitics -global_routing
   } else {

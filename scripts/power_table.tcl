@@ -34,16 +34,21 @@ foreach inst [$block getInsts] {
 unset -nocomplain ::env(SCAN_CONTROLS_FREE)
 set ::clock_tree_built 1
 source flow/psync_func.sdc
+# estimates' parasitics: the flow's own where ESTIMATE_RC names them (psync32)
+set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+if {[info exists ::env(ESTIMATE_RC)]} {
+  set rc_file $::env(ESTIMATE_RC)
+}
 if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
   set parasitics "extracted"
 } elseif {[info exists ::env(POWER_ROUTES)] && $::env(POWER_ROUTES) eq "global"} {
   # a database after global route: its stored routes give the wires
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source $rc_file
   estimate_parasitics -global_routing
   set parasitics "estimated from global routes"
 } else {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source $rc_file
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }

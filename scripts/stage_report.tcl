@@ -54,6 +54,11 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 
+# estimates' parasitics: the flow's own where ESTIMATE_RC names them (psync32)
+set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+if {[info exists ::env(ESTIMATE_RC)]} {
+  set rc_file $::env(ESTIMATE_RC)
+}
 if {[info exists ::env(STAGE_SPEF)]} {
   set ::clock_tree_built 1
   source $sdc
@@ -61,7 +66,7 @@ if {[info exists ::env(STAGE_SPEF)]} {
   set parasitics "extracted from $::env(STAGE_SPEF)"
 } else {
   source $sdc
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source $rc_file
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }

@@ -267,7 +267,9 @@ proc psync_fix_electrical { margin } {
     }
     if { [$net getSigType] eq "CLOCK" || [string match clk* [[$driver getInst] getName]] \
          || [string match delaybuf* [[$driver getInst] getName]] } {
-      if { $kind eq "fanout" } {
+      if { [info exists ::env(ECO_CLOCK_FIXED)] && $::env(ECO_CLOCK_FIXED) } {
+        utl::warn FLW 320 "$kind violation on clock pin $name, left to the tree step"
+      } elseif { $kind eq "fanout" } {
         incr fixed [psync_split_clock_buffer [$driver getInst] 8]
       } else {
         utl::warn FLW 317 "$kind violation on clock pin $name, left to the clock-slew repair"
