@@ -17,6 +17,11 @@ proc report_figures { stage } {
     [dict get $counts slew] [dict get $counts capacitance] [dict get $counts fanout]]
 }
 
+set eco_start [clock seconds]
+proc eco_time { step } {
+  puts "eco time: $step at [expr { [clock seconds] - $::eco_start }] s"
+}
+
 proc net_pins { block } {
   set pins {}
   foreach net [$block getNets] {
@@ -57,6 +62,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # figures of the flow's result
 psync_hold_scan_controls 1
 report_figures before
+eco_time "figures before"
 set drc_report [open $::env(ECO_DRC_REPORT)]
 set drc_before [regexp -all -line {^\s*violation type} [read $drc_report]]
 close $drc_report
@@ -171,6 +177,7 @@ repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
 psync_hold_scan_controls 1
 report_figures repaired
+eco_time "repair"
 
 # legalize new and resized cells only
 set locked {}
@@ -206,6 +213,7 @@ dict for {name terms} $pins_after {
 }
 puts "eco: $rerouted nets to route"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+eco_time "global route"
 
 # detailed route
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
@@ -232,6 +240,7 @@ while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
   incr rounds
 }
 set drc_after [drt::detailed_route_num_drvs]
+eco_time "detailed route and antennas"
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # cells that the ECO added, resized or removed
@@ -287,6 +296,7 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
 }
 unset text
 report_figures after
+eco_time "extraction and figures after"
 foreach scene {slow fast} {
   puts "eco after: violators at $scene: [psync_violators $scene $::env(ECO_CHECK_MARGIN)]"
 }

@@ -41,6 +41,10 @@ export CLOCK_BALANCE_WINDOW = 400
 export CLOCK_BALANCE_STEP = 130
 export CLOCK_BALANCE_CELL = sg13g2_buf_4
 
+# The flow's metric reports take about two minutes a stage at this size,
+# and no step or check reads them (runs/psync32_runtime.rst).
+export SKIP_REPORT_METRICS = 1
+
 # timing ECO
 # Setup repair strung 78 rebuffer cells in series on one product path, which
 # legalization spread over 92 x 276 um (-5.3 ns after the reroute). A wire

@@ -115,7 +115,9 @@ step, at about 45,000 of 46,000 pins, on an input port buffer:
 input6972 buffers rst_ahb_n (four loads). The same stop came with a fill of
 0.5, with rst_ahb_n held dont_touch through global placement (the next port
 buffer, input6971, stopped it instead) and with GPL_KEEP_OVERFLOW=0 (the
-virtual timing-driven pass runs the same rebuffering). cand4, with the same
+virtual timing-driven pass runs the same rebuffering), and with the
+routability mode off as psync32 now places (variant prod5, fill 0.45,
+3 threads). cand4, with the same
 netlist, pins and OpenROAD, passed that step with no region. cand3 stopped
 on the same message with a region a lane. Until this is solved,
 PRODUCT_REGION_FILL stays out of flow/psync32.mk, and the following were not
