@@ -55,6 +55,7 @@ source $sdc
 set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 if {[info exists ::env(ESTIMATE_RC)]} {
   set rc_file $::env(ESTIMATE_RC)
+  set ::env(RC_CORNER) $corner
 }
 if {[info exists ::env(CLOCK_SPEF)]} {
   read_spef $::env(CLOCK_SPEF)

@@ -15,6 +15,7 @@ source flow/psync_func.sdc
 set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 if {[info exists ::env(ESTIMATE_RC)]} {
   set rc_file $::env(ESTIMATE_RC)
+  set ::env(RC_CORNER) slow
 }
 if {[info exists ::env(PORT_SPEF)] && $::env(PORT_SPEF) ne ""} {
   read_spef $::env(PORT_SPEF)

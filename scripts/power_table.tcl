@@ -38,6 +38,7 @@ source flow/psync_func.sdc
 set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 if {[info exists ::env(ESTIMATE_RC)]} {
   set rc_file $::env(ESTIMATE_RC)
+  set ::env(RC_CORNER) typ
 }
 if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)

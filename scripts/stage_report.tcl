@@ -58,6 +58,7 @@ foreach lib [[ord::get_db] getLibs] {
 set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 if {[info exists ::env(ESTIMATE_RC)]} {
   set rc_file $::env(ESTIMATE_RC)
+  set ::env(RC_CORNER) slow
 }
 if {[info exists ::env(STAGE_SPEF)]} {
   set ::clock_tree_built 1
