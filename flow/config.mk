@@ -68,8 +68,9 @@ export LAYER_PARASITICS_FILE ?= $(REPO_DIR)/flow/rc.tcl
 # leaves are now buf_4, which drive 8 clock pins within the 150 ps slew limit,
 # and the trunk and the latency padding buf_8. The tree gets no double-spacing
 # rule, which held detailed routing on three shorts (runs/eco_rounds.rst).
+CLOCK_BUFFER_DISTANCE ?= 100
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -sink_clustering_size 8 -distance_between_buffers 100 \
+  -sink_clustering_size 8 -distance_between_buffers $(CLOCK_BUFFER_DISTANCE) \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 \
   -sink_clustering_buffer sg13g2_buf_4 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -41,6 +41,18 @@ export CLOCK_BALANCE_WINDOW = 400
 export CLOCK_BALANCE_STEP = 130
 export CLOCK_BALANCE_CELL = sg13g2_buf_4
 
+# The builder's delay buffers above late gates and above the register tree
+# are taken out ahead of the balancing, the root wire from the clk_core pin
+# gets repeaters, and the drivers of tree nets over the slew limit at slow
+# are sized up. A buffer distance of 200 um takes four or five levels off
+# the register tree (runs/psync32_tree.rst).
+export CLOCK_BUFFER_DISTANCE = 200
+export CLOCK_LIFT_REACH = 200
+export CLOCK_LIFT_MARGIN = 270
+export CLOCK_LIFT_FREE = 1
+export CLOCK_ROOT_SPACING = 200
+export CLOCK_SLEW_LIMIT = 0.15
+
 # The flow's metric reports take about two minutes a stage at this size,
 # and no step or check reads them (runs/psync32_runtime.rst).
 export SKIP_REPORT_METRICS = 1

@@ -115,6 +115,10 @@ psync32 bal1        clock tree    +0.066   0         +0.099   -          -     -
 psync32 bal2        clock tree    +0.061   0         +0.099   -          -     -            psync32_clock.rst
 psync32 bal3        clock tree    +0.050   0         +0.099   -          -     -            psync32_clock.rst
 psync32 bal4        clock tree    +0.094   0         +0.093   -          -     -            psync32_clock.rst
+psync32 tree3       clock tree    +0.129   0         +0.099   -          -     -            psync32_tree.rst
+psync32 tree5       clock tree    +0.064   0         +0.099   -          -     -            psync32_tree.rst
+psync32 tree8       clock tree    +0.089   0         +0.098   -          -     -            psync32_tree.rst
+psync32 tree9       clock tree    +0.089   0         +0.098   -          -     -            psync32_tree.rst
 psync32 pass 1      clock tree    +0.128   0         +0.099   -          -     -            psync32_full_pass.rst
 psync32 pass 1      global route  -0.102   -0.444    -0.295   0          -     -            psync32_full_pass.rst
 psync32 pass 1      detail route  -        -         -        -          0     -            psync32_full_pass.rst

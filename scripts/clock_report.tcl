@@ -7,9 +7,9 @@ if {![info exists ::env(CLOCK_DB)] || ![file exists $::env(CLOCK_DB)]} {
   fail "CLOCK_DB must name a database after the clock tree"
 }
 set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
-set views {slow {stdcell slow_1p08V_125C sram slow_1p08V_125C} fast {stdcell fast_1p32V_m40C sram fast_1p32V_m55C}}
+set views {slow {stdcell slow_1p08V_125C sram slow_1p08V_125C} fast {stdcell fast_1p32V_m40C sram fast_1p32V_m55C} typ {stdcell typ_1p20V_25C sram typ_1p20V_25C}}
 if {![dict exists $views $corner]} {
-  fail "CLOCK_CORNER must be slow or fast, not '$corner'"
+  fail "CLOCK_CORNER must be slow, fast or typ, not '$corner'"
 }
 set sdc [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "flow/psync_func.sdc"}]
 
@@ -171,6 +171,69 @@ foreach clock {clk_core clk_ahb} {
     lappend failures "$clock reaches [dict size $memories] SRAM clock pins, the design has 8"
   }
 
+}
+
+# clk_core's tree below the port: repeaters and their area, the widest net
+# and the slowest pin that a tree net drives
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set queue [list [$block findNet clk_core]]
+set cells [dict create]
+set area 0.0
+set fanout_max 0
+set fanout_net ""
+set slews {}
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr sinks
+    set inst [$iterm getInst]
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew ne ""} {
+      lappend slews [list $slew [get_full_name $pin]]
+    }
+    set master [$inst getMaster]
+    set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+    set repeater [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+    if {!$repeater && [$inst findITerm GCLK] eq "NULL"} {
+      continue
+    }
+    if {$repeater} {
+      dict incr cells [$master getName]
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  if {$sinks > $fanout_max} {
+    set fanout_max $sinks
+    set fanout_net [$net getName]
+  }
+}
+puts ""
+puts [format "  %-34s %8d (%.0f um2): %s" "clk_core tree repeaters" [tcl::mathop::+ {*}[dict values $cells]] $area \
+  [join [lmap {name count} [lsort -stride 2 $cells] {set _ "$count $name"}] ", "]]
+puts [format "  %-34s %8d (%s)" "clk_core tree widest net" $fanout_max $fanout_net]
+# the sign-off limit on clock pins is 150 ps at typical
+set slews [lsort -real -decreasing -index 0 $slews]
+set over 0
+foreach entry $slews {
+  if {[lindex $entry 0] > 0.150} {
+    incr over
+  }
+}
+puts [format "  %-34s %8d" "clk_core tree pins over 150 ps" $over]
+foreach entry [lrange $slews 0 4] {
+  puts [format "  %-34s %8.1f ps (%s)" "clk_core tree slow pin" [expr {[lindex $entry 0] * 1000.0}] [lindex $entry 1]]
 }
 
 puts ""

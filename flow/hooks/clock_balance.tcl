@@ -30,9 +30,15 @@ if {[info commands ::clock_arrival::at_vertex] eq ""} {
 namespace eval clock_balance {
   variable made 0
 
+  variable repeater_cells [dict create]
   proc is_repeater {inst} {
-    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
-    return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+    variable repeater_cells
+    set master [[$inst getMaster] getName]
+    if {![dict exists $repeater_cells $master]} {
+      set cell [lindex [get_lib_cells -quiet */$master] 0]
+      dict set repeater_cells $master [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+    }
+    return [dict get $repeater_cells $master]
   }
 
   proc driver {net} {
@@ -271,4 +277,527 @@ proc psync_balance_clock {window_ps {cell sg13g2_buf_4} {step_ps 150} {rounds 4}
   }
   utl::info FLW 313 "clock balance: $total buffers in front of clk_core subtrees"
   return $total
+}
+
+# Removal of the tree builder's latency padding above late groups.
+#
+# The builder pads every gate's clock pin and the register tree's root with
+# chains of delay buffers (delaybuf_*) until it matches its own estimate of
+# the register tree's latency, and it does not count the subtree below a
+# gate. So the lane gates, whose own subtrees are three or four buffers deep,
+# land about 0.5 ns after the free flops. Here each delay buffer above a clock
+# gate, or above free flops, is bypassed where every flop and SRAM below it
+# stays at or above the floor less MARGIN: the floor is the latest arrival
+# that remains when all such padding is taken out, and the balancing brings
+# up what then lies more than its window early. Delay buffers below a gate
+# stay, so that an SRAM keeps its offset to its own registers. A buffer is
+# bypassed only where its sinks then lie within REACH um of the driver above
+# it and that driver keeps at most 8 sinks.
+namespace eval clock_balance {
+  # the clock pin (CLK of a gate, or the single input of a repeater) through
+  # which the clock reaches INST, or NULL
+  proc clock_input {inst} {
+    set clk [$inst findITerm CLK]
+    if {$clk ne "NULL" && [$inst findITerm GCLK] ne "NULL"} {
+      return $clk
+    }
+    if {[is_repeater $inst]} {
+      return [input_iterm $inst]
+    }
+    return NULL
+  }
+
+  proc distance {a b} {
+    set box_a [$a getBBox]
+    set box_b [$b getBBox]
+    return [expr {abs(([$box_a xMin] + [$box_a xMax]) - ([$box_b xMin] + [$box_b xMax])) / 2
+                  + abs(([$box_a yMin] + [$box_a yMax]) - ([$box_b yMin] + [$box_b yMax])) / 2}]
+  }
+
+  proc input_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    return $sinks
+  }
+
+  # whether BUFFER can be taken out within REACH (dbu) and the fanout limit
+  proc bypassable {buffer reach} {
+    set above [[input_iterm $buffer] getNet]
+    set source [driver $above]
+    set below [output_net $buffer]
+    if {$source eq "NULL" || $below eq "NULL"} {
+      return 0
+    }
+    set sinks [input_sinks $below]
+    if {[llength [input_sinks $above]] - 1 + [llength $sinks] > 8} {
+      return 0
+    }
+    foreach iterm $sinks {
+      if {[distance $source [$iterm getInst]] > $reach} {
+        return 0
+      }
+    }
+    return 1
+  }
+
+  proc bypass {buffer} {
+    set input [input_iterm $buffer]
+    set above [$input getNet]
+    set below [output_net $buffer]
+    foreach iterm [input_sinks $below] {
+      $iterm disconnect
+      $iterm connect $above
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $below
+  }
+}
+
+proc psync_lift_clock {reach_um margin_ps {with_free 1} {rounds 2} {corner slow}} {
+  set block [ord::get_db_block]
+  set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+
+    # every clk_core clock pin with the padding buffers above it
+    set below [dict create]
+    set stage [dict create]
+    set fixed [dict create]
+    set times [dict create]
+    set floor 0
+    set latest 0
+    set free_latest 0
+    foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      set time [clock_balance::arrival $iterm $corner]
+      set key [get_full_name $pin]
+      dict set times $key $time
+      set lower $iterm
+      set gated 0
+      set found {}
+      for {set depth 0} {$depth < 64} {incr depth} {
+        set inst [clock_balance::driver [$lower getNet]]
+        if {$inst eq "NULL"} {
+          break
+        }
+        set upper [clock_balance::clock_input $inst]
+        if {$upper eq "NULL"} {
+          break
+        }
+        if {[$inst findITerm GCLK] ne "NULL"} {
+          set gated 1
+          foreach buffer $found {
+            dict set fixed $buffer 1
+          }
+          set found {}
+        } elseif {[string match delaybuf_* [$inst getName]]} {
+          set name [$inst getName]
+          if {![dict exists $stage $name]} {
+            dict set stage $name [expr {[clock_balance::arrival $lower $corner] - [clock_balance::arrival $upper $corner]}]
+          }
+          lappend found $name
+        }
+        set lower $upper
+      }
+      if {!$gated && !$with_free} {
+        foreach buffer $found {
+          dict set fixed $buffer 1
+        }
+        set free_latest [expr {max($free_latest, $time)}]
+        set found {}
+      }
+      set padding 0
+      foreach buffer $found {
+        dict lappend below $buffer $key
+        set padding [expr {$padding + [dict get $stage $buffer]}]
+      }
+      set floor [expr {max($floor, $time - $padding)}]
+      set latest [expr {max($latest, $time)}]
+    }
+    set floor [expr {max($floor, $free_latest)}]
+    utl::info FLW 321 [format "clock lift round %d: clk_core flops at %s up to %.0f ps, floor %.0f ps" \
+      $round $corner $latest $floor]
+
+    # widest buffers first, so that shared padding goes before its branches
+    set order {}
+    dict for {buffer keys} $below {
+      if {![dict exists $fixed $buffer]} {
+        lappend order [list $buffer [llength $keys]]
+      }
+    }
+    set removed 0
+    foreach entry [lsort -integer -decreasing -index 1 $order] {
+      set name [lindex $entry 0]
+      set delay [dict get $stage $name]
+      set keys [dict get $below $name]
+      set room 1e9
+      foreach key $keys {
+        set room [expr {min($room, [dict get $times $key] - $floor)}]
+      }
+      if {$room < $delay - $margin_ps} {
+        continue
+      }
+      set buffer [$block findInst $name]
+      if {![clock_balance::bypassable $buffer $reach]} {
+        continue
+      }
+      clock_balance::bypass $buffer
+      foreach key $keys {
+        dict set times $key [expr {[dict get $times $key] - $delay}]
+      }
+      incr removed
+    }
+    utl::info FLW 322 "clock lift round $round: $removed delay buffers taken out"
+    incr total $removed
+    if {$removed == 0} {
+      break
+    }
+  }
+  utl::info FLW 323 "clock lift: $total delay buffers taken out above clk_core subtrees"
+  return $total
+}
+
+# Late gates that the bypass could not bring down, because their padding is
+# shared with early groups or hangs on a full leaf net, are moved to another
+# tree net above the gates: the one within REACH um, with fewer than 8 sinks,
+# whose arrival brings the gate's latest flop closest to the latest free
+# flop without going more than MARGIN under it. Repeaters left without sinks
+# are removed.
+namespace eval clock_balance {
+  # the top net that the iterm's net leads up to through repeaters, or NULL
+  # where a gate or other cell is passed
+  proc root_net {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+      set inst [driver $net]
+      if {$inst eq "NULL"} {
+        return $net
+      }
+      if {![is_repeater $inst]} {
+        return NULL
+      }
+      set net [[input_iterm $inst] getNet]
+    }
+    return NULL
+  }
+
+  proc prune {net} {
+    while {$net ne "NULL" && [llength [input_sinks $net]] == 0} {
+      set inst [driver $net]
+      if {$inst eq "NULL" || ![is_repeater $inst]} {
+        return
+      }
+      set above [[input_iterm $inst] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set net $above
+    }
+  }
+}
+
+proc psync_lift_gates {reach_um margin_ps step_ps {corner slow}} {
+  set block [ord::get_db_block]
+  set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+
+  # tree nets of clk_core above the gates, with their sinks' arrival
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![clock_balance::is_repeater $inst]} {
+      continue
+    }
+    set input [clock_balance::input_iterm $inst]
+    set output [clock_balance::output_net $inst]
+    if {$input eq "NULL" || $output eq "NULL"} {
+      continue
+    }
+    set root [clock_balance::root_net $input]
+    if {$root eq "NULL" || [$root getName] ne "clk_core"} {
+      continue
+    }
+    set sinks [clock_balance::input_sinks $output]
+    if {![llength $sinks]} {
+      continue
+    }
+    lappend nets [list [$output getName] [$inst getName] [clock_balance::arrival [lindex $sinks 0] $corner]]
+  }
+
+  set groups [clock_balance::groups]
+  set spans [dict create]
+  set target 0
+  dict for {key group} $groups {
+    set times {}
+    foreach iterm [dict get $group sinks] {
+      lappend times [clock_balance::arrival $iterm $corner]
+    }
+    dict set spans $key [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    if {![string match gate:* $key]} {
+      set target [expr {max($target, [tcl::mathfunc::max {*}$times])}]
+    }
+  }
+  utl::info FLW 324 [format "clock lift: gates moved toward the latest free flop at %.0f ps" $target]
+
+  set moved 0
+  dict for {key span} $spans {
+    lassign $span low high
+    if {![string match gate:* $key] || $high < $target + $step_ps / 2.0} {
+      continue
+    }
+    set clk [lindex [dict get $groups $key loads] 0]
+    set gate [$clk getInst]
+    # a gate behind another gate keeps its enable path
+    set root [clock_balance::root_net $clk]
+    if {$root eq "NULL" || [$root getName] ne "clk_core"} {
+      continue
+    }
+    set now [clock_balance::arrival $clk $corner]
+    set best ""
+    set best_error 1e9
+    foreach entry $nets {
+      lassign $entry name source_name time
+      set landing [expr {$high - ($now - $time)}]
+      if {$landing < $target - $margin_ps || $landing >= $high - $step_ps / 2.0} {
+        continue
+      }
+      set net [$block findNet $name]
+      set source [$block findInst $source_name]
+      if {$net eq "NULL" || $source eq "NULL" || $name eq [[$clk getNet] getName]} {
+        continue
+      }
+      if {[llength [clock_balance::input_sinks $net]] >= 8} {
+        continue
+      }
+      if {[clock_balance::distance $source $gate] > $reach} {
+        continue
+      }
+      set error [expr {abs($landing - $target)}]
+      if {$error < $best_error} {
+        set best $entry
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    lassign $best name source_name time
+    set net [$block findNet $name]
+    set old [$clk getNet]
+    $clk disconnect
+    $clk connect $net
+    clock_balance::prune $old
+    incr moved
+    utl::info FLW 325 [format "clock lift: %s from %.0f ps to %s, latest flop about %.0f ps" \
+      $key $high $name [expr {$high - ($now - $time)}]]
+  }
+  utl::info FLW 326 "clock lift: $moved gates moved"
+  return $moved
+}
+
+# The builder places its root buffers at the middle of the core and leaves
+# the wire from the clk_core pin to them unbuffered (about 1 mm from the
+# north edge), which puts 400 to 520 ps of slew on them. Sinks of the pin's
+# net more than SPACING um away get a chain of CELL repeaters, one every
+# SPACING um along the way.
+proc psync_repeat_clock_root {spacing_um cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set spacing [expr {$spacing_um * $dbu}]
+  set master [[ord::get_db] findMaster $cell]
+  set net [$block findNet clk_core]
+  set port [$block findBTerm clk_core]
+  set box [$port getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set added 0
+  foreach iterm [clock_balance::input_sinks $net] {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set length [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    set count [expr {int(ceil($length / double($spacing))) - 1}]
+    if {$count < 1} {
+      continue
+    }
+    # from the sink back toward the pin, each repeater driving the one below
+    set load $iterm
+    for {set i $count} {$i >= 1} {incr i -1} {
+      set fraction [expr {$i / double($count + 1)}]
+      set name clkroot_buf_$added
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setSourceType TIMING
+      set out [odb::dbNet_create $block clkroot_net_$added]
+      $out setSigType CLOCK
+      $load disconnect
+      $load connect $out
+      foreach pin [$buffer getITerms] {
+        if {[$pin isInputSignal]} {
+          $pin connect $net
+          set input $pin
+        } elseif {[$pin isOutputSignal]} {
+          $pin connect $out
+        }
+      }
+      set size [$buffer getBBox]
+      $buffer setLocation [expr {int($port_x + ($x - $port_x) * $fraction) - ([$size xMax] - [$size xMin]) / 2}] \
+        [expr {int($port_y + ($y - $port_y) * $fraction) - ([$size yMax] - [$size yMin]) / 2}]
+      $buffer setPlacementStatus PLACED
+      set load $input
+      incr added
+    }
+    utl::info FLW 327 [format "clock root: %d x %s from the clk_core pin to %s, %.0f um" \
+      $count $cell [[$iterm getInst] getName] [expr {$length / double($dbu)}]]
+  }
+  return $added
+}
+
+# Tree nets of clk_core with a sink over LIMIT_NS at slow, on the clock pin of
+# a flop or gate or on the input of a tree buffer: their sinks more than
+# FAR_UM from the driver move behind a buffer at their centre (as the timing
+# ECO does for flop clock pins). SRAM clock pins stay on their net.
+proc psync_fix_clock_tree_slew {limit_ns far_um {corner slow}} {
+  set block [ord::get_db_block]
+  set far [expr {$far_um * [$block getDbUnitsPerMicron]}]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set queue [list [$block findNet clk_core]]
+  set over {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set slow 0
+    foreach iterm [clock_balance::input_sinks $net] {
+      set inst [$iterm getInst]
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $limit_ns} {
+        set slow 1
+      }
+      if {[clock_balance::is_repeater $inst] || [$inst findITerm GCLK] ne "NULL"} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+    if {$slow} {
+      lappend over $net
+    }
+  }
+  set fixed 0
+  foreach net $over {
+    set driver [psync_net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [psync_pin_xy $driver] driver_x driver_y
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [clock_balance::input_sinks $net] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      lassign [psync_pin_xy $iterm] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $far} {
+        lappend loads $iterm
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    set count [llength $loads]
+    set buffer [psync_buffer_loads $net $loads sg13g2_buf_8 [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    utl::info FLW 328 "clock net [$net getName]: $count far sinks behind [$buffer getName]"
+    incr fixed
+  }
+  utl::info FLW 329 "clock slew: $fixed of [llength $over] tree nets over $limit_ns ns given a buffer"
+  return $fixed
+}
+
+# The same nets with their driver sized up to CELL instead, which adds no
+# level to the tree.
+proc psync_size_clock_tree_slew {limit_ns cell {corner slow}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set queue [list [$block findNet clk_core]]
+  set sized 0
+  set over 0
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set slow 0
+    foreach iterm [clock_balance::input_sinks $net] {
+      set inst [$iterm getInst]
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $limit_ns} {
+        set slow 1
+      }
+      if {[clock_balance::is_repeater $inst] || [$inst findITerm GCLK] ne "NULL"} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+    if {!$slow} {
+      continue
+    }
+    incr over
+    set driver [clock_balance::driver $net]
+    if {$driver ne "NULL" && [string match sg13g2_buf_* [[$driver getMaster] getName]]
+        && [[$driver getMaster] getName] ne $cell} {
+      $driver swapMaster $master
+      incr sized
+    }
+  }
+  utl::info FLW 330 "clock slew: $sized of $over tree nets over $limit_ns ns with the driver sized to $cell"
+  return $sized
+}
+
+# Tree buffers of clk_core with more than LIMIT sinks are split in two on
+# their input net (flow/hooks/electrical.tcl), which adds no level: at a
+# buffer distance of 200 um the builder leaves 16 sinks on the top net of
+# SB1's gated tree.
+proc psync_split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set queue [list [$block findNet clk_core]]
+  set wide {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set sinks [clock_balance::input_sinks $net]
+    set driver [clock_balance::driver $net]
+    if {[llength $sinks] > $limit && $driver ne "NULL" && [clock_balance::is_repeater $driver]} {
+      lappend wide [$driver getName]
+    }
+    foreach iterm $sinks {
+      set inst [$iterm getInst]
+      if {[clock_balance::is_repeater $inst] || [$inst findITerm GCLK] ne "NULL"} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set split 0
+  foreach name $wide {
+    incr split [psync_split_clock_buffer [$block findInst $name] $limit]
+  }
+  return $split
 }

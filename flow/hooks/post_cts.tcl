@@ -10,7 +10,25 @@ if {[info exists ::env(CLOCK_BALANCE_WINDOW)] && $::env(CLOCK_BALANCE_WINDOW) ne
   source $::env(REPO_DIR)/flow/hooks/clock_balance.tcl
   set_propagated_clock [all_clocks]
   psync_place_clock_leaves 60
+  if {[info exists ::env(CLOCK_ROOT_SPACING)] && $::env(CLOCK_ROOT_SPACING) ne ""} {
+    psync_repeat_clock_root $::env(CLOCK_ROOT_SPACING) sg13g2_buf_8
+  }
   detailed_placement
+  if {[info exists ::env(CLOCK_LIFT_REACH)] && $::env(CLOCK_LIFT_REACH) ne ""} {
+    psync_lift_clock $::env(CLOCK_LIFT_REACH) $::env(CLOCK_LIFT_MARGIN) $::env(CLOCK_LIFT_FREE)
+    psync_lift_gates $::env(CLOCK_LIFT_REACH) $::env(CLOCK_LIFT_MARGIN) $::env(CLOCK_BALANCE_STEP)
+    detailed_placement
+  }
+  if {[info exists ::env(CLOCK_SLEW_LIMIT)] && $::env(CLOCK_SLEW_LIMIT) ne ""} {
+    source $::env(REPO_DIR)/flow/hooks/electrical.tcl
+    if {[info exists ::env(CLOCK_SLEW_FIX)] && $::env(CLOCK_SLEW_FIX) eq "buffer"} {
+      psync_fix_clock_tree_slew $::env(CLOCK_SLEW_LIMIT) 100
+    } else {
+      psync_size_clock_tree_slew $::env(CLOCK_SLEW_LIMIT) sg13g2_buf_16
+    }
+    psync_split_clock_fanout 8
+    detailed_placement
+  }
   psync_balance_clock $::env(CLOCK_BALANCE_WINDOW) $::env(CLOCK_BALANCE_CELL) $::env(CLOCK_BALANCE_STEP)
 }
 set ::clock_tree_built 1
