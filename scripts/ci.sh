@@ -52,12 +52,14 @@ step cases bash -c "python3 model/gen_cases.py && git diff --exit-code --stat --
 # psync32's function checks run beside its flow
 step psync32_sources make psync32-sources
 function_start=$SECONDS
-signoff run signoff/psync32.toml --only lock,design,bench,coverage,mutants -j 3 \
+signoff run signoff/psync32.toml --only lock,design,bench,coverage,mutants -j $((cores > 6 ? cores - 4 : 2)) \
   --out build/signoff/ci_psync32_function > $out/psync32_function.log 2>&1 &
 function_job=$!
 
 # psync32 through global placement, with check_placed
-step psync32_gpl make gpl DESIGN=psync32 NUM_CORES=$((cores > 4 ? cores - 4 : cores))
+# Global placement uses under two cores whatever it is given, so the
+# function checks beside it get the rest.
+step psync32_gpl make gpl DESIGN=psync32 NUM_CORES=$((cores > 4 ? 4 : cores))
 
 # psync: the synthesized netlist against release 1.2's, its testbench, the clip ECO's taps
 step synth make synth NUM_CORES=2
