@@ -1,7 +1,7 @@
 # psync32: release 1.2's sources at 32 lanes, built by scripts/clip_sources.sh 32
 REPO_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
 PSYNC32_DESIGN = $(REPO_DIR)/build/psync32/design.json
-export VERILOG_FILES = $(shell python3 -c "import json; print(' '.join('$(REPO_DIR)/' + f for f in json.load(open('$(PSYNC32_DESIGN)'))['files']))")
+export VERILOG_FILES := $(shell python3 -c "import json; print(' '.join('$(REPO_DIR)/' + f for f in json.load(open('$(PSYNC32_DESIGN)'))['files']))")
 export VERILOG_DEFINES = -D PSYNC_LANES=32
 
 # estimates' parasitics fitted on psync32's routed extraction
