@@ -385,3 +385,94 @@ model, testbench, scripts and run records of release 1.2.
        database: 129 copies of 43 registers, at most 8 lanes each); make
        check-clones on the first full pass's final database passes (2,417
        registers, 129 copies, runs/psync32_full_pass.rst)
+
+psync32 clock tree cases
+------------------------
+
+The tree step of psync32 takes the builder's delay buffers out above late
+clock gates and the register tree, moves late gates to earlier tree nets,
+repeats the root wire and sizes slow tree nets before the balancing
+(runs/psync32_tree.rst). The change was reviewed against the requirements
+and the plan before it joined psync32's configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CT1
+     - A bank's capture gate and wrapper registers move earlier while the
+       SRAM's own clock branch does not, so the SRAM read stage loses up to
+       the move (about 1.4 ns) and the macro's input pins gain hold need.
+     - high
+     - Delay buffers are taken out above clock gates only, never below one,
+       so an SRAM behind a gate moves with its registers, and no flop is
+       brought more than 270 ps under the floor. The SRAM clock pins stay
+       in the tree report with their offset from the flops' mean.
+     - make clock-report (each SRAM's arrival against the flops' mean at
+       slow and fast); sign-off slack on the SRAM pins; the per-register
+       offset of each macro (±50 ps) is not yet a check
+   * - CT2
+     - A gate moved earlier tightens the setup of its enable path, and a
+       gate padded later by the balancing loosens the enable's hold, so a
+       missed enable drops one product or capture.
+     - medium
+     - Setup and hold are repaired after the lift and the balancing, in
+       the same hook, and the gates' enable pins are ordinary clock gating
+       checks of every timing step.
+     - the tree step's figures after repair; sign-off slack in func
+   * - CT3
+     - Chains are stitched before the tree, so neighbours under different
+       groups see the new skew in shift, and a hop between clk_core and
+       clk_ahb sees the lower clk_core insertion.
+     - high
+     - Chains are ordered by clock gate within 300 um windows. clk_core
+       still arrives after clk_ahb (2.7 to 3.2 ns against 0.9 to 1.0 ns at
+       slow), so a clk_core to clk_ahb hop gains hold margin, and the
+       clk_ahb to clk_core hop keeps its lockup latch. Hold is repaired
+       with the scan controls free, which times shift.
+     - sign-off hold in shift at every corner; make scan-flush
+   * - CT4
+     - Tree pins stay over 150 ps (sizing stops at buf_16, repeaters 200 um
+       apart), which slows the clock edges at flops, gates and SRAMs.
+     - medium
+     - The drivers of slow tree nets are sized, and nets of more than 8
+       sinks split. The long padding and register-root wires still read
+       over 600 ps at slow on the inputs of the next tree buffer.
+     - sign-off clocks (150 ps at typical on clock pins); make
+       clock-report (tree pins over 150 ps)
+   * - CT5
+     - The skew gain is a placement estimate, and the balancing works at
+       slow only.
+     - medium
+     - Skew, insertion and hold cells are measured again after global and
+       detailed routing at slow and fast; the step is set by psync32's
+       configuration only.
+     - psync32's second pass (runs/psync32_pass2.rst); psync's netlist
+       hash in CI
+   * - CT6
+     - The lower insertion moves the port budgets, and port registers on
+       moved and unmoved branches spread the port skew.
+     - medium
+     - The SDC's port budgets follow the tree's arrivals, the views are
+       written from the routed database, and the port registers are held
+       near the clock mean.
+     - sign-off port-register check (0.5 ns of the mean); make views and
+       make check-views; the integration record
+   * - CT7
+     - A synchronizer's two stages can land on different branches, which
+       adds skew and hold cells between them.
+     - low
+     - The lift moves whole subtrees above a gate or a free-flop net, and
+       the flops below one leaf stay together.
+     - sign-off crossings, recovery and removal
+   * - CT8
+     - Bypassed buffers left in place load and toggle the tree.
+     - low
+     - Each buffer taken out is deleted from the database, and power is
+       judged on the routed parasitics at the workload.
+     - sign-off power at the workload
