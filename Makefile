@@ -630,4 +630,6 @@ signoff-psync32: eco
 	  POWER_ACTIVITY=$(CURDIR)/build/signoff/psync32/activity/activity.tcl \
 	  POWER_SPEF=$(CURDIR)/build/signoff/psync32/parasitics/typ_1p20V_25C.spef || failed="$$failed power-table"; \
 	$(MAKE) --no-print-directory hold-cells HOLD_DB=$(FLOW_RESULTS)/4_cts.odb > $(POWER_WORK)/hold_cells.txt || failed="$$failed hold-cells"; \
+	$(MAKE) --no-print-directory integration-figures INTEGRATION_SIGNOFF=$(CURDIR)/build/signoff/psync32/report.json \
+	  INTEGRATION_REPORT=$(CHECKS)/integration.rst || failed="$$failed integration-figures"; \
 	if [ -n "$$failed" ]; then echo "make psync32-signoff: failed:$$failed"; exit 1; fi

@@ -215,15 +215,6 @@ puts "eco: $rerouted nets to route"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 eco_time "global route"
 
-# antennas of the rerouted nets on their global routes, where
-# ECO_ANTENNA_MARGIN is given (psync32): every antenna round after the
-# detailed route repeats the router's pin access over the whole die (9 of
-# each round's 30 min at 4 threads on psync32)
-if { [info exists ::env(ECO_ANTENNA_MARGIN)] && $::env(ECO_ANTENNA_MARGIN) ne "" } {
-  repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)
-  check_placement
-}
-
 # detailed route
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]

@@ -66,8 +66,5 @@ export SKIP_REPORT_METRICS = 1
 export ECO_CHAIN_LIMIT = 4
 # the clock nets belong to the tree step
 export ECO_CLOCK_FIXED = 1
-# antennas repaired on the global routes ahead of the detailed route, with
-# the margin of the flow's own repair at global route
-export ECO_ANTENNA_MARGIN = 30
 
 include $(REPO_DIR)/flow/config.mk

@@ -38,10 +38,18 @@ expanded once (the same value, checked by its md5).
 The ECO's antenna rounds. Round 1 of the ECO on the balanced trial (4
 threads) ran the detailed router three times, once for the route and twice
 for antenna repair, and every run repeats pin access over the whole die
-(8:58 of cpu time 35:38 in one run); the round took 104 min. psync32's
-ECO now repairs antennas on the global routes of its rerouted nets before
-the detailed route (ECO_ANTENNA_MARGIN=30, the margin of the flow's own
-repair at global route), so that the rounds after it are the exception.
+(8:58 of cpu time 35:38 in one run); the round took 104 min. A repair of
+antennas on the global routes of the rerouted nets ahead of the detailed
+route (repair_antennas -ratio_margin 30 after global_route -end_incremental,
+commit 31ff1a9) was tried in round 1 of the second pass: it found 19
+antenna nets and inserted 31 diodes, and the detailed route that followed
+started from 74,366 violations (shorts on every layer, 30,926 on Metal1)
+and stood at 73,967 after three iterations, where the same round without
+it had started from 10,993 on the balanced trial. The round was stopped
+after 17 min and the repair taken out again (commit of this record); the
+antenna rounds after the detailed route stay. A test of the repair alone
+on a routed database, without the detailed route after it, had not shown
+this.
 
 CI. The function checks of psync32 ran at 3 jobs beside the flow's global
 placement at NUM_CORES - 4 threads, and at NUM_CORES=8 they set the run
@@ -69,4 +77,8 @@ threads): 19 steps passed in 1,672 s. The function checks ended after 835
 s of checks (bench 178, coverage 164, mutants 493 s); the path through
 psync32's global placement (1,233 s) and the checks on its database set the
 time. Commit f7a863e removes the 22 s of make overhead from each of the
-flow's steps in it.
+flow's steps in it: CI on a clean clone of commit 8b3b70e, beside the
+second pass's detailed route at 12 threads, passed its 19 steps in 1,051 s
+(17 min 31 s). psync32's global placement with its checks took 759 s (was
+1,233 s), the function checks 935 s of checks (bench 195, coverage 193,
+mutants 544 s), and the floorplan check 6 s (was 44 s).
