@@ -657,6 +657,247 @@ proc psync_repeat_clock_root {spacing_um cell} {
   return $added
 }
 
+# Long tree nets below the root, by placement alone, since the estimates at
+# the tree step miss most of their slew (runs/psync32_clock_slew.rst). The
+# macros block Metal1 to Metal4 and Metal5 runs horizontally, so a clock
+# wire that crosses a macro from south to north goes round its nearer side,
+# which the placement estimate does not see. Lengths here follow that way
+# round. A clock gate (sg13g2_slgcp_1, the kit's only size) whose sinks
+# reach over GATE_UM, or are over LIMIT_NS at slow on the placement
+# estimate, gets a CELL at its output that takes all of them. Sinks of any
+# tree net over REACH_UM from its driver are gathered into clusters of
+# REACH_UM, and each cluster gets one CELL halfway along the way from the
+# driver. One repeater, not a chain, so that the far sinks gain a single
+# level and the balancing has little to make up. SRAM clock pins stay on
+# their net, with their registers' gate.
+namespace eval clock_balance {
+  proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+
+  # the macros' boxes, and the x range that a way round may use (dbu)
+  proc macro_boxes {} {
+    variable macros {}
+    variable die
+    set block [ord::get_db_block]
+    set area [$block getDieArea]
+    set die [list [$area xMin] [$area xMax]]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+
+  proc blocked {x y1 y2} {
+    variable macros
+    set low [expr {min($y1, $y2)}]
+    set high [expr {max($y1, $y2)}]
+    foreach box $macros {
+      lassign $box x_min y_min x_max y_max
+      if {$x > $x_min && $x < $x_max && max($low, $y_min) < min($high, $y_max)} {
+        return 1
+      }
+    }
+    return 0
+  }
+
+  # corners of the way from A to B, whose vertical leg clears every macro
+  proc way {ax ay bx by margin} {
+    variable macros
+    variable die
+    set candidates [list $ax $bx]
+    foreach box $macros {
+      lappend candidates [expr {[lindex $box 0] - $margin}] [expr {[lindex $box 2] + $margin}]
+    }
+    set best ""
+    foreach x $candidates {
+      if {$x < [lindex $die 0] + $margin || $x > [lindex $die 1] - $margin || [blocked $x $ay $by]} {
+        continue
+      }
+      set length [expr {abs($ax - $x) + abs($x - $bx) + abs($ay - $by)}]
+      if {$best eq "" || $length < [lindex $best 0]} {
+        set best [list $length $x]
+      }
+    }
+    if {$best eq ""} {
+      return [list [expr {abs($ax - $bx) + abs($ay - $by)}] [list $ax $ay $bx $ay $bx $by]]
+    }
+    lassign $best length x
+    return [list $length [list $ax $ay $x $ay $x $by $bx $by]]
+  }
+
+  # the point DISTANCE along the corners POINTS
+  proc along {points distance} {
+    lassign $points x y
+    foreach {next_x next_y} [lrange $points 2 end] {
+      set step [expr {abs($next_x - $x) + abs($next_y - $y)}]
+      if {$step >= $distance && $step > 0} {
+        set fraction [expr {$distance / double($step)}]
+        return [list [expr {int($x + ($next_x - $x) * $fraction)}] [expr {int($y + ($next_y - $y) * $fraction)}]]
+      }
+      set distance [expr {$distance - $step}]
+      set x $next_x
+      set y $next_y
+    }
+    return [list $x $y]
+  }
+
+  # a point inside a macro or its halo moved out sideways
+  proc clear {x y margin} {
+    variable macros
+    foreach box $macros {
+      lassign $box x_min y_min x_max y_max
+      if {$x > $x_min - $margin && $x < $x_max + $margin && $y > $y_min - $margin && $y < $y_max + $margin} {
+        set x [expr {$x - $x_min < $x_max - $x ? $x_min - $margin : $x_max + $margin}]
+      }
+    }
+    return [list $x $y]
+  }
+
+  # a repeater of MASTER centred at X Y on NET that takes LOADS
+  proc repeat {net loads master x y prefix} {
+    set block [ord::get_db_block]
+    set index 0
+    while {[$block findInst ${prefix}_$index] ne "NULL"} {
+      incr index
+    }
+    set name ${prefix}_$index
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setSourceType TIMING
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    foreach pin [$buffer getITerms] {
+      if {[$pin isInputSignal]} {
+        $pin connect $net
+      } elseif {[$pin isOutputSignal]} {
+        $pin connect $out
+      }
+    }
+    set size [$buffer getBBox]
+    $buffer setLocation [expr {$x - ([$size xMax] - [$size xMin]) / 2}] [expr {$y - ([$size yMax] - [$size yMin]) / 2}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+  }
+}
+
+proc psync_repeat_clock_nets {reach_um gate_um cell {limit_ns 0.12}} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$reach_um * $dbu}]
+  set gate_reach [expr {$gate_um * $dbu}]
+  set margin [expr {45 * $dbu}]
+  set master [[ord::get_db] findMaster $cell]
+  clock_balance::macro_boxes
+  set root [$block findNet clk_core]
+  set queue {}
+  foreach iterm [clock_balance::input_sinks $root] {
+    set net [clock_balance::output_net [$iterm getInst]]
+    if {$net ne "NULL"} {
+      lappend queue $net
+    }
+  }
+  set gates 0
+  set repeaters 0
+  set added 0
+  set round_macro 0
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [clock_balance::driver $net]
+    set sinks [clock_balance::input_sinks $net]
+    foreach iterm $sinks {
+      set inst [$iterm getInst]
+      if {[clock_balance::is_repeater $inst] || [$inst findITerm GCLK] ne "NULL"} {
+        set below [clock_balance::output_net $inst]
+        if {$below ne "NULL"} {
+          lappend queue $below
+        }
+      }
+    }
+    if {$driver eq "NULL" || ![llength $sinks]} {
+      continue
+    }
+    lassign [clock_balance::centre $driver] driver_x driver_y
+    set far 0
+    set slow 0
+    set pending {}
+    foreach iterm $sinks {
+      set inst [$iterm getInst]
+      lassign [clock_balance::centre $inst] x y
+      lassign [clock_balance::way $driver_x $driver_y $x $y $margin] length
+      if {$length > abs($x - $driver_x) + abs($y - $driver_y)} {
+        incr round_macro
+      }
+      set far [expr {max($far, $length)}]
+      if {$length > $reach && ![[$inst getMaster] isBlock] && ![string match clkwire_buf_* [$inst getName]]
+          && ![string match clkwire_buf_* [$driver getName]]} {
+        lappend pending [list $length $x $y $iterm]
+      }
+      set slew [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+      if {$slew ne "" && $slew > $limit_ns} {
+        set slow 1
+      }
+    }
+
+    # a repeater at the gate's output
+    if {[$driver findITerm GCLK] ne "NULL" && ($far > $gate_reach || $slow)} {
+      set buffer [clock_balance::repeat $net $sinks $master $driver_x $driver_y clkgate_buf]
+      incr gates
+      incr added
+      lappend queue [clock_balance::output_net $buffer]
+      continue
+    }
+
+    # far sinks in clusters, farthest first
+    set pending [lsort -integer -decreasing -index 0 $pending]
+    while {[llength $pending]} {
+      lassign [lindex $pending 0] - seed_x seed_y
+      set cluster {}
+      set rest {}
+      foreach entry $pending {
+        lassign $entry - x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+          lappend cluster $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set pending $rest
+      set sum_x 0
+      set sum_y 0
+      foreach entry $cluster {
+        incr sum_x [lindex $entry 1]
+        incr sum_y [lindex $entry 2]
+      }
+      set count [llength $cluster]
+      set center_x [expr {$sum_x / $count}]
+      set center_y [expr {$sum_y / $count}]
+      lassign [clock_balance::way $driver_x $driver_y $center_x $center_y $margin] length points
+      lassign [clock_balance::along $points [expr {$length / 2.0}]] x y
+      lassign [clock_balance::clear $x $y $margin] x y
+      set buffer [clock_balance::repeat $net [lmap entry $cluster {lindex $entry 3}] $master $x $y clkwire_buf]
+      incr repeaters
+      incr added
+    }
+  }
+  utl::info FLW 331 "clock nets: $gates gate outputs and [expr {$added - $gates}] wire repeaters, $cell ($round_macro sinks round a macro)"
+  return $added
+}
+
 # Tree nets of clk_core with a sink over LIMIT_NS at slow, on the clock pin of
 # a flop or gate or on the input of a tree buffer: their sinks more than
 # FAR_UM from the driver move behind a buffer at their centre (as the timing

@@ -19,6 +19,10 @@ if {[info exists ::env(CLOCK_BALANCE_WINDOW)] && $::env(CLOCK_BALANCE_WINDOW) ne
     psync_lift_gates $::env(CLOCK_LIFT_REACH) $::env(CLOCK_LIFT_MARGIN) $::env(CLOCK_BALANCE_STEP)
     detailed_placement
   }
+  if {[info exists ::env(CLOCK_NET_REACH)] && $::env(CLOCK_NET_REACH) ne ""} {
+    psync_repeat_clock_nets $::env(CLOCK_NET_REACH) $::env(CLOCK_GATE_REACH) sg13g2_buf_8
+    detailed_placement
+  }
   if {[info exists ::env(CLOCK_SLEW_LIMIT)] && $::env(CLOCK_SLEW_LIMIT) ne ""} {
     source $::env(REPO_DIR)/flow/hooks/electrical.tcl
     if {[info exists ::env(CLOCK_SLEW_FIX)] && $::env(CLOCK_SLEW_FIX) eq "buffer"} {
