@@ -247,3 +247,37 @@ The SRAMs' BIST ports are tied off.
 In functional operation test_mode and scan_en must be held low. scan_out is
 known after reset there (``make xcheck`` on the final netlist), but carries
 no function.
+
+psync32
+-------
+
+psync32 is the 32-lane derivative on an outline of its own. It is not
+signed off: its clock pins exceed the 150 ps slew limit at typical on 49
+of 6,526 pins, and the figures below are from the second pass's database
+(runs/psync32_pass2.rst, runs/psync32_integration.rst), not from a release.
+
+======================= ==============================================
+item                    psync32
+======================= ==============================================
+die                     2,495.52 x 1,663.20 um (4.150 mm2)
+core                    5,167 sites by 436 rows, margins as psync's
+fft_*                   west, Metal3, y 711.90 to 857.22 um
+res_*                   east, Metal3, y 435.54 to 624.54 um
+fwd_*                   east, Metal3, y 1,042.02 to 1,084.86 um
+ahb_*, clocks, resets   north, Metal2, x 1,443.36 to 1,690.08 um
+scan_*, test_mode       south, Metal2, x 1,443.36 to 1,459.68 um
+supplies                33 VDD and 33 VSS straps on TopMetal1, 75.60 um
+                        pitch, 2.20 um wide, south to north
+static IR drop          0.48 mV VDD, 0.79 mV VSS (limit 3% of 1.2 V)
+clk_core insertion      2.912 ns slow, 1.184 ns fast (sign-off, mean)
+clk_core skew           839 ps slow, 369 ps fast among flops
+clk_ahb insertion       0.960 ns slow, 0.379 ns fast
+power at the workload   7.711 mW at typical (goal 12.0 mW)
+======================= ==============================================
+
+The port budgets are psync's (flow/psync_func.sdc), and the slow and fast
+Liberty views agree with the flat block within 0.061 ns on every compared
+port. The SRAM figures rest on the kit's Liberty views of the macros,
+whose fast view is characterized at -55 C against the cells' -40 C, and
+the power figure rests on activity from a run without cell delays, so both
+are estimates in the same way as psync's.

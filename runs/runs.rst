@@ -128,4 +128,17 @@ psync32 pass 1      sign-off      -5.297   -25.29    -0.484   -          0     2
 psync32 balanced    global route  -0.738   -2.626    -0.348   0          -     -            psync32_full_pass.rst
 psync32 balanced    finish        -1.056   -9.70     -0.295   -          0     -            psync32_full_pass.rst
 psync32 balanced    ECO round 1   -0.182   -0.182    -0.633   -          0     -            psync32_full_pass.rst
+psync32 gplnr       placement     +0.138   0         -        0          -     -            psync32_runtime.rst
+psync32 prod5       placement     -        -         -        -          -     -            psync32_product.rst
+psync32 pass 2      placement     +0.302   0         -        -          -     -            psync32_pass2.rst
+psync32 r14bal      clock tree    +0.104   0         +0.100   -          -     -            psync32_pass2.rst
+psync32 r14bal      global route  -0.477   -2.689    -0.115   0          -     -            psync32_pass2.rst
+psync32 pass 2      clock tree    +0.132   0         +0.100   -          -     -            psync32_pass2.rst
+psync32 pass 2      global route  -0.038   -0.038    -0.035   0          -     -            psync32_pass2.rst
+psync32 pass 2      finish        -0.343   -1.899    -0.036   -          0     -            psync32_pass2.rst
+psync32 eco1        ECO round 1   +0.170   0         +0.038   -          0     -            psync32_pass2.rst
+psync32 pass 2      ECO round 1   +0.310   0         +0.054   -          0     -            psync32_pass2.rst
+psync32 pass 2      ECO round 2   +0.445   0         +0.069   -          0     -            psync32_pass2.rst
+psync32 pass 2      ECO round 3   +0.445   0         +0.069   -          0     -            psync32_pass2.rst
+psync32 pass 2      sign-off      +0.445   0         +0.069   -          0     2.42         psync32_pass2.rst
 =================== ============= ======== ========= ======== ========== ===== ============ ==========================

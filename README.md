@@ -29,7 +29,7 @@ TopMetal1 and its vias are unchanged. Three earlier ECO attempts of the
 development pass failed (one antenna net, then want of spare buffers along
 long wires); the fourth is the one built. Nothing of psync or its ECO
 configuration is open in signoff/pending, which now holds only psync32's
-rows.
+clock slew row.
 
 **psync32, in progress.** psync32 is the same block at 32 lanes with
 release 1.2's function (the clip flags included) on an outline of its own,
@@ -55,18 +55,33 @@ overflow, its placed setup is +0.190 ns at slow, and every lane-wide
 register is copied down to 8 lanes (129 copies of 43 registers,
 runs/psync32_clones.rst). psync32's RTL and outline are frozen: a core of
 5,167 sites by 436 rows (2,480.16 x 1,648.08 um, 52.29%) in a die of
-2,495.52 x 1,663.20 um. Its first full pass (runs/psync32_full_pass.rst,
-from cand4's placement, the flow of commit 7b388b8 and round 1 of the
-timing ECO, promoted by `make eco-promote` at commit c45cda5) ends with
-SIGNOFF FAIL: 26 checks pass, drc, lvs, antenna, equiv and goals among
-them, with the workload at 9.121 mW against 12.0 mW; slack, clocks and
-electrical fail, each row in signoff/pending. Routed setup is -1.684 ns
-against -0.102 ns at global route, and the ECO's first round took it to
--5.297 ns by stringing 78 rebuffer cells along one path of the product
-unit. Clock balancing (commit fea852f, runs/psync32_clock.rst) takes the
-skew among clk_core flops at slow from 1,295 to 566 ps at the tree step
-and, routed, from 1,602 to 978 ps; the full pass above ran without
-it.
+2,495.52 x 1,663.20 um. Its first full pass (runs/psync32_full_pass.rst)
+ended with SIGNOFF FAIL on slack, clocks and electrical: routed setup fell
+1.58 ns below global route's, and the timing ECO's first round took it to
+-5.297 ns by stringing 78 rebuffer cells along one product path.
+
+The second pass (runs/psync32_pass2.rst, commit c2931e5, 12 threads, from
+synthesis in one build folder) runs the flow with the closure changes of
+that pass's misses: estimates on layer parasitics fitted to the routed
+extraction (flow/rc_psync32.tcl, runs/psync32_rc.rst), global placement
+without the routability mode, scan chains ordered by clock gate, reset
+removal repaired in the flow (runs/psync32_hold.rst), a tree step that
+takes the builder's padding out above late gates (runs/psync32_tree.rst,
+reviewed in doc/design_review.rst), and an ECO that leaves clock nets to
+the tree and removes rebuffer chains. Global route reads -0.038 ns and the
+routed database -0.343 ns (0.305 ns apart, against 1.58 ns in the first
+pass). Three ECO rounds met every figure of the ECO's stop rule but its
+setup margin (+0.445 ns against 0.5, on table bank 2's read path, which
+sizing cannot change), and round 3 was promoted. `signoff run
+signoff/psync32.toml --record` on it: setup +0.445 ns, hold +0.069 ns,
+removal met, no slew or capacitance pin over its limit, power 7.711 mW
+against 12.0 mW, drc, lvs, equiv, gatesim, mutants and goals 10 of 10
+(the frozen outline included) pass, and every own check passes (stage
+spread 1.645 ns). It is not signed off: 49 of 6,526 clock pins are over
+150 ps at typical (worst 340.49 ps), the one psync32 row left in
+signoff/pending, and the skew among clk_core flops is 839 ps at slow
+against an aim of 0.5 ns. The run's verdict read FAIL because the first
+pass's pending rows had nothing left under them; they are removed.
 
 Release 1.1 is built from commit 0cb1d42:
 `make signoff` from a clean checkout of that commit into an empty build
@@ -96,27 +111,25 @@ and the density rules are left to the modem top, which fills the die.
 
 Open, and known weaknesses:
 
-- psync32, first full pass (runs/psync32_full_pass.rst): setup -5.297 ns,
-  hold -0.589 ns, removal -0.008 ns in shift mode, clock slew 685.6 ps on
-  2 pins, 4 slew and 8 capacitance pins over, all in signoff/pending; the
-  own stage report fails on the correlation path (6.492 ns of spread
-  against 4.0, the product's sum stage through the ECO's rebuffer chain),
-  listed in signoff/pending under the own key psync32-stage-report. The timing ECO ran one round,
-  which made setup worse through chains of rebuffer cells. One round on
-  the balanced tree with those chains removed (ECO_CHAIN_LIMIT=4, not yet
-  in any configuration) ends at -0.182 ns of setup but -0.633 ns of hold
-  at fast after its reroute, not signed off. Routed setup fell 1.58 ns
-  below global route's (aim 0.3 ns), from weak gates on long wires in the
-  product unit. Skew among clk_core flops after the ECO is 2.202 ns at
-  slow (aim 0.5 ns); the balanced tree reads 978 ps routed and has had
-  one ECO round and no sign-off. The ECO stage's stamp reads
-  flow/config.mk but not flow/psync32.mk, so a change to psync32's
-  configuration alone does not redo psync32's ECO.
-- psync32: the overflow of the first three candidates came from the scan
-  chain order (runs/psync32_floorplan.rst), which psync32 now takes band
-  by band; a region a lane stops the flow's global placement stage in the
-  resizer (RSZ-2008) and in scan stitching; CI takes 32 minutes against an
-  aim of 20.
+- psync32, second pass (runs/psync32_pass2.rst): clock slew is over
+  150 ps at typical on 49 clock pins and the routed skew is 839 ps at
+  slow. The tree step estimated 33 tree pins over 150 ps at slow and the
+  routed tree has 251: clock gates of the kit's one size drive long nets
+  alone, and tree nets go round the macros. Repeaters at gate outputs and
+  on long tree nets with the clock on Metal3 to Metal5
+  (runs/psync32_clock_slew.rst) leave 11 pins at typical on the global
+  routes but lose 0.6 ns of setup there, and are not in the configuration.
+- psync32's timing ECO cannot reach its stop rule's setup margin of 0.5 ns
+  (+0.445 ns after rounds 2 and 3, on bank 2's read path), so `make
+  psync32-signoff` from a clean checkout would run six rounds and stop;
+  the pass was promoted by `make eco-promote`. No release run of psync32
+  has been made, and its views have not been built from a clean checkout.
+- psync32: a placement region for the product unit's last stage keeps
+  each sum register within 120 um of its adder but stops timing-driven
+  global placement in the resizer (RSZ-2008), also with the routability
+  mode off, so it is not in the configuration (runs/psync32_product.rst).
+  An antenna repair on the ECO's global routes left the detailed route at
+  74,366 violations and was taken out (runs/psync32_runtime.rst).
 - psync's scan chains follow x alone within each clock domain (the sort
   meant to take horizontal bands in turn keeps x as its primary key), so
   consecutive flops can lie far apart vertically. Release 1.2 routes and
@@ -186,12 +199,13 @@ the kit's Liberty views of the macros, whose fast view is characterized at
 
 CI runs psync32's function and flow through global placement, and of
 psync only the netlist hash, the testbench without coverage and mutants,
-the clip taps and the four-state check. It took 32 min 12 s at commit
-0229ad0, 31 min 51 s at commit b731793, 31 min 0 s at commit c45cda5 and
-39 min 48 s at commit 9e1047b beside a 6-thread flow run (19 steps passed
-each time, on a clean clone), against an aim of 20 minutes: psync32's flow through global
-placement takes 25 to 26 min, with its function checks (32 min at 3 jobs)
-beside it. Out of CI, and run by `make
+the clip taps and the four-state check. On clean clones it passed its 19
+steps in 17 min 31 s at commit 8b3b70e and in 17 min 54 s at commit
+c2931e5, each beside a 12-thread flow run of psync32 (31 to 40 min before
+the cuts of runs/psync32_runtime.rst). psync32's global placement with its
+checks takes about 12.5 min at 4 threads, and its function checks (about
+14 min at 8 jobs) run beside it; the steps on the placed database and
+psync's steps take the remaining 5 min. Out of CI, and run by `make
 signoff` or by hand: psync's flow through global placement with its
 `signoff run --early`, floorplan and stage checks; psync's coverage and
 mutants; and the release 1.2 bench with coverage and mutants of
