@@ -82,3 +82,7 @@ second pass's detailed route at 12 threads, passed its 19 steps in 1,051 s
 (17 min 31 s). psync32's global placement with its checks took 759 s (was
 1,233 s), the function checks 935 s of checks (bench 195, coverage 193,
 mutants 544 s), and the floorplan check 6 s (was 44 s).
+
+CI on a clean clone of commit 6eee320, alone on the machine: 19 steps
+passed in 791 s (13 min 11 s); psync32's global placement with its checks
+532 s, the function checks' step 775 s.

@@ -199,13 +199,14 @@ the kit's Liberty views of the macros, whose fast view is characterized at
 
 CI runs psync32's function and flow through global placement, and of
 psync only the netlist hash, the testbench without coverage and mutants,
-the clip taps and the four-state check. On clean clones it passed its 19
-steps in 17 min 31 s at commit 8b3b70e and in 17 min 54 s at commit
-c2931e5, each beside a 12-thread flow run of psync32 (31 to 40 min before
-the cuts of runs/psync32_runtime.rst). psync32's global placement with its
-checks takes about 12.5 min at 4 threads, and its function checks (about
-14 min at 8 jobs) run beside it; the steps on the placed database and
-psync's steps take the remaining 5 min. Out of CI, and run by `make
+the clip taps and the four-state check. On a clean clone of commit
+6eee320, alone on the machine, it passed its 19 steps in 13 min 11 s
+(791 s); at commits 8b3b70e and c2931e5, each beside a 12-thread flow run
+of psync32, in 17 min 31 s and 17 min 54 s (31 to 40 min before the cuts
+of runs/psync32_runtime.rst). psync32's global placement with its checks
+takes about 9 min at 4 threads, its function checks (about 13 min at 8
+jobs) run beside it, and the steps on the placed database and psync's
+steps take the rest. Out of CI, and run by `make
 signoff` or by hand: psync's flow through global placement with its
 `signoff run --early`, floorplan and stage checks; psync's coverage and
 mutants; and the release 1.2 bench with coverage and mutants of
