@@ -50,6 +50,13 @@ export CLOCK_BUFFER_DISTANCE = 200
 export CLOCK_LIFT_REACH = 200
 export CLOCK_LIFT_MARGIN = 270
 export CLOCK_LIFT_FREE = 1
+# each SRAM clock ahead of its own registers by 300 ps at slow (design
+# review PR5 and CT9; runs/psync32_sram_offset.rst): the branch's delay
+# buffers go, and where they repeat a long wire the registers behind the
+# gate of a 1024-word macro (7.3 ns from clock to data at slow, the read
+# stage with the least margin) take whole balancing buffers
+export SRAM_CLOCK_OFFSET = 300
+export SRAM_CLOCK_REGISTER_DELAY = *_1024x*
 export CLOCK_ROOT_SPACING = 200
 export CLOCK_SLEW_LIMIT = 0.15
 

@@ -29,6 +29,7 @@ if {[info commands ::clock_arrival::at_vertex] eq ""} {
 
 namespace eval clock_balance {
   variable made 0
+  variable macros_out 0
 
   variable repeater_cells [dict create]
   proc is_repeater {inst} {
@@ -145,8 +146,14 @@ namespace eval clock_balance {
     set loads [dict create]
     set sinks [dict create]
     set free [dict create]
+    variable macros_out
     foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
       set iterm [sta::sta_to_db_pin $pin]
+      # an SRAM set ahead of its registers (psync_offset_sram_clocks) is
+      # not measured with them
+      if {$macros_out && [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
       set gate [gate_of $iterm]
       if {$gate ne "NULL"} {
         set key gate:[$gate getName]
@@ -1041,4 +1048,149 @@ proc psync_split_clock_fanout {limit} {
     incr split [psync_split_clock_buffer [$block findInst $name] $limit]
   }
   return $split
+}
+
+# Each SRAM clock ahead of its own registers by a set offset (design review
+# PR5). The builder pads each macro's branch below its clock gate with delay
+# buffers until the macro lands with the registers behind the same gate, so
+# the SRAM read stage loses the registers' lead and the macro's address, data
+# and mask pins need hold cells at fast. Here delay buffers (delaybuf_*) that
+# drive the macro's branch alone, below its gate, are bypassed, nearest the
+# gate first, until the macro's clock at the named corner lies OFFSET ps or
+# more before the earliest register behind the same gate, or no such buffer
+# is left. Where that leaves the macro short of the offset (a gate far from
+# its macro, whose branch buffers repeat a long wire), the registers behind
+# the gate get whole buffers of STEP ps in front of them, never past the
+# clock's latest flop, so the skew among flops does not grow; only behind
+# macros whose master matches DELAY_MASTERS, since later registers take the
+# time from the paths that they launch. The balancing
+# after this step leaves the SRAM pins out of its groups.
+proc psync_offset_sram_clocks {offset_ps reach_um {cell sg13g2_buf_4} {step_ps 0} {delay_masters *} {corner slow}} {
+  set block [ord::get_db_block]
+  set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set total 0
+  # the clock's latest flop
+  set latest 0
+  foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set latest [expr {max($latest, [clock_balance::arrival $iterm $corner])}]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set clock_pin [$inst findITerm A_CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    # the macro's private branch up to its gate
+    set private {}
+    set net [$clock_pin getNet]
+    set gate NULL
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+      set driver [clock_balance::driver $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      if {[$driver findITerm GCLK] ne "NULL"} {
+        set gate $driver
+        break
+      }
+      if {![clock_balance::is_repeater $driver]} {
+        break
+      }
+      if {[llength [clock_balance::input_sinks $net]] == 1 && [string match delaybuf_* [$driver getName]]} {
+        lappend private $driver
+      }
+      set net [[clock_balance::input_iterm $driver] getNet]
+    }
+    if {$gate eq "NULL"} {
+      utl::info FLW 341 "sram clock: [$inst getName] has no clock gate above it, left as built"
+      continue
+    }
+    # registers behind the same gate
+    set times {}
+    set queue [list [clock_balance::output_net $gate]]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach iterm [clock_balance::input_sinks $net] {
+        set sink [$iterm getInst]
+        if {$sink eq $inst || [[$sink getMaster] isBlock]} {
+          continue
+        }
+        if {[clock_balance::is_repeater $sink]} {
+          set below [clock_balance::output_net $sink]
+          if {$below ne "NULL"} {
+            lappend queue $below
+          }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$sink findITerm GCLK] eq "NULL"} {
+          lappend times [clock_balance::arrival $iterm $corner]
+        }
+      }
+    }
+    if {![llength $times]} {
+      utl::info FLW 342 "sram clock: [$inst getName] has no register behind [$gate getName], left as built"
+      continue
+    }
+    set earliest [tcl::mathfunc::min {*}$times]
+    set now [clock_balance::arrival $clock_pin $corner]
+    set target [expr {$earliest - $offset_ps}]
+    set removed 0
+    # nearest the gate first
+    foreach buffer [lreverse $private] {
+      if {$now <= $target} {
+        break
+      }
+      if {![clock_balance::bypassable $buffer $reach]} {
+        continue
+      }
+      set delay [expr {[clock_balance::arrival [lindex [clock_balance::input_sinks [clock_balance::output_net $buffer]] 0] $corner] \
+        - [clock_balance::arrival [clock_balance::input_iterm $buffer] $corner]}]
+      clock_balance::bypass $buffer
+      set now [expr {$now - $delay}]
+      incr removed
+    }
+    # where the branch's buffers are repeaters of a long wire and cannot go,
+    # the registers behind the gate take whole buffers of STEP ps in front of
+    # their subtree, never past the clock's latest flop
+    set added 0
+    if {$now > $target && $step_ps > 0 && [string match $delay_masters [[$inst getMaster] getName]]} {
+      set group_latest [tcl::mathfunc::max {*}$times]
+      set room [expr {$latest - $group_latest}]
+      set need [expr {int(ceil(($now - $target) / double($step_ps)))}]
+      set added [expr {min($need, int(floor($room / double($step_ps))))}]
+      # the macro's branch where it leaves the gate's output net
+      set gate_net [clock_balance::output_net $gate]
+      set head $inst
+      set net [$clock_pin getNet]
+      while {$net ne "NULL" && [$net getName] ne [$gate_net getName]} {
+        set head [clock_balance::driver $net]
+        set net [[clock_balance::input_iterm $head] getNet]
+      }
+      set loads {}
+      foreach iterm [clock_balance::input_sinks $gate_net] {
+        if {[[$iterm getInst] getName] ne [$head getName]} {
+          lappend loads $iterm
+        }
+      }
+      if {$added > 0 && [llength $loads]} {
+        clock_balance::chain $loads $cell $added
+        set earliest [expr {$earliest + $added * $step_ps}]
+      } else {
+        set added 0
+      }
+    }
+    incr total $removed
+    utl::info FLW 345 [format "sram clock: %s registers behind %s get %d x %s" [$inst getName] [$gate getName] $added $cell]
+    utl::info FLW 343 [format "sram clock: %s %d of %d delay buffers taken out, about %.0f ps against its earliest register at %.0f ps (aim %.0f ps ahead)" \
+      [$inst getName] $removed [llength $private] $now $earliest $offset_ps]
+  }
+  set clock_balance::macros_out 1
+  utl::info FLW 344 "sram clock: $total delay buffers taken out on SRAM branches"
+  return $total
 }

@@ -19,8 +19,20 @@ if {[info exists ::env(CLOCK_BALANCE_WINDOW)] && $::env(CLOCK_BALANCE_WINDOW) ne
     psync_lift_gates $::env(CLOCK_LIFT_REACH) $::env(CLOCK_LIFT_MARGIN) $::env(CLOCK_BALANCE_STEP)
     detailed_placement
   }
+  if {[info exists ::env(SRAM_CLOCK_OFFSET)] && $::env(SRAM_CLOCK_OFFSET) ne ""} {
+    set delay_masters [expr {[info exists ::env(SRAM_CLOCK_REGISTER_DELAY)] ? $::env(SRAM_CLOCK_REGISTER_DELAY) : ""}]
+    psync_offset_sram_clocks $::env(SRAM_CLOCK_OFFSET) $::env(CLOCK_LIFT_REACH) \
+      $::env(CLOCK_BALANCE_CELL) $::env(CLOCK_BALANCE_STEP) $delay_masters
+    detailed_placement
+  }
   if {[info exists ::env(CLOCK_NET_REACH)] && $::env(CLOCK_NET_REACH) ne ""} {
     psync_repeat_clock_nets $::env(CLOCK_NET_REACH) $::env(CLOCK_GATE_REACH) sg13g2_buf_8
+    # gates that the repeaters made late move up the tree again
+    # (runs/psync32_clock_slew.rst: PB's gated subtree was late in t5)
+    if {[info exists ::env(CLOCK_LIFT_AFTER_REPEAT)] && $::env(CLOCK_LIFT_AFTER_REPEAT)} {
+      detailed_placement
+      psync_lift_gates $::env(CLOCK_LIFT_REACH) $::env(CLOCK_LIFT_MARGIN) $::env(CLOCK_BALANCE_STEP)
+    }
     detailed_placement
   }
   if {[info exists ::env(CLOCK_SLEW_LIMIT)] && $::env(CLOCK_SLEW_LIMIT) ne ""} {
