@@ -40,8 +40,13 @@ synth:
 psync32-sources:
 	scripts/clip_sources.sh 32
 
+# psync32's later stages each start from the one before, so that one make
+# call from a clean checkout builds the sources and runs every stage's checks
 ifeq ($(DESIGN),psync32)
 synth: psync32-sources
+cts: place
+route: cts
+final: route
 endif
 
 floorplan: synth
