@@ -476,3 +476,194 @@ and the plan before it joined psync32's configuration.
      - Each buffer taken out is deleted from the database, and power is
        judged on the routed parasitics at the workload.
      - sign-off power at the workload
+
+psync32 SRAM clock offset cases
+-------------------------------
+
+The tree step sets each SRAM clock ahead of the registers behind its own
+gate: the builder's delay buffers on the macro's branch are bypassed, and
+the registers of a 1024-word macro whose branch cannot lose them take
+balancing buffers (runs/psync32_sram_offset.rst). The change was reviewed
+against the requirements and the plan before it joined psync32's
+configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CT9
+     - With A_CLK earlier the pin registers launch later against it, so
+       setup at A_MEN and A_WEN tightens.
+     - low
+     - None needed: these pins need 0.3 to 0.5 ns of setup at slow and the
+       write paths keep about 6 ns at global route.
+     - sign-off setup in func and shift at slow
+   * - CT10
+     - The offset is set at slow only. A long repeated branch speeds up
+       less than a buffer-only register subtree at fast, so the lead can
+       shrink there and the macro inputs' hold returns.
+     - medium
+     - The flow's hold repair at the tree step and the ECO runs at both
+       corners and does not rely on the lead. The lead at fast is recorded:
+       57 to 152 ps on offreg2's global routes.
+     - sign-off hold at fast; the lead by corner in the run record
+   * - CT11
+     - A bypass can leave the gate (sg13g2_slgcp_1) driving a long wire to
+       the macro, with slew on A_CLK that raises the pins' hold need.
+     - medium
+     - Only delaybuf_* cells go, and only where the next sink lies within
+       200 um of the driver above. The builder's two tree buffers in front
+       of each macro stay.
+     - sign-off clock slew at typical (its pending row for psync32)
+   * - CT12
+     - The lead is set before the balancing and is not measured again
+       after routing or the ECO, so it can be lost unseen.
+     - medium
+     - The clock report prints each SRAM's arrival against the flops'
+       mean. A check of the lead against the registers behind the gate is
+       not written.
+     - the pass record's lead table; open
+   * - CT13
+     - The read stage's gain, measured at global route, may be eaten by
+       extraction and sign-off's derating.
+     - high
+     - None in the flow beyond the lead itself. The ECO's 0.5 ns stop rule
+       and sign-off judge it on the extracted database.
+     - the ECO's stop rule; sign-off setup at slow
+   * - CT14
+     - Delayed capture registers launch later into the bank multiplexer and
+       the element code.
+     - medium
+     - Register delay only behind 1024-word macros whose bypass fell short,
+       never past the latest flop; delaying PB's registers cost 0.5 ns at
+       global route (trial offreg) and was dropped.
+     - setup at global route by trial; sign-off setup
+   * - CT15
+     - Table bank 3's gate stands about 750 um from its macro, so its
+       branch needs repeaters and the register step instead.
+     - medium
+     - Not changed: placing the gate at the macro's pin edge is a
+       placement change that was not tried.
+     - open
+   * - CT16
+     - An earlier A_CLK tightens hold at the capture registers.
+     - low
+     - None needed: the macro takes over 2.6 ns from clock to data at fast.
+     - sign-off hold at fast
+   * - CT17
+     - Gate enable timing and glitch-free gating with a reset during a
+       write.
+     - low
+     - The gate cell, its clock pin and its enable are not touched by the
+       step, so the cases of PR4 stand as before.
+     - PR4's assertions macro_reset_check and store_reset_check; sign-off
+       setup and hold at the gates' enable pins
+   * - CT18
+     - Scan shift and test mode: delayed wrapper registers change shift
+       hold, and the macro's BIST clock must stay tied.
+     - low
+     - The step changes no tie-off. Shift-mode hold is repaired by the
+       flow in its free-scan view.
+     - sign-off hold in shift at fast; the scan flush
+   * - CT19
+     - Hold at global route fell to -0.128 ns at fast on the energy unit's
+       scan inputs, which are behind no SRAM gate.
+     - medium
+     - Arrival of all 6,435 clk_core clock pins compared with the second
+       pass at the tree step: nothing outside the SRAM wrappers moved by
+       more than 1 ps. The loss follows the tree step's hold repair and
+       the new global route, and the ECO repairs it.
+     - the arrival comparison in the run record; the ECO's hold at fast
+
+psync32 clock crossing cases
+----------------------------
+
+A trial step clones tree buffers whose sinks lie on both sides of a macro
+and buffers clock gates that drive far sinks (runs/psync32_clock_slew.rst,
+CLOCK_CROSSING_DETOUR and CLOCK_CROSSING_GATE_REACH). It was reviewed
+against the requirements and the plan on its global-route figures. It is
+not in psync32's configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CT20
+     - Table bank 3's registers come 300 ps earlier, so its macro leads
+       them by 33 ps and its read stage keeps +0.25 ns at global route.
+     - high
+     - Open. The register step needs room that the earlier registers no
+       longer leave; a delay on the capture leaves alone was not tried.
+     - the SRAM leads and read slacks in the trial record
+   * - CT21
+     - A clone or gate buffer still drives the whole way round the macro,
+       and only the routed extraction shows what that wire does.
+     - high
+     - Open until a routed pass. A repeater at the macro's corner on the
+       longest wires was not tried with this step.
+     - sign-off clock slew at typical on a routed pass
+   * - CT22
+     - Neighbouring flops either side of the detour threshold land on a
+       clone and on its original, and the short path between them can
+       miss hold at fast.
+     - medium
+     - None in the step. The tree step's and the ECO's hold repair run at
+       both corners, and the chains stay ordered by gate.
+     - sign-off hold at fast in func and shift
+   * - CT23
+     - Each level that a crossing climbs moves the split between the two
+       halves up, and paths between them lose common-path credit.
+     - medium
+     - Open: the climb is not capped.
+     - sign-off setup at slow and hold at fast
+   * - CT24
+     - A gate buffer makes the gate's far sinks deeper.
+     - medium
+     - The step runs before the balancing, which measures it.
+     - the skew and setup figures of the trial record
+   * - CT25
+     - The offset step and the balancing run after the step and can make
+       new crossings, and nothing measures them again.
+     - medium
+     - Open: no check after the balancing.
+     - open
+   * - CT26
+     - New nets routed as signal nets would be open to the ECO.
+     - medium
+     - Every new net is typed as a clock net, as the other tree steps do;
+       the flow has no clock routing rule to copy.
+     - sign-off LVS and equivalence; the ECO's fixed clock nets
+   * - CT27
+     - A clone at the centre of its sinks can land in a halo or blockage,
+       and legalization can push it back across.
+     - medium
+     - Detailed placement legalizes at once. The detour is not measured
+       again from the legal site.
+     - check_placement after the tree step
+   * - CT28
+     - Skew and the routed drop against global route are not known, since
+       every figure is from global route.
+     - medium
+     - A routed pass before the step joins the configuration.
+     - open
+   * - CT29
+     - Clones and gate buffers add clock power.
+     - low
+     - None needed: 31 clones and 5 buffers, the long wires only move.
+     - sign-off power
+   * - CT30
+     - The step could change psync's release 1.2 tree.
+     - low
+     - It runs only where CLOCK_CROSSING_DETOUR is set, which psync's
+       configuration does not.
+     - CI's netlist hash; psync's configuration

@@ -148,6 +148,76 @@ were not routed.
   them. The lift then took 85 delay buffers out instead of 102 and the
   latest flop came later (3.64 against 3.49 ns).
 
+Crossings split at their own level
+----------------------------------
+
+The repeaters of t3 to t6 put one more level on the far sinks, so every
+one of those trials made some subtree late, and the balancing, which only
+delays, could not follow (t5 and t6). A fourth and a fifth attempt took
+each crossing apart without adding a level. The trials below start from
+the second pass's placed database with commit 8616542's configuration
+(SRAM clock offset included), 3 threads, and are read on the global
+routes as above.
+
+The listing of every tree net over 150 ps at typical on offreg2's global
+routes (the configuration of the clean-checkout pass, without any slew
+step) gives 23 nets with 76 pins: 13 of them cross PB or the metric store
+(PB's gated register leaves, whose buffers stand north of PB with sinks on
+both sides, the product unit's clk_a leaves and PB's macro branch), 5 are
+clock gate outputs over 100 um (the metric store's at 568 ps, bank 3's at
+400 ps, bank 1's, SB0's and SB1's), 4 are the energy unit's gated tree,
+whose flops are spread over the core, and 1 is a register tree net with a
+single far sink.
+
+``psync_split_clock_crossings`` (flow/hooks/clock_balance.tcl,
+CLOCK_CROSSING_DETOUR and CLOCK_CROSSING_GATE_REACH, not set in
+flow/psync32.mk) takes tree nets deepest first. A sink is across when its
+way round the macros is over the detour longer than the straight line. A
+buffer with sinks on both sides is cloned: the clone, fed from the
+buffer's input net, stands at the centre of the sinks across and takes
+them, so they keep their level and the long wire moves one level up with
+one buffer load on it. Taken deepest first, a crossing climbs until it
+reaches a net that holds it alone. A buffer whose sinks are all across
+moves to them. A clock gate, which is not cloned, gets a sg13g2_buf_16
+beside it for its sinks across or over the gate reach. The SRAM offset
+step then keeps a bypass from leaving a gate driving past the gate reach.
+
+======== ============================ ============== =============== ========== =========== ======== =====================
+run      settings                     typ pins       setup / hold ns skew slow  insertion   hold     notes
+                                      (nets)         (slow, fast)    / fast ps  slow ns     cells
+======== ============================ ============== =============== ========== =========== ======== =====================
+offreg2  no slew step                 76 (23)        -0.384 / -0.102 798 / 299  2.71-3.51   1,062    clean-checkout pass
+cross    detour 100 um, gate buffer   15 (8)         -0.003 / -0.129 1,365 / -  3.10-4.46   1,041    PB's clones moved
+         (buf_8) for across sinks                    (hold -0.348                                    beside PB, gate
+                                                     at slow)                                        drives 546 um
+cross2   as cross, clones cleared of  11 (6)         -0.152 / -0.024 590 / -    2.71-3.30   1,075    18 balancing
+         the macro only, gate reach                                                                  buffers
+         150 um
+cross3   as cross2, gate reach 60 um, 5 (3)          -0.189 / -0.073 592 / 261  2.71-3.30   1,075    bank 3 read +0.25 ns
+         gate buffer buf_16, offset
+         bypass within the gate reach
+======== ============================ ============== =============== ========== =========== ======== =====================
+
+The cross trial cloned 31 buffers, moved 18 and buffered 3 gates. Its
+clones for PB's southern registers were pushed sideways out of PB's halo
+to x 652 um, which left PB's gate driving 546 um (888 ps at typical) and
+its subtree 1.2 ns late, so the balancing added 246 buffers. cross2 clears
+clones out of the macro body only and lets detailed placement legalize
+them. In cross3 the pins left over 150 ps at typical are the energy unit's
+two long gated-tree nets (259 and 166 ps, buf_16 drivers with sinks 300 to
+1,100 um apart) and SB1's gate output (154 ps over 56 um). At fast 2 tree
+pins are over 150 ps, at slow 153 (237 in the second pass).
+
+cross3 also moves the SRAM leads: PB now leads its registers by 18 ps at
+slow and bank 3 by 33 ps (its registers came 300 ps earlier), so bank 3's
+read stage has +0.25 ns at global route against +0.39 ns in offreg2. Bank
+3's wrapper registers stand 200 to 500 um west of its macro's pins (x 1,209
+to 1,541 um against a pin edge from 1,700 um), which is what leaves its
+read stage short.
+
+None of the crossing trials was routed in detail. The configuration of
+the clean-checkout pass at commit 821397e has no slew step.
+
 Not done
 --------
 

@@ -1065,9 +1065,10 @@ proc psync_split_clock_fanout {limit} {
 # macros whose master matches DELAY_MASTERS, since later registers take the
 # time from the paths that they launch. The balancing
 # after this step leaves the SRAM pins out of its groups.
-proc psync_offset_sram_clocks {offset_ps reach_um {cell sg13g2_buf_4} {step_ps 0} {delay_masters *} {corner slow}} {
+proc psync_offset_sram_clocks {offset_ps reach_um {cell sg13g2_buf_4} {step_ps 0} {delay_masters *} {gate_um 0} {corner slow}} {
   set block [ord::get_db_block]
   set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
+  set gate_reach [expr {$gate_um * [$block getDbUnitsPerMicron]}]
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set total 0
@@ -1149,6 +1150,16 @@ proc psync_offset_sram_clocks {offset_ps reach_um {cell sg13g2_buf_4} {step_ps 0
       if {![clock_balance::bypassable $buffer $reach]} {
         continue
       }
+      set source [clock_balance::driver [[clock_balance::input_iterm $buffer] getNet]]
+      if {$gate_reach > 0 && [$source findITerm GCLK] ne "NULL"} {
+        set far 0
+        foreach iterm [clock_balance::input_sinks [clock_balance::output_net $buffer]] {
+          set far [expr {max($far, [clock_balance::distance $source [$iterm getInst]])}]
+        }
+        if {$far > $gate_reach} {
+          continue
+        }
+      }
       set delay [expr {[clock_balance::arrival [lindex [clock_balance::input_sinks [clock_balance::output_net $buffer]] 0] $corner] \
         - [clock_balance::arrival [clock_balance::input_iterm $buffer] $corner]}]
       clock_balance::bypass $buffer
@@ -1193,4 +1204,113 @@ proc psync_offset_sram_clocks {offset_ps reach_um {cell sg13g2_buf_4} {step_ps 0
   set clock_balance::macros_out 1
   utl::info FLW 344 "sram clock: $total delay buffers taken out on SRAM branches"
   return $total
+}
+
+# Tree nets whose sinks lie across a macro from their driver. The builder
+# clusters sinks by straight distance, so one leaf can hold flops on both
+# sides of a macro (PB's gated registers, the metric store's), and its wire
+# goes round the macro on Metal1 to Metal4. Such a driver is cloned: the
+# clone takes the sinks whose way round is over DETOUR_UM longer than the
+# straight line and stands at their centre, so they keep their level and
+# the long wire moves up to the driver's input, where one buffer load sits
+# on it. Nets are taken deepest first, so a crossing moves up until it
+# reaches a net that holds it alone. A driver whose sinks are all across
+# moves to them instead, and a clock gate, which is not cloned, gets a
+# CELL beside it for its sinks across or over GATE_UM away, since the gate
+# (sg13g2_slgcp_1) is the kit's only size and the CELL drives the long wire.
+proc psync_split_clock_crossings {detour_um gate_um {cell sg13g2_buf_16}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set detour [expr {$detour_um * $dbu}]
+  set gate_reach [expr {$gate_um * $dbu}]
+  set margin [expr {45 * $dbu}]
+  set gate_master [[ord::get_db] findMaster $cell]
+  clock_balance::macro_boxes
+
+  # tree nets below clk_core by depth
+  set depth [dict create]
+  set queue [list [list [$block findNet clk_core] 0]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net level
+    set queue [lrange $queue 1 end]
+    if {[dict exists $depth [$net getName]]} {
+      continue
+    }
+    dict set depth [$net getName] $level
+    foreach iterm [clock_balance::input_sinks $net] {
+      set inst [$iterm getInst]
+      if {[clock_balance::is_repeater $inst] || [$inst findITerm GCLK] ne "NULL"} {
+        set below [clock_balance::output_net $inst]
+        if {$below ne "NULL"} {
+          lappend queue [list $below [expr {$level + 1}]]
+        }
+      }
+    }
+  }
+  set order [lsort -integer -decreasing -stride 2 -index 1 $depth]
+
+  set cloned 0
+  set moved 0
+  set gates 0
+  foreach {name level} $order {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [clock_balance::driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [clock_balance::centre $driver] driver_x driver_y
+    set is_gate [expr {[$driver findITerm GCLK] ne "NULL"}]
+    set near {}
+    set across {}
+    foreach iterm [clock_balance::input_sinks $net] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        lappend near $iterm
+        continue
+      }
+      lassign [clock_balance::centre $inst] x y
+      set straight [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      lassign [clock_balance::way $driver_x $driver_y $x $y $margin] length
+      if {$length - $straight > $detour || ($is_gate && $length > $gate_reach)} {
+        lappend across [list $x $y $iterm]
+      } else {
+        lappend near $iterm
+      }
+    }
+    if {![llength $across]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach entry $across {
+      incr sum_x [lindex $entry 0]
+      incr sum_y [lindex $entry 1]
+    }
+    set count [llength $across]
+    lassign [clock_balance::clear [expr {$sum_x / $count}] [expr {$sum_y / $count}] $dbu] x y
+    set loads [lmap entry $across {lindex $entry 2}]
+
+    if {$is_gate} {
+      clock_balance::repeat $net $loads $gate_master $driver_x $driver_y clkgate_buf
+      incr gates
+      continue
+    }
+    if {![clock_balance::is_repeater $driver]} {
+      continue
+    }
+    if {![llength $near]} {
+      set size [$driver getBBox]
+      $driver setLocation [expr {$x - ([$size xMax] - [$size xMin]) / 2}] [expr {$y - ([$size yMax] - [$size yMin]) / 2}]
+      incr moved
+      continue
+    }
+    set above [[clock_balance::input_iterm $driver] getNet]
+    set clone [clock_balance::repeat $above $loads [$driver getMaster] $x $y clkside_buf]
+    incr cloned
+  }
+  utl::info FLW 346 "clock crossings: $cloned drivers cloned, $moved moved to their sinks, $gates gate buffers, sinks over $detour_um um round a macro"
+  return [expr {$cloned + $moved + $gates}]
 }

@@ -19,10 +19,15 @@ if {[info exists ::env(CLOCK_BALANCE_WINDOW)] && $::env(CLOCK_BALANCE_WINDOW) ne
     psync_lift_gates $::env(CLOCK_LIFT_REACH) $::env(CLOCK_LIFT_MARGIN) $::env(CLOCK_BALANCE_STEP)
     detailed_placement
   }
+  if {[info exists ::env(CLOCK_CROSSING_DETOUR)] && $::env(CLOCK_CROSSING_DETOUR) ne ""} {
+    psync_split_clock_crossings $::env(CLOCK_CROSSING_DETOUR) $::env(CLOCK_CROSSING_GATE_REACH)
+    detailed_placement
+  }
   if {[info exists ::env(SRAM_CLOCK_OFFSET)] && $::env(SRAM_CLOCK_OFFSET) ne ""} {
     set delay_masters [expr {[info exists ::env(SRAM_CLOCK_REGISTER_DELAY)] ? $::env(SRAM_CLOCK_REGISTER_DELAY) : ""}]
+    set gate_reach [expr {[info exists ::env(CLOCK_CROSSING_GATE_REACH)] ? $::env(CLOCK_CROSSING_GATE_REACH) : 0}]
     psync_offset_sram_clocks $::env(SRAM_CLOCK_OFFSET) $::env(CLOCK_LIFT_REACH) \
-      $::env(CLOCK_BALANCE_CELL) $::env(CLOCK_BALANCE_STEP) $delay_masters
+      $::env(CLOCK_BALANCE_CELL) $::env(CLOCK_BALANCE_STEP) $delay_masters $gate_reach
     detailed_placement
   }
   if {[info exists ::env(CLOCK_NET_REACH)] && $::env(CLOCK_NET_REACH) ne ""} {
