@@ -666,4 +666,5 @@ not in psync32's configuration.
      - low
      - It runs only where CLOCK_CROSSING_DETOUR is set, which psync's
        configuration does not.
-     - CI's netlist hash; psync's configuration
+     - flow/config.mk and flow/psync32.mk set no CLOCK_CROSSING_DETOUR;
+       no psync run was repeated
