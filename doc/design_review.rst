@@ -586,8 +586,9 @@ psync32 clock crossing cases
 A trial step clones tree buffers whose sinks lie on both sides of a macro
 and buffers clock gates that drive far sinks (runs/psync32_clock_slew.rst,
 CLOCK_CROSSING_DETOUR and CLOCK_CROSSING_GATE_REACH). It was reviewed
-against the requirements and the plan on its global-route figures. It is
-not in psync32's configuration.
+against the requirements and the plan on its global-route figures, and
+joined psync32's configuration after the clean-checkout pass at commit
+821397e, which ran without it.
 
 .. list-table::
    :header-rows: 1
@@ -602,8 +603,11 @@ not in psync32's configuration.
      - Table bank 3's registers come 300 ps earlier, so its macro leads
        them by 33 ps and its read stage keeps +0.25 ns at global route.
      - high
-     - Open. The register step needs room that the earlier registers no
-       longer leave; a delay on the capture leaves alone was not tried.
+     - The register step now delays the registers where the macro's
+       branch leaves them, which is the gate buffer's net once the step
+       has buffered the gate (it looked only at the gate's output before).
+       In trial cross5 bank 3 leads its registers by 292 ps at slow and its
+       read stage has +0.50 ns at global route.
      - the SRAM leads and read slacks in the trial record
    * - CT21
      - A clone or gate buffer still drives the whole way round the macro,

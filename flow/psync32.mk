@@ -57,6 +57,11 @@ export CLOCK_LIFT_FREE = 1
 # stage with the least margin) take whole balancing buffers
 export SRAM_CLOCK_OFFSET = 300
 export SRAM_CLOCK_REGISTER_DELAY = *_1024x*
+# tree buffers with sinks on both sides of a macro are cloned at their own
+# level, and gates get a buf_16 for sinks across or over 60 um
+# (runs/psync32_clock_slew.rst, trial cross5; design review CT20 to CT30)
+export CLOCK_CROSSING_DETOUR = 100
+export CLOCK_CROSSING_GATE_REACH = 60
 export CLOCK_ROOT_SPACING = 200
 export CLOCK_SLEW_LIMIT = 0.15
 

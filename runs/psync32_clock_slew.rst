@@ -196,6 +196,12 @@ cross2   as cross, clones cleared of  11 (6)         -0.152 / -0.024 590 / -    
 cross3   as cross2, gate reach 60 um, 5 (3)          -0.189 / -0.073 592 / 261  2.71-3.30   1,075    bank 3 read +0.25 ns
          gate buffer buf_16, offset
          bypass within the gate reach
+cross5   as cross3, the register step 9 (3)          -0.225 / +0.004 584 / 241  2.71-3.29   1,075    bank 3 read +0.50 ns,
+         delays where the macro's                    (hold +0.171                                    taken into
+         branch leaves the registers                 at slow)                                        flow/psync32.mk
+cross6   as cross5, gate reach 40 um, 7 (4)          -0.010 / -0.080 707 / 331  2.71-3.42   1,015    one clone for sinks
+         sinks over 600 um across                                                                    760 um apart
+         (CLOCK_CROSSING_FAR=600)
 ======== ============================ ============== =============== ========== =========== ======== =====================
 
 The cross trial cloned 31 buffers, moved 18 and buffered 3 gates. Its
@@ -215,8 +221,25 @@ read stage has +0.25 ns at global route against +0.39 ns in offreg2. Bank
 to 1,541 um against a pin edge from 1,700 um), which is what leaves its
 read stage short.
 
-None of the crossing trials was routed in detail. The configuration of
-the clean-checkout pass at commit 821397e has no slew step.
+In cross3 the register step found no net to delay on bank 3: the gate
+buffer had taken both the registers' subtree and the macro's branch, and
+the step looked for the fork at the gate's output. It now walks up from
+the macro to the first net with other sinks (cross4 was stopped once its
+log showed this; cross5 is the fixed step). In cross5 bank 3's registers
+take two sg13g2_buf_4 and its macro leads them by 292 ps at slow, and every
+1024-word read stage has +0.48 ns or more at global route. Hold is met at
+both corners at global route, for the first time on psync32.
+
+cross6 also took sinks over 600 um from their driver as across, for the
+energy unit's long nets, and put all of a net's far sinks on one clone at
+their centre: one clone took sinks at (425, 1,162) and (417, 399) um and
+read 256 ps, and skew rose to 707 ps. Far sinks would need clusters of
+their own, which were not written.
+
+cross5's settings (CLOCK_CROSSING_DETOUR=100, CLOCK_CROSSING_GATE_REACH=60)
+are in flow/psync32.mk after the clean-checkout pass at commit 821397e,
+which ran without any slew step (runs/psync32_pass3.rst). None of the
+crossing trials was routed in detail.
 
 Not done
 --------

@@ -1175,16 +1175,19 @@ proc psync_offset_sram_clocks {offset_ps reach_um {cell sg13g2_buf_4} {step_ps 0
       set room [expr {$latest - $group_latest}]
       set need [expr {int(ceil(($now - $target) / double($step_ps)))}]
       set added [expr {min($need, int(floor($room / double($step_ps))))}]
-      # the macro's branch where it leaves the gate's output net
-      set gate_net [clock_balance::output_net $gate]
+      # the net where the macro's branch leaves its registers' subtree
       set head $inst
       set net [$clock_pin getNet]
-      while {$net ne "NULL" && [$net getName] ne [$gate_net getName]} {
-        set head [clock_balance::driver $net]
-        set net [[clock_balance::input_iterm $head] getNet]
+      while {[llength [clock_balance::input_sinks $net]] == 1} {
+        set driver [clock_balance::driver $net]
+        if {$driver eq "NULL" || ![clock_balance::is_repeater $driver]} {
+          break
+        }
+        set head $driver
+        set net [[clock_balance::input_iterm $driver] getNet]
       }
       set loads {}
-      foreach iterm [clock_balance::input_sinks $gate_net] {
+      foreach iterm [clock_balance::input_sinks $net] {
         if {[[$iterm getInst] getName] ne [$head getName]} {
           lappend loads $iterm
         }
@@ -1197,7 +1200,8 @@ proc psync_offset_sram_clocks {offset_ps reach_um {cell sg13g2_buf_4} {step_ps 0
       }
     }
     incr total $removed
-    utl::info FLW 345 [format "sram clock: %s registers behind %s get %d x %s" [$inst getName] [$gate getName] $added $cell]
+    utl::info FLW 345 [format "sram clock: %s registers behind %s (%.0f to %.0f ps, latest flop %.0f ps) get %d x %s" \
+      [$inst getName] [$gate getName] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $latest $added $cell]
     utl::info FLW 343 [format "sram clock: %s %d of %d delay buffers taken out, about %.0f ps against its earliest register at %.0f ps (aim %.0f ps ahead)" \
       [$inst getName] $removed [llength $private] $now $earliest $offset_ps]
   }
@@ -1218,11 +1222,13 @@ proc psync_offset_sram_clocks {offset_ps reach_um {cell sg13g2_buf_4} {step_ps 0
 # moves to them instead, and a clock gate, which is not cloned, gets a
 # CELL beside it for its sinks across or over GATE_UM away, since the gate
 # (sg13g2_slgcp_1) is the kit's only size and the CELL drives the long wire.
-proc psync_split_clock_crossings {detour_um gate_um {cell sg13g2_buf_16}} {
+# Sinks over FAR_UM from their driver, where it is set, count as across.
+proc psync_split_clock_crossings {detour_um gate_um {far_um 0} {cell sg13g2_buf_16}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set detour [expr {$detour_um * $dbu}]
   set gate_reach [expr {$gate_um * $dbu}]
+  set far [expr {$far_um > 0 ? $far_um * $dbu : 1e12}]
   set margin [expr {45 * $dbu}]
   set gate_master [[ord::get_db] findMaster $cell]
   clock_balance::macro_boxes
@@ -1274,7 +1280,7 @@ proc psync_split_clock_crossings {detour_um gate_um {cell sg13g2_buf_16}} {
       lassign [clock_balance::centre $inst] x y
       set straight [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
       lassign [clock_balance::way $driver_x $driver_y $x $y $margin] length
-      if {$length - $straight > $detour || ($is_gate && $length > $gate_reach)} {
+      if {$length - $straight > $detour || ($is_gate && $length > $gate_reach) || $length > $far} {
         lappend across [list $x $y $iterm]
       } else {
         lappend near $iterm

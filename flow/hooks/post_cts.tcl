@@ -20,7 +20,8 @@ if {[info exists ::env(CLOCK_BALANCE_WINDOW)] && $::env(CLOCK_BALANCE_WINDOW) ne
     detailed_placement
   }
   if {[info exists ::env(CLOCK_CROSSING_DETOUR)] && $::env(CLOCK_CROSSING_DETOUR) ne ""} {
-    psync_split_clock_crossings $::env(CLOCK_CROSSING_DETOUR) $::env(CLOCK_CROSSING_GATE_REACH)
+    set far [expr {[info exists ::env(CLOCK_CROSSING_FAR)] ? $::env(CLOCK_CROSSING_FAR) : 0}]
+    psync_split_clock_crossings $::env(CLOCK_CROSSING_DETOUR) $::env(CLOCK_CROSSING_GATE_REACH) $far
     detailed_placement
   }
   if {[info exists ::env(SRAM_CLOCK_OFFSET)] && $::env(SRAM_CLOCK_OFFSET) ne ""} {
