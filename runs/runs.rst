@@ -141,4 +141,13 @@ psync32 pass 2      ECO round 1   +0.310   0         +0.054   -          0     -
 psync32 pass 2      ECO round 2   +0.445   0         +0.069   -          0     -            psync32_pass2.rst
 psync32 pass 2      ECO round 3   +0.445   0         +0.069   -          0     -            psync32_pass2.rst
 psync32 pass 2      sign-off      +0.445   0         +0.069   -          0     2.42         psync32_pass2.rst
+psync32 offreg2     global route  -0.384   -1.149    -0.102   0          -     -            psync32_sram_offset.rst
+psync32 slewlift    global route  -0.618   -1.186    +0.016   0          -     -            psync32_sram_offset.rst
+psync32 cross5      global route  -0.225   -0.849    +0.004   0          -     -            psync32_clock_slew.rst
+psync32 pass 3      clock tree    +0.179   0         +0.100   -          -     -            psync32_pass3.rst
+psync32 pass 3      global route  -0.384   -1.149    -0.102   0          -     -            psync32_pass3.rst
+psync32 pass 3      finish        -0.704   -3.329    -0.052   -          0     -            psync32_pass3.rst
+psync32 pass 3      ECO round 1   -0.052   -0.052    +0.051   -          0     -            psync32_pass3.rst
+psync32 pass 3      ECO round 2   +0.125   0         +0.082   -          0     -            psync32_pass3.rst
+psync32 pass 3      sign-off      +0.125   0         +0.082   -          0     2.42         psync32_pass3.rst
 =================== ============= ======== ========= ======== ========== ===== ============ ==========================

@@ -83,6 +83,27 @@ signoff/pending, and the skew among clk_core flops is 839 ps at slow
 against an aim of 0.5 ns. The run's verdict read FAIL because the first
 pass's pending rows had nothing left under them; they are removed.
 
+The third pass (runs/psync32_pass3.rst) is the first `make
+psync32-signoff` from a clean checkout (commit 821397e, 12 threads). It
+adds the SRAM clock offset of the design review (each SRAM clock ahead of
+its own registers, runs/psync32_sram_offset.rst), which takes bank 2's read
+stage from +0.07 to +0.52 ns at global route. Global route reads -0.384 ns
+and the routed database -0.704 ns (0.320 ns apart). ECO rounds 1 and 2
+ended at -0.052 and +0.125 ns, each about 0.21 ns under its own estimate,
+on the product unit's sum stage, whose wire goes round PB; round 3 ended
+in a segmentation fault of openroad in its setup repair, so make stopped,
+and round 2 was promoted for the sign-off run. The sign-off run on it reads SIGNOFF OPEN,
+not signed off: setup +0.125 ns, hold +0.082 ns, no slew or capacitance
+pin over its limit, power 7.707 mW, drc, lvs, equiv, gatesim, mutants and
+goals 10 of 10 pass and every own check passes, and clock slew is open on
+56 clock pins (worst 332.28 ps at typical), the one psync32 row in
+signoff/pending. Skew among clk_core flops is 899 ps at slow. No `signoff
+run --release` has been made on it. A tree step that splits clock wires
+crossing a macro at their own level (runs/psync32_clock_slew.rst) is in
+flow/psync32.mk since that pass and leaves 9 clock pins over 150 ps on the
+global routes of the same placement, with hold met at both corners there;
+it has not been routed.
+
 Release 1.1 is built from commit 0cb1d42:
 `make signoff` from a clean checkout of that commit into an empty build
 folder (12 threads, 3 h 05 min for the whole target), then, on the same
@@ -111,19 +132,21 @@ and the density rules are left to the modem top, which fills the die.
 
 Open, and known weaknesses:
 
-- psync32, second pass (runs/psync32_pass2.rst): clock slew is over
-  150 ps at typical on 49 clock pins and the routed skew is 839 ps at
-  slow. The tree step estimated 33 tree pins over 150 ps at slow and the
-  routed tree has 251: clock gates of the kit's one size drive long nets
-  alone, and tree nets go round the macros. Repeaters at gate outputs and
-  on long tree nets with the clock on Metal3 to Metal5
-  (runs/psync32_clock_slew.rst) leave 11 pins at typical on the global
-  routes but lose 0.6 ns of setup there, and are not in the configuration.
-- psync32's timing ECO cannot reach its stop rule's setup margin of 0.5 ns
-  (+0.445 ns after rounds 2 and 3, on bank 2's read path), so `make
-  psync32-signoff` from a clean checkout would run six rounds and stop;
-  the pass was promoted by `make eco-promote`. No release run of psync32
-  has been made, and its views have not been built from a clean checkout.
+- psync32, third pass (runs/psync32_pass3.rst): clock slew is over 150 ps
+  at typical on 56 clock pins and the routed skew is 899 ps at slow. The
+  builder's leaves hold flops on both sides of PB and the metric store, so
+  their wires go round the macro, and clock gates of the kit's one size
+  drive long nets alone. Repeaters on those nets (runs/psync32_clock_slew.rst)
+  cost 0.3 to 0.9 ns of setup at global route; the crossing split now in
+  the configuration has only been judged at global route.
+- psync32's timing ECO does not reach its stop rule's setup margin of 0.5
+  ns. In the third pass it stopped at +0.125 ns after round 2 on the
+  product unit's sum stage, whose wire goes round PB and which the ECO
+  repairs on straight-line estimates (each round about 0.21 ns under its
+  estimate), and round 3 ended in a segmentation fault of openroad in
+  repair_timing. So `make psync32-signoff` from a clean checkout stops in
+  the ECO; the pass was promoted by `make eco-promote`. No release run of
+  psync32 has been made.
 - psync32: a placement region for the product unit's last stage keeps
   each sum register within 120 um of its adder but stops timing-driven
   global placement in the resizer (RSZ-2008), also with the routability
