@@ -117,7 +117,9 @@ every cycle 3.825 mW, registers on every cycle 1.414 mW, gated registers
 mW, clock gates 0.144 mW, SRAM macros 0.076 mW, 1,257 hold delay cells
 0.011 mW.
 
-Worst paths: runs/worst_paths_psync32_pass3.rst. runs/signoff.csv holds
+Worst paths: runs/worst_paths_psync32_pass3.rst. The routed layout of the
+promoted database (make DESIGN=psync32 routed-picture in the clean
+checkout) is runs/psync32_pass3_routed.png. runs/signoff.csv holds
 this run's --record figures.
 
 Open
