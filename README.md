@@ -224,7 +224,7 @@ CI runs psync32's function and flow through global placement, and of
 psync only the netlist hash, the testbench without coverage and mutants,
 the clip taps and the four-state check. On a clean clone of commit
 6eee320, alone on the machine, it passed its 19 steps in 13 min 11 s
-(791 s); at commits 8b3b70e and c2931e5, each beside a 12-thread flow run
+(791 s), and at commit a79187b in 16 min 21 s; at commits 8b3b70e and c2931e5, each beside a 12-thread flow run
 of psync32, in 17 min 31 s and 17 min 54 s (31 to 40 min before the cuts
 of runs/psync32_runtime.rst). psync32's global placement with its checks
 takes about 9 min at 4 threads, its function checks (about 13 min at 8
