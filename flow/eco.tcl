@@ -117,8 +117,17 @@ if { !$clock_fixed } {
   puts "eco: [psync_fix_clock_slew 0.15 100] clock nets split"
 }
 puts "eco: [psync_fix_electrical $::env(ECO_CHECK_MARGIN)] nets buffered"
+# Where ECO_SKIP_BUFFER_REMOVAL is set (psync32), setup repair removes no
+# buffers: on psync32's third pass, round 3 crashed in the buffer-removal
+# move (segmentation fault in its slew estimate, on nets of rebuffer cells
+# that round 2 had added and routed), and the stage stopped
+# (runs/psync32_pass3.rst).
+set setup_moves {}
+if { [info exists ::env(ECO_SKIP_BUFFER_REMOVAL)] && $::env(ECO_SKIP_BUFFER_REMOVAL) } {
+  lappend setup_moves -skip_buffer_removal
+}
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
-  -match_cell_footprint -verbose
+  -match_cell_footprint {*}$setup_moves -verbose
 # Where ECO_CHAIN_LIMIT is given (psync32), chains of more than that many
 # rebuffer cells that this round's setup repair added in series are removed
 # again, and setup is repaired once more without buffering: on psync32 such
@@ -169,7 +178,7 @@ if { [info exists ::env(ECO_CHAIN_LIMIT)] && $::env(ECO_CHAIN_LIMIT) ne "" } {
   if { [llength $removed] } {
     remove_buffers {*}$removed
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
-      -match_cell_footprint -skip_buffering -verbose
+      -match_cell_footprint -skip_buffering {*}$setup_moves -verbose
   }
 }
 psync_hold_scan_controls 0

@@ -78,5 +78,10 @@ export SKIP_REPORT_METRICS = 1
 export ECO_CHAIN_LIMIT = 4
 # the clock nets belong to the tree step
 export ECO_CLOCK_FIXED = 1
+# Setup repair removes no buffers: on the third pass round 3 crashed in the
+# buffer-removal move, and on round 2's database the same round crashes
+# again without this setting and repairs to +0.287 ns with it
+# (runs/psync32_eco_crash.rst).
+export ECO_SKIP_BUFFER_REMOVAL = 1
 
 include $(REPO_DIR)/flow/config.mk
