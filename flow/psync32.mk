@@ -25,6 +25,13 @@ export LANE_SPINE_COPIES = u_product.prod_*
 # overflow (runs/psync32_runtime.rst)
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# The product unit's sum registers move to the last gate of their adder after
+# global placement, which holds them with the narrowing and clip logic north
+# of PB while the adders stand south of it (runs/psync32_product.rst, trial
+# prodC): global route ends at -0.011 ns against -0.225 ns, with 0 overflow,
+# and the sum wire round PB that stopped the third pass's ECO is gone.
+export PLACE_AT_DRIVER = u_product.??_sum_q*
+
 # scan chains in band order, by clock gate within windows of 300 um
 export SCAN_BAND_ORDER = 1
 export SCAN_CLOCK_GROUPS = 300
