@@ -140,3 +140,72 @@ Commands
   make DESIGN=psync32 FLOW_MAIN=cand4 NUM_CORES=1 placed-timing
   make DESIGN=psync32 FLOW_MAIN=ntdB PLACED=$PWD/build/psync32/flow/results/ihp-sg13g2/psync/ntdB/3_3_place_gp.odb \
     PICTURE=$PWD/build/psync32/flow/pictures/ntdB_placed.png picture
+
+Sum registers at their adders (fourth pass trials)
+--------------------------------------------------
+
+After the third pass (runs/psync32_pass3.rst) the ECO stopped on this
+split: the sum stage's last gate, an xnor2_1, drove 0.15 pF round PB's
+east end. Three ways to keep each sum register with its adder were taken
+from the third pass's 3_2_place_iop.odb (commit 821397e's build) through
+placement, the tree step of commit 6fff789 (cross5) and global route, at 3
+to 5 threads (trial script: copy of the variant's floorplan and I/O
+placement, then the flow's do-3_3_place_gp to do-5_1_grt), and against
+prod0, the third pass's own placement with the same tree step:
+
+================================ ========= ========== ========== ==========
+measure                          prod0     prodA      prodB      prodC
+================================ ========= ========== ========== ==========
+sum register to D driver, max um 535.2     118.1      118.1      25.9
+sum register to D driver, median 74.7      32.9       29.8       5.8
+setup after the tree step, ns    +0.150    -0.010     +0.055     +0.209
+global route setup, ns (slow)    -0.225    +0.005     failed     -0.011
+global route hold, ns (fast)     +0.004    +0.010     -          -0.061
+global route overflow            0         0          27,519     0
+global route wire, m             6.18      5.56       10.11      6.21
+clock pins over 150 ps at typ    9         42         -          11
+stage spread on 3_3_place_gp, ns -         12.010     -          1.718
+================================ ========= ========== ========== ==========
+
+- prodA: the product region of this record (PRODUCT_REGION_FILL=0.45)
+  with global placement not timing-driven (GPL_TIMING_DRIVEN=0), since
+  the timing-driven mode stops with the region (RSZ-2008). Global route
+  is met, but the placement without the timing-driven mode spreads other
+  units: the metric unit's gated registers stand at both ends of the die
+  (x 130 to 310 um and 2,080 to 2,270 um under one gate), whose tree nets
+  read up to 372 ps at typical, and the stage report fails on the metric
+  path (spread 12.010 ns on 3_3_place_gp.odb, 6.763 ns on 3_place.odb,
+  u_metric.metric to u_survivor.entry_id). Not taken.
+- prodB: timing-driven global placement without the region, then the
+  region made in the hook after it and the product's 1,427 cells placed
+  again by an incremental global placement (unplaced, started from the
+  region's centre). The incremental pass reached its 300-iteration limit
+  at overflow 0.37 with the product's cells still in a heap, detailed
+  placement moved cells up to 315 um, and global route ended with 27,519
+  overflow. Not taken, and its hook was not kept.
+- prodC: timing-driven global placement as before, and in the hook after
+  it each sum register is set on the cell that drives its D pin
+  (PLACE_AT_DRIVER=u_product.??_sum_q*); detailed placement legalizes
+  them. The long wire is now the register's output to the narrowing and
+  clip logic, whose stage has slack and whose drivers the repair sizes.
+  Global route setup is -0.011 ns against -0.225 ns; the worst global-route
+  paths (scripts' report on the global routes, more pessimistic than the
+  flow) end at u_energy.ant0_power_q and u_product.re_rows_q, not at the
+  sum registers. Hold at fast is -0.061 ns at global route (prod0
+  +0.004 ns), left to the ECO's hold repair. Skew among clk_core flops on
+  the global routes at slow is 711 ps (prod0 584 ps). Taken into
+  flow/psync32.mk (PLACE_AT_DRIVER) for the fourth pass.
+
+The stage report of prodC's 3_3_place_gp.odb passes (correlation path
+0.946 ns after the SRAM read, metric path 1.718 ns), which is the database
+that CI reads.
+
+Commands::
+
+  # /var/cache/psync-ptrial.sh VARIANT THREADS place SETTINGS
+  psync-ptrial.sh prodA 5 place PRODUCT_REGION_FILL=0.45 GPL_TIMING_DRIVEN=0
+  psync-ptrial.sh prodC 3 place 'PLACE_AT_DRIVER=u_product.??_sum_q*'
+  psync-ptrial.sh prod0 4 cts    # the third pass's 3_place.odb
+  STAGE_DB=.../prodC/3_3_place_gp.odb openroad -no_init -exit -threads 3 scripts/stage_report.tcl
+  CLOCK_DB=.../prodC/5_1_grt.odb CLOCK_ROUTES=global CLOCK_CORNER=typ \
+    ESTIMATE_RC=$PWD/flow/rc_psync32.tcl openroad -no_init -exit -threads 1 scripts/clock_report.tcl
