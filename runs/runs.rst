@@ -150,4 +150,8 @@ psync32 pass 3      finish        -0.704   -3.329    -0.052   -          0     -
 psync32 pass 3      ECO round 1   -0.052   -0.052    +0.051   -          0     -            psync32_pass3.rst
 psync32 pass 3      ECO round 2   +0.125   0         +0.082   -          0     -            psync32_pass3.rst
 psync32 pass 3      sign-off      +0.125   0         +0.082   -          0     2.42         psync32_pass3.rst
+psync32 prod0       global route  -0.225   -0.849    +0.004   0          -     -            psync32_product.rst
+psync32 prodA       global route  +0.005   0         +0.010   0          -     -            psync32_product.rst
+psync32 prodB       global route  failed   -         -        27,519     -     -            psync32_product.rst
+psync32 prodC       global route  -0.011   -0.011    -0.061   0          -     -            psync32_product.rst
 =================== ============= ======== ========= ======== ========== ===== ============ ==========================
