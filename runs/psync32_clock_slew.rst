@@ -241,6 +241,26 @@ are in flow/psync32.mk after the clean-checkout pass at commit 821397e,
 which ran without any slew step (runs/psync32_pass3.rst). None of the
 crossing trials was routed in detail.
 
+On the fourth pass's placement (sums at their adders)
+---------------------------------------------------
+
+The fourth pass's placement (trial prodC of runs/psync32_product.rst,
+which the pass rebuilt to the last digit at global route) with cross5's
+tree step leaves 11 tree pins over 150 ps at typical on the global routes
+(worst 348 ps), on seven nets round PB: the energy unit's gated tree
+(clknet_1_0_1, a buf_8 at (664, 833) um with sinks at y 856 to 1,106 um,
+and clknet_3_6_0, a buf_16 with one sink 1,600 um east of the rest), the
+sequencer's engine clock, the register tree (clknet_5_6_0), a builder's
+delay buffer (delaybuf_146), clknet_2_1_0 and SB1's gate. Trial slew12
+sized every tree driver over 120 ps at slow to a buf_16 instead of over
+150 ps (CLOCK_SLEW_LIMIT=0.12; 74 of 84 nets against 22 of 29): 10 pins
+over 150 ps at typical (worst 261 ps), skew 511 ps on the global routes at
+slow, but setup -0.819 ns at global route against -0.011 ns. Not taken.
+The nets left cross PB or its halo between sinks north and south of the
+macro after the crossing step, since the SRAM offset and the balancing
+that run after it add and rewire tree buffers; a crossing step run last
+was not tried.
+
 Not done
 --------
 
