@@ -258,8 +258,13 @@ over 150 ps at typical (worst 261 ps), skew 511 ps on the global routes at
 slow, but setup -0.819 ns at global route against -0.011 ns. Not taken.
 The nets left cross PB or its halo between sinks north and south of the
 macro after the crossing step, since the SRAM offset and the balancing
-that run after it add and rewire tree buffers; a crossing step run last
-was not tried.
+that run after it add and rewire tree buffers. Trial crosslast ran the
+crossing step once more after the balancing (a hook change for the trial
+only, not kept): it cloned 1 driver, moved 9 and buffered 4 gates, and
+left 12 pins over 150 ps at typical (worst 331 ps, the energy unit's
+clknet_1_0_1 again, whose sinks the step does not take as across), skew
+555 ps, setup -0.208 ns and hold -0.056 ns at fast at global route. Not
+taken.
 
 Not done
 --------

@@ -155,4 +155,5 @@ psync32 prodA       global route  +0.005   0         +0.010   0          -     -
 psync32 prodB       global route  failed   -         -        27,519     -     -            psync32_product.rst
 psync32 prodC       global route  -0.011   -0.011    -0.061   0          -     -            psync32_product.rst
 psync32 slew12      global route  -0.819   -6.078    -0.067   0          -     -            psync32_clock_slew.rst
+psync32 crosslast   global route  -0.208   -0.825    -0.056   0          -     -            psync32_clock_slew.rst
 =================== ============= ======== ========= ======== ========== ===== ============ ==========================
