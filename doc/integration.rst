@@ -251,10 +251,12 @@ no function.
 psync32
 -------
 
-psync32 is the 32-lane derivative on an outline of its own. It is not
-signed off: its clock pins exceed the 150 ps slew limit at typical on 49
-of 6,526 pins, and the figures below are from the second pass's database
-(runs/psync32_pass2.rst, runs/psync32_integration.rst), not from a release.
+psync32 is the 32-lane derivative on an outline of its own, released as
+release 2.0, which is not signed off: its clock pins exceed the 150 ps
+slew limit at typical on 8 of 6,526 pins (worst 208.78 ps). The figures
+below are from release 2.0's database (make psync32-signoff at commit
+4ba9f72, promoted ECO round 3; runs/release_2_0.rst) as ``make
+integration-figures`` wrote them there.
 
 ======================= ==============================================
 item                    psync32
@@ -268,11 +270,12 @@ ahb_*, clocks, resets   north, Metal2, x 1,443.36 to 1,690.08 um
 scan_*, test_mode       south, Metal2, x 1,443.36 to 1,459.68 um
 supplies                33 VDD and 33 VSS straps on TopMetal1, 75.60 um
                         pitch, 2.20 um wide, south to north
-static IR drop          0.48 mV VDD, 0.79 mV VSS (limit 3% of 1.2 V)
-clk_core insertion      2.912 ns slow, 1.184 ns fast (sign-off, mean)
-clk_core skew           839 ps slow, 369 ps fast among flops
-clk_ahb insertion       0.960 ns slow, 0.379 ns fast
-power at the workload   7.711 mW at typical (goal 12.0 mW)
+static IR drop          0.46 mV VDD, 0.52 mV VSS (limit 3% of 1.2 V)
+clk_core insertion      3.263 ns slow, 1.346 ns fast (sign-off, mean)
+clk_core skew           756 ps slow, 374 ps fast among flops
+clk_ahb insertion       0.942 ns slow, 0.374 ns fast
+port skew               0.436 ns (sign-off port_skew_ns)
+power at the workload   7.835 mW at typical (goal 12.0 mW)
 ======================= ==============================================
 
 The port budgets are psync's (flow/psync_func.sdc), and the slow and fast

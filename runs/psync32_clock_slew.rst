@@ -242,7 +242,7 @@ which ran without any slew step (runs/psync32_pass3.rst). None of the
 crossing trials was routed in detail.
 
 On the fourth pass's placement (sums at their adders)
----------------------------------------------------
+-----------------------------------------------------
 
 The fourth pass's placement (trial prodC of runs/psync32_product.rst,
 which the pass rebuilt to the last digit at global route) with cross5's

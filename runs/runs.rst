@@ -156,4 +156,11 @@ psync32 prodB       global route  failed   -         -        27,519     -     -
 psync32 prodC       global route  -0.011   -0.011    -0.061   0          -     -            psync32_product.rst
 psync32 slew12      global route  -0.819   -6.078    -0.067   0          -     -            psync32_clock_slew.rst
 psync32 crosslast   global route  -0.208   -0.825    -0.056   0          -     -            psync32_clock_slew.rst
+release 2.0         clock tree    +0.210   0         +0.099   -          -     -            release_2_0.rst
+release 2.0         global route  -0.011   -0.011    -0.061   0          -     -            release_2_0.rst
+release 2.0         finish        -0.136   -0.540    -0.106   -          0     -            release_2_0.rst
+release 2.0         ECO round 1   +0.174   0         +0.060   -          0     -            release_2_0.rst
+release 2.0         ECO round 2   +0.446   0         +0.060   -          0     -            release_2_0.rst
+release 2.0         ECO round 3   +0.481   0         +0.066   -          0     -            release_2_0.rst
+release 2.0         sign-off      +0.481   0         +0.066   -          0     2.42         release_2_0.rst
 =================== ============= ======== ========= ======== ========== ===== ============ ==========================

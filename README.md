@@ -31,7 +31,22 @@ long wires); the fourth is the one built. Nothing of psync or its ECO
 configuration is open in signoff/pending, which now holds only psync32's
 clock slew row.
 
-**psync32, in progress.** psync32 is the same block at 32 lanes with
+**Release 2.0 (psync32) is not signed off.** Release 2.0 is psync32,
+the same block at 32 lanes, built from commit 4ba9f72 by `make
+psync32-signoff` from a clean checkout into an empty build folder at 12
+threads (runs/release_2_0.rst). Its timing ECO ended round 3 at +0.481 ns
+against its stop rule's 0.5 ns, with one fanout pin that the reroute's
+antenna diodes take over 8, so round 3 was promoted (`make eco-promote
+ECO_ROUND=3`) and the sign-off target ran on it. `signoff run
+signoff/psync32.toml --record` reads SIGNOFF OPEN: 28 checks pass (setup
++0.481 ns, hold +0.066 ns, no slew, capacitance or electrical miss, power
+7.835 mW against 12.0 mW, drc, lvs, equiv, gatesim, mutants, ir and
+goals 10 of 10 with the frozen outline), every own check passes (stage
+spread 0.856 and 2.300 ns), and clocks is open: 8 of 6,526 clock pins are
+over 150 ps of slew at typical (worst 208.78 ps), the one row of
+signoff/pending. Release 1.2 above stays the signed-off release.
+
+**psync32's passes.** psync32 is the same block at 32 lanes with
 release 1.2's function (the clip flags included) on an outline of its own,
 so that the search meets 4,600 cycles directly. Release 1.2 above remains
 the signed-off release, and `make signoff` still builds it: psync's
@@ -101,8 +116,16 @@ signoff/pending. Skew among clk_core flops is 899 ps at slow. No `signoff
 run --release` has been made on it. A tree step that splits clock wires
 crossing a macro at their own level (runs/psync32_clock_slew.rst) is in
 flow/psync32.mk since that pass and leaves 9 clock pins over 150 ps on the
-global routes of the same placement, with hold met at both corners there;
-it has not been routed.
+global routes of the same placement, with hold met at both corners there.
+
+The fourth pass is release 2.0 (runs/release_2_0.rst, commit 4ba9f72). It
+adds the crossing split, the ECO's setup repair without the buffer-removal
+move in which round 3 of the third pass crashed
+(runs/psync32_eco_crash.rst), and the product unit's sum registers placed
+at their adders after global placement (runs/psync32_product.rst, trial
+prodC). Global route reads -0.011 ns, the routed database -0.136 ns (0.125
+ns apart), and ECO rounds 1 to 3 +0.174, +0.446 and +0.481 ns, rounds 2
+and 3 within 0.06 ns of their own estimates.
 
 Release 1.1 is built from commit 0cb1d42:
 `make signoff` from a clean checkout of that commit into an empty build
@@ -132,27 +155,26 @@ and the density rules are left to the modem top, which fills the die.
 
 Open, and known weaknesses:
 
-- psync32, third pass (runs/psync32_pass3.rst): clock slew is over 150 ps
-  at typical on 56 clock pins and the routed skew is 899 ps at slow. The
-  builder's leaves hold flops on both sides of PB and the metric store, so
-  their wires go round the macro, and clock gates of the kit's one size
-  drive long nets alone. Repeaters on those nets (runs/psync32_clock_slew.rst)
-  cost 0.3 to 0.9 ns of setup at global route; the crossing split now in
-  the configuration has only been judged at global route.
-- psync32's timing ECO does not reach its stop rule's setup margin of 0.5
-  ns. In the third pass it stopped at +0.125 ns after round 2 on the
-  product unit's sum stage, whose wire goes round PB and which the ECO
-  repairs on straight-line estimates (each round about 0.21 ns under its
-  estimate), and round 3 ended in a segmentation fault of openroad in
-  repair_timing. So `make psync32-signoff` from a clean checkout stops in
-  the ECO; the pass was promoted by `make eco-promote`. No release run of
-  psync32 has been made.
-- psync32: a placement region for the product unit's last stage keeps
-  each sum register within 120 um of its adder but stops timing-driven
-  global placement in the resizer (RSZ-2008), also with the routability
-  mode off, so it is not in the configuration (runs/psync32_product.rst).
-  An antenna repair on the ECO's global routes left the detailed route at
-  74,366 violations and was taken out (runs/psync32_runtime.rst).
+- Release 2.0 (psync32, runs/release_2_0.rst): clock slew is over 150 ps
+  at typical on 8 of 6,526 clock pins (worst 208.78 ps), on tree nets
+  that run round PB between sinks north and south of the macro; the
+  attempts that missed it are in runs/psync32_clock_slew.rst. Skew among
+  clk_core flops is 756 ps at slow against an aim of 0.5 ns.
+- psync32's timing ECO does not meet its stop rule in three rounds: setup
+  +0.481 ns against its 0.5 ns margin, and one fanout pin that each
+  reroute's antenna repair takes over the limit again with diodes. So
+  `make psync32-signoff` from a clean checkout does not run through by
+  itself: unless a round meets the rule, the ECO stage goes on to its
+  sixth round and fails (this pass stopped it in round 4), and the pass
+  goes on by `make eco-promote`; sign-off's slack and electrical checks
+  pass on the promoted round.
+- psync32: a placement region for the product unit's last stage stops
+  timing-driven global placement in the resizer (RSZ-2008); without the
+  timing-driven mode it meets global route but fails the stage report on
+  the metric path, so the sum registers are moved to their adders instead
+  (runs/psync32_product.rst). An antenna repair on the ECO's global routes
+  left the detailed route at 74,366 violations and was taken out
+  (runs/psync32_runtime.rst).
 - psync's scan chains follow x alone within each clock domain (the sort
   meant to take horizontal bands in turn keeps x as its primary key), so
   consecutive flops can lie far apart vertically. Release 1.2 routes and
@@ -180,6 +202,9 @@ Open, and known weaknesses:
 
 ## Targets and results
 
+Release 2.0 (psync32) figures are from the sign-off run of `make
+psync32-signoff` at commit 4ba9f72 from a clean checkout, on its promoted
+ECO round 3 (runs/release_2_0.rst); release 2.0 is not signed off.
 Release 1.2 figures are from the sign-off runs of its release pass, `make
 signoff` at commit d3e9c73 (runs/release_1_2.rst): the base's and the
 ECO's; they equal the development pass's, whose databases the release
@@ -189,32 +214,32 @@ pass rebuilt bit for bit. Release
 first pass at 79d4983); release 1.0 figures are from the sign-off run on its
 ECO round 8 database (runs/clean_pass.rst, commit 8cb65a8).
 
-| target | limit | release 1.0 | release 1.1 | release 1.2 | run |
-|---|---|---|---|---|---|
-| power at the workload | 12.0 mW (release 1.1) | 18.97 mW | 6.53 mW (clock network 3.65 mW) | base 7.40 mW; ECO 7.40 mW | sign-off power, runs/power.rst |
-| clk_core setup | 100 MHz at slow | +0.580 ns | +0.527 ns (func, slow) | base +0.571 ns; ECO +0.555 ns | sign-off slack |
-| hold, func and shift | 0 at every corner | +0.072 ns | +0.048 ns (shift, fast) | base +0.014 ns (removal, shift, fast); ECO +0.015 ns | sign-off slack |
-| clk_ahb | 50 MHz, asynchronous | met | met | met | sign-off slack |
-| port registers near the mean clock | 0.5 ns | met | 0.290 ns | 0.338 ns | sign-off clocks |
-| clock slew | 150 ps at typ | met | 109 ps | 100 ps | sign-off clocks |
-| search time | 4,600 - 150 x (32 - lanes) cycles | 6,454 at 16 lanes | 6,454 at 16 lanes (goal value 4,054) | 6,454 at 16 lanes | testbench workload |
-| forwarded stream | at most 4 cycles, fixed | 3 cycles | 3 cycles, every beat checked | 3 cycles | testbench, every run |
-| buffer read to lane accumulator | at most 7 cycles | 5 cycles | 5 cycles, RTL assertion | 5 cycles | testbench, every run |
-| drain to survivor list | at most 8 cycles | 6 cycles | 6 cycles, RTL assertion | 6 cycles | testbench, every run |
-| stage balance | spread at most 4.0 ns | 3.203 / 3.386 ns | 3.327 ns correlation, 3.205 ns metric | 2.537 ns correlation, 3.121 ns metric | make stage-report |
-| register replication | at most 8 lanes per register | 1,137 registers, 35 copies | 1,203 registers, 35 copies | 1,203 registers, 35 copies | runs/clones.rst |
-| cells | about 31,000 | 43,673 | 43,629 after synthesis, 4,660 flops, 60 clock gates | 43,629 after synthesis; 504 spares and 144 ties | sign-off |
-| starting utilization | 52% | 52.04% | frozen outline 2,387.52 x 1,595.16 um | frozen outline | check_floorplan |
-| static IR drop | 3% per rail | 0.12% | 0.050% | 0.060% | sign-off ir |
-| slew, capacitance, fanout | Liberty limits | met | electrical 19 of 19 | electrical 19 of 19 (base and ECO) | sign-off |
-| routing | no DRC, no antenna | met | router 0 violations, antenna passes | 0 violations, antenna passes (base and ECO) | sign-off |
-| DRC and LVS | clean | pass | pass (main rules; SRAMs as the kit's black boxes) | pass (base and ECO) | sign-off |
-| netlist against RTL | rtl and equiv pass | pass | pass | pass; ECO: equiv against the patched RTL passes | sign-off |
-| four-state reset check | no control output unknown | pass | pass on the final netlist | pass (base and ECO) | make xcheck |
-| scan | every chain shifts | 8 chains, 4,687 flops | 8 chains, 4,695 flops, 1 lockup latch | 8 chains, 4,767 flops (base and ECO) | make scan-flush |
-| hand-off views | agree with the flat block | pass | pass | pass (base and ECO) | make check-views |
-| mutants | 26 of 30, 14 of 20 | 29/30, 17/20 | 29/30, 16/20 | pass (base and patched sources) | sign-off mutants |
-| sign-off | SIGNOFF PASS | PASS, 29 checks; release run PASS | PASS, 29 checks; release run PASS, 30 checks | base PASS, 29 checks, release run PASS, 30 checks; ECO PASS, 30 checks, release run PASS, 31 checks | sign-off |
+| target | limit | release 1.0 | release 1.1 | release 1.2 | release 2.0 (psync32, not signed off) | run |
+|---|---|---|---|---| --- |---|
+| power at the workload | 12.0 mW (release 1.1) | 18.97 mW | 6.53 mW (clock network 3.65 mW) | base 7.40 mW; ECO 7.40 mW | 7.835 mW (clock network 4.596 mW) | sign-off power, runs/power.rst |
+| clk_core setup | 100 MHz at slow | +0.580 ns | +0.527 ns (func, slow) | base +0.571 ns; ECO +0.555 ns | +0.481 ns (func, slow) | sign-off slack |
+| hold, func and shift | 0 at every corner | +0.072 ns | +0.048 ns (shift, fast) | base +0.014 ns (removal, shift, fast); ECO +0.015 ns | +0.066 ns (func, fast); shift +0.100 ns | sign-off slack |
+| clk_ahb | 50 MHz, asynchronous | met | met | met | met | sign-off slack |
+| port registers near the mean clock | 0.5 ns | met | 0.290 ns | 0.338 ns | 0.436 ns | sign-off clocks |
+| clock slew | 150 ps at typ | met | 109 ps | 100 ps | open: 208.78 ps, 8 of 6,526 pins over 150 ps | sign-off clocks |
+| search time | 4,600 - 150 x (32 - lanes) cycles | 6,454 at 16 lanes | 6,454 at 16 lanes (goal value 4,054) | 6,454 at 16 lanes | 3,990 at 32 lanes (goal 4,600) | testbench workload |
+| forwarded stream | at most 4 cycles, fixed | 3 cycles | 3 cycles, every beat checked | 3 cycles | testbench, every run (bench passes) | testbench, every run |
+| buffer read to lane accumulator | at most 7 cycles | 5 cycles | 5 cycles, RTL assertion | 5 cycles | RTL assertion (bench passes) | testbench, every run |
+| drain to survivor list | at most 8 cycles | 6 cycles | 6 cycles, RTL assertion | 6 cycles | RTL assertion (bench passes) | testbench, every run |
+| stage balance | spread at most 4.0 ns | 3.203 / 3.386 ns | 3.327 ns correlation, 3.205 ns metric | 2.537 ns correlation, 3.121 ns metric | 0.856 ns correlation, 2.300 ns metric | make stage-report |
+| register replication | at most 8 lanes per register | 1,137 registers, 35 copies | 1,203 registers, 35 copies | 1,203 registers, 35 copies | 2,402 registers, 114 copies | runs/clones.rst |
+| cells | about 31,000 | 43,673 | 43,629 after synthesis, 4,660 flops, 60 clock gates | 43,629 after synthesis; 504 spares and 144 ties | 95,337 after synthesis, 45,321 logic cells, 6,325 registers | sign-off |
+| starting utilization | 52% | 52.04% | frozen outline 2,387.52 x 1,595.16 um | frozen outline | frozen outline 2,495.52 x 1,663.20 um (goals 10 of 10) | check_floorplan |
+| static IR drop | 3% per rail | 0.12% | 0.050% | 0.060% | 0.043% | sign-off ir |
+| slew, capacitance, fanout | Liberty limits | met | electrical 19 of 19 | electrical 19 of 19 (base and ECO) | electrical 19 of 19 | sign-off |
+| routing | no DRC, no antenna | met | router 0 violations, antenna passes | 0 violations, antenna passes (base and ECO) | 0 violations, antenna passes | sign-off |
+| DRC and LVS | clean | pass | pass (main rules; SRAMs as the kit's black boxes) | pass (base and ECO) | pass | sign-off |
+| netlist against RTL | rtl and equiv pass | pass | pass | pass; ECO: equiv against the patched RTL passes | pass (rtl, equiv, gatesim) | sign-off |
+| four-state reset check | no control output unknown | pass | pass on the final netlist | pass (base and ECO) | pass on the views' netlist | make xcheck |
+| scan | every chain shifts | 8 chains, 4,687 flops | 8 chains, 4,695 flops, 1 lockup latch | 8 chains, 4,767 flops (base and ECO) | 8 chains, 6,525 flops, 1 lockup latch | make scan-flush |
+| hand-off views | agree with the flat block | pass | pass | pass (base and ECO) | pass | make check-views |
+| mutants | 26 of 30, 14 of 20 | 29/30, 17/20 | 29/30, 16/20 | pass (base and patched sources) | 29/30, 16/20 | sign-off mutants |
+| sign-off | SIGNOFF PASS | PASS, 29 checks; release run PASS | PASS, 29 checks; release run PASS, 30 checks | base PASS, 29 checks, release run PASS, 30 checks; ECO PASS, 30 checks, release run PASS, 31 checks | OPEN (clocks), 28 checks pass; release run: see runs/release_2_0.rst | sign-off |
 
 The function checks' figures come from `make ci`. The SRAM timing rests on
 the kit's Liberty views of the macros, whose fast view is characterized at
@@ -224,7 +249,8 @@ CI runs psync32's function and flow through global placement, and of
 psync only the netlist hash, the testbench without coverage and mutants,
 the clip taps and the four-state check. On a clean clone of commit
 6eee320, alone on the machine, it passed its 19 steps in 13 min 11 s
-(791 s), and at commit a79187b in 16 min 21 s; at commits 8b3b70e and c2931e5, each beside a 12-thread flow run
+(791 s), and at commit a79187b in 16 min 21 s; at commit 4ba9f72, with
+NUM_CORES=3 beside a 12-thread flow run, in 21 min 32 s; at commits 8b3b70e and c2931e5, each beside a 12-thread flow run
 of psync32, in 17 min 31 s and 17 min 54 s (31 to 40 min before the cuts
 of runs/psync32_runtime.rst). psync32's global placement with its checks
 takes about 9 min at 4 threads, its function checks (about 13 min at 8
