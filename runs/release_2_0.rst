@@ -208,9 +208,14 @@ Release run
 -----------
 
 ``signoff run signoff/psync32.toml --release -j 12 --out
-build/signoff/psync32_release`` on the same database started at 05:23 UTC,
-after the record run. With clocks open it cannot pass: a release run
-admits nothing open. Its verdict is not recorded here yet.
+build/signoff/psync32_release`` on the same database, after the record
+run, from 05:23 to 06:00 UTC (37 min, beside CI at 3 cores from 05:27):
+``SIGNOFF FAIL psync32 (not signed off): 29 passed; failed: clocks; not
+applicable: frozen, rebuilt, levels, faults``. record passes 18 of 18
+(the figures of the record run), goals 10 of 10 (the frozen outline and
+power), and every other check passes as in the record run; clocks fails
+on the same two slew items (8 of 6,526 pins, worst 208.78 ps), since a
+release run admits no pending row.
 
 Open
 ----

@@ -44,7 +44,9 @@ signoff/psync32.toml --record` reads SIGNOFF OPEN: 28 checks pass (setup
 goals 10 of 10 with the frozen outline), every own check passes (stage
 spread 0.856 and 2.300 ns), and clocks is open: 8 of 6,526 clock pins are
 over 150 ps of slew at typical (worst 208.78 ps), the one row of
-signoff/pending. Release 1.2 above stays the signed-off release.
+signoff/pending. `signoff run --release` on the same database reads
+SIGNOFF FAIL on clocks alone (29 checks pass, record 18 of 18, goals 10
+of 10). Release 1.2 above stays the signed-off release.
 
 **psync32's passes.** psync32 is the same block at 32 lanes with
 release 1.2's function (the clip flags included) on an outline of its own,
@@ -239,7 +241,7 @@ ECO round 8 database (runs/clean_pass.rst, commit 8cb65a8).
 | scan | every chain shifts | 8 chains, 4,687 flops | 8 chains, 4,695 flops, 1 lockup latch | 8 chains, 4,767 flops (base and ECO) | 8 chains, 6,525 flops, 1 lockup latch | make scan-flush |
 | hand-off views | agree with the flat block | pass | pass | pass (base and ECO) | pass | make check-views |
 | mutants | 26 of 30, 14 of 20 | 29/30, 17/20 | 29/30, 16/20 | pass (base and patched sources) | 29/30, 16/20 | sign-off mutants |
-| sign-off | SIGNOFF PASS | PASS, 29 checks; release run PASS | PASS, 29 checks; release run PASS, 30 checks | base PASS, 29 checks, release run PASS, 30 checks; ECO PASS, 30 checks, release run PASS, 31 checks | OPEN (clocks), 28 checks pass; release run: see runs/release_2_0.rst | sign-off |
+| sign-off | SIGNOFF PASS | PASS, 29 checks; release run PASS | PASS, 29 checks; release run PASS, 30 checks | base PASS, 29 checks, release run PASS, 30 checks; ECO PASS, 30 checks, release run PASS, 31 checks | OPEN (clocks), 28 checks pass; release run FAIL on clocks alone (29 pass, record 18 of 18, goals 10 of 10) | sign-off |
 
 The function checks' figures come from `make ci`. The SRAM timing rests on
 the kit's Liberty views of the macros, whose fast view is characterized at
@@ -249,8 +251,9 @@ CI runs psync32's function and flow through global placement, and of
 psync only the netlist hash, the testbench without coverage and mutants,
 the clip taps and the four-state check. On a clean clone of commit
 6eee320, alone on the machine, it passed its 19 steps in 13 min 11 s
-(791 s), and at commit a79187b in 16 min 21 s; at commit 4ba9f72, with
-NUM_CORES=3 beside a 12-thread flow run, in 21 min 32 s; at commits 8b3b70e and c2931e5, each beside a 12-thread flow run
+(791 s), and at commit a79187b in 16 min 21 s; at commits 4ba9f72 and
+a51631f, with NUM_CORES=3 beside a 12-thread flow or sign-off run, in 21
+min 32 s and 21 min 29 s; at commits 8b3b70e and c2931e5, each beside a 12-thread flow run
 of psync32, in 17 min 31 s and 17 min 54 s (31 to 40 min before the cuts
 of runs/psync32_runtime.rst). psync32's global placement with its checks
 takes about 9 min at 4 threads, its function checks (about 13 min at 8
