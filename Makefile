@@ -306,7 +306,7 @@ CLIP_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/psync/clip
 CLIP_BASE_ODB ?= $(FINAL_RESULTS)/6_final.odb
 CLIP_REPEATER_UM = 400
 CLIP_HOLD_MARGIN = 0.1
-CLIP_INPUTS = flow/clip_eco.tcl flow/clip_report.tcl flow/rc.tcl flow/hooks/electrical.tcl flow/config.mk scripts/clip_stage.sh
+CLIP_INPUTS = flow/clip_eco.tcl flow/clip_antenna.tcl flow/clip_extract.tcl flow/clip_report.tcl flow/rc.tcl flow/hooks/electrical.tcl flow/config.mk scripts/clip_stage.sh
 CLIP_RTL_FILES = $(shell $(PYTHON_EXE) -c "import json; print(' '.join('$(CURDIR)/' + f for f in json.load(open('$(CLIP)/design.json'))['files']))")
 
 .PHONY: clip-sources clip-synth clip-taps clip-taps-bad clip-eco clip-stage clip-bench-bad

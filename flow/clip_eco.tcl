@@ -507,18 +507,6 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/clip_c
 set route_args [list -output_drc $::env(REPORTS_DIR)/clip_route_drc.rpt \
   -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
-# Antennas on the changed nets are broken by jumpers to the layer above,
-# since a metal-only change adds no diode. The release pass left three such
-# nets on Metal4 without it (ratio up to 305.59 against 200).
-set antenna_nets [check_antennas]
-set rounds 0
-while {$antenna_nets && $rounds < 3} {
-  repair_antennas -jumper_only
-  detailed_route {*}$route_args
-  set antenna_nets [check_antennas]
-  incr rounds
-}
-utl::info FLW 965 "clip: $rounds jumper rounds, $antenna_nets antenna nets left"
 set drc_after [drt::detailed_route_num_drvs]
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/clip_antennas.log]
 if {![design_is_routed -verbose]} {
@@ -548,20 +536,9 @@ close $record
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
-# parasitics of the patched database, with the cuts as sign-off extracts them
-foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/clip.spef
-set nominal [open $::env(OBJECTS_DIR)/clip.spef]
-set text [read $nominal]
-close $nominal
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set spef [open $::env(OBJECTS_DIR)/clip_$corner.spef w]
-  puts -nonewline $spef [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
-  close $spef
-}
-unset text
+source $::env(REPO_DIR)/flow/clip_extract.tcl
 puts "clip after: $drc_after router violations, $antenna_nets antenna nets"
+# nets over the antenna rule go to flow/clip_antenna.tcl
+set left [open $::env(RESULTS_DIR)/clip_antenna_left.txt w]
+puts $left $antenna_nets
+close $left

@@ -12,7 +12,7 @@ new_eco_stamp=$results/clip_eco.md5.new
 
 mkdir -p $results
 {
-  md5sum $CLIP_BASE_ODB $CLIP_PATCH $CLIP_TAPS flow/clip_eco.tcl
+  md5sum $CLIP_BASE_ODB $CLIP_PATCH $CLIP_TAPS flow/clip_eco.tcl flow/clip_antenna.tcl flow/clip_extract.tcl
   echo "repeater reach $CLIP_REPEATER_UM um, hold margin $CLIP_HOLD_MARGIN ns"
 } > $new_eco_stamp
 {
@@ -30,10 +30,22 @@ if [ -f $eco_stamp ] && cmp -s $eco_stamp $new_eco_stamp && [ -f $results/6_1_fi
   echo "clip: the ECO's inputs are unchanged since $results/6_1_fill.odb, only the report and views follow"
   rm $new_eco_stamp
 else
-  rm -f $eco_stamp $results/6_1_fill.odb
+  rm -f $eco_stamp $results/6_1_fill.odb $results/clip_antenna_left.txt
   $CLIP_ORFS FLOW_VARIANT=clip run RUN_SCRIPT=$(pwd)/flow/clip_eco.tcl RUN_LOG_NAME_STEM=6_0_clip \
     CLIP_BASE_ODB=$CLIP_BASE_ODB CLIP_PATCH=$CLIP_PATCH CLIP_TAPS=$CLIP_TAPS \
     CLIP_REPEATER_UM=$CLIP_REPEATER_UM CLIP_HOLD_MARGIN=$CLIP_HOLD_MARGIN
+  # antenna rounds, each a session of its own (flow/clip_antenna.tcl)
+  for round in 1 2 3; do
+    left=$(cat $results/clip_antenna_left.txt)
+    case $left in
+      0) break ;;
+      ''|*[!0-9]*) echo "clip: no antenna count in $results/clip_antenna_left.txt"; exit 1 ;;
+    esac
+    echo "clip: $left nets over the antenna rule, antenna round $round"
+    $CLIP_ORFS FLOW_VARIANT=clip run RUN_SCRIPT=$(pwd)/flow/clip_antenna.tcl RUN_LOG_NAME_STEM=6_0_clip_antenna$round \
+      CLIP_ANTENNA_ROUND=$round
+  done
+  echo "clip: $(cat $results/clip_antenna_left.txt) nets over the antenna rule after the antenna rounds"
   mv $new_eco_stamp $eco_stamp
 fi
 
