@@ -114,6 +114,16 @@ proc behind_gate {pin} {
   return 0
 }
 
+# the branch walk of the flow's SRAM clock report
+set macro_clock_procs [open scripts/macro_clock.tcl]
+set text [read $macro_clock_procs]
+close $macro_clock_procs
+set procs_end [string first "\nforeach inst" $text]
+if {$procs_end < 0} {
+  fail "scripts/macro_clock.tcl has no report loop after its procedures"
+}
+eval [string range $text 0 $procs_end]
+
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -169,6 +179,34 @@ foreach clock {clk_core clk_ahb} {
   }
   if {$clock eq "clk_core" && [dict size $memories] != 8} {
     lappend failures "$clock reaches [dict size $memories] SRAM clock pins, the design has 8"
+  }
+  if {$clock eq "clk_core"} {
+    # Each SRAM's lead: its clock pin's arrival before the earliest register
+    # on its own clock branch (the wrapper's pin registers and output
+    # capture, behind the same gate); negative where the macro is clocked
+    # after it. psync32's tree step sets a lead of 300 ps at slow
+    # (SRAM_CLOCK_OFFSET), and this measures what is left of it.
+    foreach name [lsort [dict keys $memories]] {
+      set inst [[ord::get_db_block] findInst $name]
+      lassign [macro_clock::branch_root [[$inst findITerm A_CLK] getNet]] root net
+      set times {}
+      foreach sink [macro_clock::sinks $net] {
+        set cell [$sink getInst]
+        if {$cell ne $inst && [[$sink getMTerm] getName] eq "CLK" && [$cell findITerm GCLK] eq "NULL"} {
+          set time [arrival [sta::find_pin [$cell getName]/CLK]]
+          if {$time ne ""} {
+            lappend times $time
+          }
+        }
+      }
+      if {![llength $times]} {
+        lappend failures "$name has no register on its clock branch"
+        continue
+      }
+      set lead [expr {[tcl::mathfunc::min {*}$times] - [dict get $memories $name]}]
+      puts [format "  %-34s %+8.1f ps over its %d branch registers at %.1f to %.1f ps" \
+        "$name lead" $lead [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
   }
 
 }
