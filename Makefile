@@ -24,8 +24,13 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG)
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_MAIN)
 PLACED ?= $(FLOW_RESULTS)/3_place.odb
 
-# the routed database that the views, checks and sign-off read: the timing ECO's
+# the routed database that the views, checks and sign-off read: the timing
+# ECO's, and on psync32 its clock slew stage's
+ifeq ($(DESIGN),psync32)
+FINAL_VARIANT ?= clock
+else
 FINAL_VARIANT ?= eco
+endif
 FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/psync/$(FINAL_VARIANT)
 
 PICTURE = $(FLOW_WORK)/pictures/placed.png
@@ -264,6 +269,22 @@ eco-stage:
 # variant eco with its misses written to eco/NOT_MET; then
 # 'make -o eco signoff-psync32' (or signoff-base) goes on from it
 ECO_ROUND ?=
+# psync32's clock slew stage on the timing ECO's result (flow/clock_slew.tcl):
+# one buffer on each clock net with a sink over CLOCK_SLEW_TARGET ps at
+# typical, into the flow variant clock
+CLOCK_SLEW_TARGET = 130
+CLOCK_SLEW_CELL = sg13g2_buf_8
+CLOCK_SLEW_INPUTS = flow/clock_slew.tcl flow/hooks/electrical.tcl flow/psync32.mk flow/psync_func.sdc scripts/clock_slew_stage.sh
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/psync/eco
+.PHONY: clock-slew clock-slew-stage
+clock-slew: eco
+	$(MAKE) --no-print-directory clock-slew-stage
+
+clock-slew-stage:
+	CLOCK_SLEW_ORFS="$(ORFS)" CLOCK_SLEW_WORK=$(FLOW_WORK) CLOCK_SLEW_ODB=$(ECO_RESULTS)/6_final.odb \
+	  CLOCK_SLEW_SPEF=$(FLOW_WORK)/objects/ihp-sg13g2/psync/eco/eco.spef CLOCK_SLEW_TARGET=$(CLOCK_SLEW_TARGET) \
+	  CLOCK_SLEW_CELL=$(CLOCK_SLEW_CELL) CLOCK_SLEW_INPUTS="$(CLOCK_SLEW_INPUTS)" scripts/clock_slew_stage.sh
+
 .PHONY: eco-promote
 eco-promote:
 	ECO_ORFS="$(ORFS)" ECO_WORK=$(FLOW_WORK) ECO_ROUND=$(ECO_ROUND) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
@@ -624,7 +645,7 @@ signoff-clip: clip-eco
 psync32-signoff:
 	$(MAKE) --no-print-directory signoff-psync32 DESIGN=psync32
 
-signoff-psync32: eco
+signoff-psync32: clock-slew
 	failed=""; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	for check in $(OWN_CHECKS); do \

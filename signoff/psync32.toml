@@ -6,5 +6,5 @@ patience = 4
 # derivative's own outline, with its own timing ECO
 [files]
 synth = "build/psync32/flow/results/ihp-sg13g2/psync/psync32/1_2_yosys.v"
-odb = "build/psync32/flow/results/ihp-sg13g2/psync/eco/6_final.odb"
-gds = "build/psync32/flow/results/ihp-sg13g2/psync/eco/6_final.gds"
+odb = "build/psync32/flow/results/ihp-sg13g2/psync/clock/6_final.odb"
+gds = "build/psync32/flow/results/ihp-sg13g2/psync/clock/6_final.gds"
