@@ -1,9 +1,9 @@
 Lane loads of replicated registers
 ==================================
 
-Database ``build/flow/results/ihp-sg13g2/psync/clip/6_final.odb``, written 2026-12-27 16:19
-(md5 cd6848dd65ba).
-Checked by scripts/check_clones.tcl at commit 5798570 with local changes.
+Database ``build/flow/results/ihp-sg13g2/psync/clip/6_final.odb``, written 2026-12-27 18:33
+(md5 78d80e2ebe14).
+Checked by scripts/check_clones.tcl at commit 3582304.
 The lane limit is 8.
 
 Lanes of a load

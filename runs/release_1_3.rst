@@ -168,8 +168,9 @@ Clip ECO
 
 The clip ECO maps its 18 patch cells (one nor2_1 more than in release 1.2,
 for the imaginary saturation's halves) and 3 repeaters onto spares and
-changes 64 nets. After its reroute three nets are over the antenna rule on
-Metal4, so it is not signed off:
+changes 64 nets. Its first detailed route leaves three nets over the
+antenna rule on Metal4: each reaches its driver only on Metal5, so a
+gate's Metal4 wire stands alone when Metal4 is made.
 
 ============================= ====================================== =======
 net                           pin                                    ratio
@@ -179,8 +180,8 @@ clip_prod_clipped_d           spare_x3y3_sdfrbp_1_1/D                211.19
 u_regs.busy_q                 u_table.u_bank3.rdata[24]/SCD          342.90
 ============================= ====================================== =======
 
-The cumulative ratio on Metal4 is at most 200; a metal-only change adds no
-diode. The attempts, each on the same base database:
+The cumulative ratio on Metal4 is at most 200, and a metal-only change adds
+no diode. The attempts, each on the same base database:
 
 * commit 199369a: the three nets (``clip after: 0 router violations, 3
   antenna nets``); the sign-off run was stopped after its antenna check
@@ -191,16 +192,51 @@ diode. The attempts, each on the same base database:
 * commit 760c9ed: the jumper repair on the global routes before the
   detailed route found no violation there (GRT-0012, 0) and the detailed
   route then stopped in DRT-0206 (checkConnectivity error on drain_valid);
-  taken back by 5798570.
+  taken back by 5798570. ``make signoff-clip`` at 5798570 read SIGNOFF FAIL
+  on antenna alone (29 checks passed).
+* In a scratch session on 5798570's clip database, the three nets' wires
+  were destroyed, every guide above Metal4 moved to Metal3 and the router
+  run with Metal4 as its top layer: 0 antenna nets, 0 router violations.
+  Setting the top layer after a first detailed route in the same session
+  did not take: two of the three nets again reached their drivers on
+  Metal5 only. Capping every
+  changed net at Metal4 before the first route moved the breaks to Metal3
+  on two other nets (clip_prod_saturated, u_sequencer.read_first_q[5]).
+* commit 9a00089: the clip stage routes as before and then runs antenna
+  rounds, each a session of its own (flow/clip_antenna.tcl): the nets over
+  the rule are routed again with the lowest layer they break it on as the
+  top layer. Round 1 took the three nets up to Metal4 only: ``clip antenna
+  round 1: 0 router violations, 0 antenna nets``. The clip report gives
+  setup +0.511 ns and hold +0.067 ns (design), with the patch's own paths
+  at +1.353 ns setup and +0.235 ns hold at worst.
 
-``make signoff-clip`` at commit 5798570, whose clip ECO equals
-982ffa0's (``signoff run signoff/psync_clip.toml --record -j 12``): SIGNOFF
-FAIL on antenna alone, 29 checks passed (rebuilt, levels, faults and record
-not applicable), before the pending row of the three nets was written.
-frozen passes 9 of 9 (no cell added, removed, moved or resized, the top
-layers and base layers unchanged) and goals 12 of 12; setup +0.511 ns, hold
-+0.067 ns (func, fast) and +0.086 ns (shift, fast), power 7.38 mW, electrical
-19 of 19, drc, lvs, equiv, gatesim, rtl and mutants (28 of 30, 18 of 20)
-pass. Every own check of the target passed on the clip database.
+``make signoff-clip NUM_CORES=8`` at commit 3582304 (the clip stage of
+9a00089 at 3 threads in the same tree, 18:18 to 18:38 UTC, then the target
+from 18:39), whose base is the release's base database: ``SIGNOFF PASS
+psync_clip: 30 passed; not applicable: rebuilt, levels, faults, record``.
+antenna 1 of 1, frozen 9 of 9 (no cell added, removed, moved or resized;
+81 nets rerouted), goals 12 of 12; setup +0.511 ns, hold +0.067 ns (func,
+fast) and +0.086 ns (shift, fast), power 7.377 mW, IR drop 0.051%, drc 0,
+lvs, equiv, gatesim, rtl and mutants (28 of 30, 18 of 20) pass. Every own
+check of the target passed on the clip database (views, scan flush,
+clones, clock report with the SRAM leads, stage report, view check,
+four-state check, spare report, integration figures, power table).
 
-Not run: ``signoff run --release`` on either database.
+Release runs
+------------
+
+On the same databases, in the same tree at commit 3582304, ``signoff run
+--release`` then gave, both at ``-j 3`` beside psync32's runs, from 19:02
+UTC:
+
+- base (signoff/psync.toml, --out build/signoff/psync_release): SIGNOFF
+  PASS, 30 checks passed (frozen, rebuilt, levels and faults not
+  applicable), record 18 of 18, goals 8 of 8; ended 19:25.
+- release 1.3, the clip ECO on the base (signoff/psync_clip.toml, --out
+  build/signoff/psync_clip_release): SIGNOFF PASS, 31 checks passed
+  (rebuilt, levels and faults not applicable), frozen 9 of 9, record 18 of
+  18, goals 12 of 12; ended 19:26.
+
+Release 1.3 is therefore signed off with its clip flags: the base from
+commit 37303f9 with the timing ECO of 199369a, and the clip ECO of commit
+9a00089 on it.

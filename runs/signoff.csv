@@ -41,9 +41,9 @@ psync_clip,exceptions,11
 psync_clip,hold_slack_ns,0.067358
 psync_clip,max_delays_ns,10
 psync_clip,period_ns,10
-psync_clip,power_mw,7.37653
+psync_clip,power_mw,7.37651
 psync_clip,search_cycles_at_32_lanes,4054
-psync_clip,setup_slack_ns,0.511438
+psync_clip,setup_slack_ns,0.51143
 psync_clip,synth_cells,43506
 psync_clip,timed_endpoints,16581
-psync_clip,wire_length_um,4.30243e+06
+psync_clip,wire_length_um,4.30244e+06

@@ -10,30 +10,28 @@ flat on IHP SG13G2 at 100 MHz with eight SRAM macros.
 
 ![routed layout](runs/release_1_3_routed.png)
 
-**Status: release 1.3's base is signed off; its clip ECO is not.** Release
-1.3 is release 1.2's function with the core reset taken as data by two
-clk_core flops (u_core_sync), so that every core flop, every macro clock
-gate and every input of the SRAM wrappers' pin registers changes only at a
-clk_core edge and the pin registers load a whole access or none.
-u_core_reset still clears at once, and drops the stream and result valids
-at the ports and the AHB side's view of the core reset as before. The base
-flow ran from a clean checkout of commit 37303f9 into an empty build folder
-at 12 threads (51 min to the finish report). The timing ECO, with the flow
-fixes of commits 222af45, 7a39252 and 199369a, which the base flow does not
-read, met its stop rule in round 5, and `make signoff-base` at 199369a got
-SIGNOFF PASS for the base (signoff/psync.toml, 29 checks: setup +0.520 ns,
-hold +0.067 ns, power 7.37 mW against 12.0 mW), with every own check
-passing (runs/release_1_3.rst). The base has every function of release 1.2
-but the STATUS clip flags. The metal-only ECO that adds them (`make clip-
-eco`) maps its 18 patch cells and 3 repeaters onto spares but leaves three
-rerouted nets over the antenna rule on Metal4 (worst 342.90 against 200, at
-a scan input on u_regs.busy_q), at commit 199369a and again at 982ffa0,
-whose jumper rounds (`repair_antennas -jumper_only` after the reroute)
-insert no jumper. `make signoff-clip` at 5798570 reads SIGNOFF FAIL on
-antenna alone (29 checks pass, frozen 9 of 9, goals 12 of 12, setup
-+0.511 ns). The clip ECO, and so the release with the clip flags, is open
-in signoff/pending; no `signoff run --release` has been made on release
-1.3.
+**Status: release 1.3 is signed off, with its clip ECO.** Release 1.3 is
+release 1.2's function with the core reset taken as data by two clk_core
+flops (u_core_sync), so that every core flop, every macro clock gate and
+every input of the SRAM wrappers' pin registers changes only at a clk_core
+edge and the pin registers load a whole access or none. u_core_reset still
+clears at once, and drops the stream and result valids at the ports and the
+AHB side's view of the core reset as before. The base flow ran from a clean
+checkout of commit 37303f9 into an empty build folder at 12 threads (51 min
+to the finish report). The timing ECO, with the flow fixes of commits
+222af45, 7a39252 and 199369a, which the base flow does not read, met its
+stop rule in round 5, and `make signoff-base` at 199369a got SIGNOFF PASS
+for the base (signoff/psync.toml, 29 checks: setup +0.520 ns, hold +0.067
+ns, power 7.37 mW against 12.0 mW), with every own check passing. The
+metal-only clip ECO that adds the STATUS clip flags (`make clip-eco`) maps
+its 18 patch cells and 3 repeaters onto spares; its antenna rounds (commit
+9a00089) route the three nets that its first route leaves over the antenna
+rule on Metal4 again with Metal4 as the top layer. `make signoff-clip` at
+commit 3582304 got SIGNOFF PASS (signoff/psync_clip.toml, 30 checks:
+antenna, frozen 9 of 9, goals 12 of 12, setup +0.511 ns, hold +0.067 ns,
+7.38 mW), with every own check passing, and `signoff run --release` on the
+same databases got SIGNOFF PASS for the base (30 checks) and for the clip
+ECO (31 checks, record 18 of 18), all in runs/release_1_3.rst.
 
 Release 1.2 (commit d3e9c73, runs/release_1_2.rst) was the signed-off
 release before it: SIGNOFF PASS for its base and its clip ECO, and
