@@ -548,10 +548,16 @@ configuration.
      - The lead is set before the balancing and is not measured again
        after routing or the ECO, so it can be lost unseen.
      - medium
-     - The clock report prints each SRAM's arrival against the flops'
-       mean. A check of the lead against the registers behind the gate is
-       not written.
-     - the pass record's lead table; open
+     - The clock report, an own check of every sign-off target, prints
+       each SRAM's lead over the registers of its own clock branch on the
+       routed database with extracted parasitics. It sets no limit. On
+       release 2.1 (slow) the table banks led by 262 to
+       368 ps and the symbol buffers by 229 and 244 ps after the timing
+       ECO, while the metric store's macro came 40 ps after its earliest
+       register and PB's 45 ps after; after the clock slew stage the
+       metric store leads by 56 ps, the symbol buffers by 326 and 342 ps
+       and PB comes 114 ps after.
+     - the clock report's lead lines; sign-off setup at slow
    * - CT13
      - The read stage's gain, measured at global route, may be eaten by
        extraction and sign-off's derating.
@@ -637,9 +643,12 @@ joined psync32's configuration after the clean-checkout pass at commit
      - A clone or gate buffer still drives the whole way round the macro,
        and only the routed extraction shows what that wire does.
      - high
-     - Open until a routed pass. A repeater at the macro's corner on the
-       longest wires was not tried with this step.
-     - sign-off clock slew at typical on a routed pass
+     - Routed passes showed it: 8 clock pins over 150 ps at typical on
+       release 2.0 and 9 on release 2.1 after its timing ECO (worst 271.43 ps, a scan
+       lockup latch 1.1 mm from its clk_ahb tree buffer). The clock slew
+       stage buffers such wires on the routed database (psync32 clock
+       slew stage cases below).
+     - sign-off clock slew at typical on the clock slew stage's database
    * - CT22
      - Neighbouring flops either side of the detour threshold land on a
        clone and on its original, and the short path between them can
@@ -663,8 +672,10 @@ joined psync32's configuration after the clean-checkout pass at commit
      - The offset step and the balancing run after the step and can make
        new crossings, and nothing measures them again.
      - medium
-     - Open: no check after the balancing.
-     - open
+     - The crossings are not counted again. What a crossing costs, slew
+       on a long clock wire, is measured on the routed database and
+       repaired by the clock slew stage.
+     - sign-off clock slew at typical; crossings themselves open
    * - CT26
      - New nets routed as signal nets would be open to the ECO.
      - medium
@@ -682,8 +693,12 @@ joined psync32's configuration after the clean-checkout pass at commit
      - Skew and the routed drop against global route are not known, since
        every figure is from global route.
      - medium
-     - A routed pass before the step joins the configuration.
-     - open
+     - Measured on routed passes with the step: release 2.0 lost 0.125 ns
+       of setup from global route to the routed database and had 756 ps
+       of skew among clk_core flops at slow; release 2.1 lost
+       0.507 ns (+0.047 to -0.460 ns, which its timing ECO took to
+       +0.450 ns) and has 587 ps after the clock slew stage.
+     - the run records; sign-off setup
    * - CT29
      - Clones and gate buffers add clock power.
      - low
@@ -696,3 +711,63 @@ joined psync32's configuration after the clean-checkout pass at commit
        configuration does not.
      - flow/config.mk and flow/psync32.mk set no CLOCK_CROSSING_DETOUR;
        no psync run was repeated
+
+psync32 clock slew stage cases
+------------------------------
+
+The clock slew stage (``make clock-slew``, flow/clock_slew.tcl) runs on
+psync32's routed database after its timing ECO. Each clock net with a sink
+over 130 ps at typical on the extracted parasitics gets one sg13g2_buf_8
+halfway between its driver and its far sinks over that target, which move
+behind it; on a clock port's own net the buffer stands at the pin and takes
+every sink. The cases below are the stage's, each with what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CT31
+     - A buffer on a routed clock net delays the sinks it takes, so skew
+       and hold at those sinks change.
+     - medium
+     - Only the far sinks over the target move; the rest keep their
+       wires.
+     - sign-off hold at fast in func and shift; skew in the clock report
+   * - CT32
+     - The buffer on clk_ahb's port net delays every clk_ahb register.
+     - medium
+     - The port budgets count from the tree's mean arrival (the SDC's
+       reference pins), so they move with it; the crossings are bounded
+       without clock latency.
+     - sign-off slack, constrained and port skew
+   * - CT33
+     - The scan lockup latch's clock comes later, which moves shift-mode
+       timing where the chain changes domain.
+     - medium
+     - None in the stage.
+     - sign-off setup and hold in shift; the scan flush
+   * - CT34
+     - In the stage's own session the slews read after the new extraction
+       kept values from before the edit, so the stage cannot judge its
+       result.
+     - medium
+     - The stage prints no figure after the edit; the result is judged in
+       a session of its own.
+     - the clock report at typical; sign-off clock slew at typical
+   * - CT35
+     - A new buffer at the halfway point can fall in a macro or halo, and
+       legalization can move it far.
+     - low
+     - Legalized with every other cell locked, then check_placement.
+     - check_placement in the stage; sign-off placement
+   * - CT36
+     - The stage could change psync's databases.
+     - low
+     - It runs only in psync32's sign-off target (``make DESIGN=psync32
+       psync32-signoff``); psync's targets read the timing ECO's variant.
+     - the Makefile's FINAL_VARIANT by design

@@ -263,34 +263,36 @@ psync32
 -------
 
 psync32 is the 32-lane derivative on an outline of its own, released as
-release 2.0, which is not signed off: its clock pins exceed the 150 ps
-slew limit at typical on 8 of 6,526 pins (worst 208.78 ps). The figures
-below are from release 2.0's database (make psync32-signoff at commit
-4ba9f72, promoted ECO round 3; runs/release_2_0.rst) as ``make
-integration-figures`` wrote them there.
+release 2.1, which is signed off. The figures below are from release 2.1's
+database (the clock slew stage on the promoted timing ECO round 4 of ``make
+psync32-signoff`` from a clean checkout of e84dbfd, with ``make -o eco
+DESIGN=psync32 signoff-psync32`` at commit f0469ac; runs/release_2_1.rst)
+as ``make integration-figures`` wrote them there.
 
 ======================= ==============================================
 item                    psync32
 ======================= ==============================================
 die                     2,495.52 x 1,663.20 um (4.150 mm2)
 core                    5,167 sites by 436 rows, margins as psync's
-fft_*                   west, Metal3, y 711.90 to 857.22 um
-res_*                   east, Metal3, y 435.54 to 624.54 um
+fft_*                   west, Metal3, y 711.90 to 843.78 um
+res_*                   east, Metal3, y 424.62 to 624.54 um
 fwd_*                   east, Metal3, y 1,042.02 to 1,084.86 um
-ahb_*, clocks, resets   north, Metal2, x 1,443.36 to 1,690.08 um
+ahb_*, clocks, resets   north, Metal2, x 1,572.96 to 1,690.08 um
 scan_*, test_mode       south, Metal2, x 1,443.36 to 1,459.68 um
 supplies                33 VDD and 33 VSS straps on TopMetal1, 75.60 um
                         pitch, 2.20 um wide, south to north
-static IR drop          0.46 mV VDD, 0.52 mV VSS (limit 3% of 1.2 V)
-clk_core insertion      3.263 ns slow, 1.346 ns fast (sign-off, mean)
-clk_core skew           756 ps slow, 374 ps fast among flops
-clk_ahb insertion       0.942 ns slow, 0.374 ns fast
-port skew               0.436 ns (sign-off port_skew_ns)
-power at the workload   7.835 mW at typical (goal 12.0 mW)
+static IR drop          0.40 mV VDD, 0.45 mV VSS (limit 3% of 1.2 V)
+clk_core pin            0.050 pF slow; insertion 3.012 ns slow, 1.223 ns
+                        fast (sign-off, mean)
+clk_core skew           588 ps slow among flops (sign-off)
+clk_ahb pin             0.010 pF slow, one buffer at the pin; insertion
+                        0.936 ns slow, 0.387 ns fast
+port skew               0.342 ns (sign-off port_skew_ns)
+power at the workload   7.554 mW at typical (goal 12.0 mW)
 ======================= ==============================================
 
 The port budgets are psync's (flow/psync_func.sdc), and the slow and fast
-Liberty views agree with the flat block within 0.061 ns on every compared
+Liberty views agree with the flat block within 0.04 ns on every compared
 port. The SRAM figures rest on the kit's Liberty views of the macros,
 whose fast view is characterized at -55 C against the cells' -40 C, and
 the power figure rests on activity from a run without cell delays, so both

@@ -173,4 +173,13 @@ release 1.3         ECO round 4   +0.337   0         +0.067   -          0     -
 release 1.3         ECO round 5   +0.520   0         +0.067   -          0     -            release_1_3.rst
 release 1.3 base    sign-off      +0.520   0         +0.067   -          0     2.17         release_1_3.rst
 release 1.3 clip    sign-off      +0.511   0         +0.067   -          0     2.17         release_1_3.rst
+release 2.1         clock tree    +0.040   0         +0.096   -          -     -            release_2_1.rst
+release 2.1         global route  +0.047   0         +0.042   0          -     -            release_2_1.rst
+release 2.1         finish        -0.460   -1.030    +0.036   -          0     -            release_2_1.rst
+release 2.1         ECO round 1   +0.368   0         +0.096   -          0     -            release_2_1.rst
+release 2.1         ECO round 2   +0.450   0         +0.022   -          0     -            release_2_1.rst
+release 2.1         ECO round 3   +0.377   0         +0.019   -          0     -            release_2_1.rst
+release 2.1         ECO round 4   +0.450   0         +0.100   -          0     -            release_2_1.rst
+release 2.1         ECO round 5   +0.377   0         +0.100   -          0     -            release_2_1.rst
+release 2.1         ECO round 6   +0.450   0         +0.100   -          0     -            release_2_1.rst
 =================== ============= ======== ========= ======== ========== ===== ============ ==========================

@@ -17,20 +17,20 @@ psync,timed_endpoints,16569
 psync,wire_length_um,4.29342e+06
 psync32,bench_lanes,32
 psync32,bench_search_cycles,3990
-psync32,cell_area_um2,1.0098e+06
+psync32,cell_area_um2,994796
 psync32,core_area_um2,4.0875e+06
 psync32,die_area_um2,4.15055e+06
-psync32,excepted_endpoints,182
+psync32,excepted_endpoints,184
 psync32,exceptions,11
-psync32,hold_slack_ns,0.066424
+psync32,hold_slack_ns,0.074889
 psync32,lanes_built,32
 psync32,max_delays_ns,10
 psync32,period_ns,10
-psync32,power_mw,7.83466
-psync32,setup_slack_ns,0.480906
-psync32,synth_cells,95337
-psync32,timed_endpoints,21989
-psync32,wire_length_um,5.14887e+06
+psync32,power_mw,7.55382
+psync32,setup_slack_ns,0.458205
+psync32,synth_cells,95007
+psync32,timed_endpoints,21990
+psync32,wire_length_um,4.93277e+06
 psync_clip,bench_lanes,16
 psync_clip,bench_search_cycles,6454
 psync_clip,cell_area_um2,765827

@@ -39,24 +39,25 @@ SIGNOFF PASS of `signoff run --release` on both. Its RTL has the core
 reset that clears every core flop at once, so at any phase of clk_core,
 and `make signoff` at this commit no longer rebuilds it.
 
-**Release 2.0 (psync32) is not signed off.** Release 2.0 is psync32,
-the same block at 32 lanes, built from commit 4ba9f72 by `make
-psync32-signoff` from a clean checkout into an empty build folder at 12
-threads (runs/release_2_0.rst). Its timing ECO ended round 3 at +0.481 ns
-against its stop rule's 0.5 ns, with one fanout pin that the reroute's
-antenna diodes take over 8, so round 3 was promoted (`make eco-promote
-ECO_ROUND=3`) and the sign-off target ran on it. `signoff run
-signoff/psync32.toml --record` reads SIGNOFF OPEN: 28 checks pass (setup
-+0.481 ns, hold +0.066 ns, no slew, capacitance or electrical miss, power
-7.835 mW against 12.0 mW, drc, lvs, equiv, gatesim, mutants, ir and
-goals 10 of 10 with the frozen outline), every own check passes (stage
-spread 0.856 and 2.300 ns), and clocks is open: 8 of 6,526 clock pins are
-over 150 ps of slew at typical (worst 208.78 ps), the one row of
-signoff/pending. `signoff run --release` on the same database reads
-SIGNOFF FAIL on clocks alone (29 checks pass, record 18 of 18, goals 10
-of 10). Release 2.0 was built from commit 4ba9f72, before the core reset
-change of release 1.3, which psync32's sources now have but no psync32
-layout has taken yet.
+**Release 2.1 (psync32) is signed off.** Release 2.1 is psync32, the same
+block at 32 lanes, with release 1.3's core reset (runs/release_2_1.rst).
+`make psync32-signoff` from a clean checkout of commit e84dbfd into an
+empty build folder at 12 threads reached the end of its timing ECO in 1 h
+09 min; its rounds 2 to 6 ended at +0.450 or +0.377 ns in turn against
+the stop rule's 0.5 ns, every electrical pin clean from round 3, so round 4
+was promoted (`make DESIGN=psync32 eco-promote ECO_ROUND=4`). Sign-off on
+it read SIGNOFF OPEN on clock slew alone (9 of 6,527 clock pins over 150
+ps at typical, worst 271.43 ps at the scan lockup latch, 1.1 mm from its
+clk_ahb tree buffer). The clock slew stage (commit a9e31b5, `make
+clock-slew`) then put one buffer on each of the 11 clock nets with a sink
+over 130 ps on the routed database, and `make -o eco DESIGN=psync32
+signoff-psync32` at commit f0469ac on its result got SIGNOFF PASS
+(signoff/psync32.toml, 29 checks: setup +0.458 ns, hold +0.075 ns, clock
+slew 104.39 ps at worst, power 7.554 mW against 12.0 mW, goals 10 of 10),
+with every own check passing, and `signoff run --release` on the same
+database got SIGNOFF PASS (30 checks, record 18 of 18). Release 2.0 (commit 4ba9f72,
+runs/release_2_0.rst) was psync32 before the core reset change, and was
+not signed off (clock slew).
 
 **psync32's passes.** psync32 is the same block at 32 lanes with
 release 1.2's function (the clip flags included) on an outline of its own,
@@ -137,6 +138,10 @@ prodC). Global route reads -0.011 ns, the routed database -0.136 ns (0.125
 ns apart), and ECO rounds 1 to 3 +0.174, +0.446 and +0.481 ns, rounds 2
 and 3 within 0.06 ns of their own estimates.
 
+The fifth pass is release 2.1 (runs/release_2_1.rst, commit e84dbfd and the
+clock slew stage of a9e31b5). Global route reads +0.047 ns with no
+overflow, the routed database -0.460 ns, and detailed routing took 18 min.
+
 Release 1.1 is built from commit 0cb1d42:
 `make signoff` from a clean checkout of that commit into an empty build
 folder (12 threads, 3 h 05 min for the whole target), then, on the same
@@ -173,8 +178,6 @@ Open, and known weaknesses:
   signoff/pending. Clearing the flop during the reset would answer a
   transfer taken during the AHB reset, or in flight when it asserts, with
   OKAY without performing it, so it is not done (design review S5).
-- psync32 has not yet been laid out with release 1.3's core reset; release
-  2.0 above is from before it.
 - The flow's free-scan view times test_mode through u_core_reset's bypass
   into the port gates of fwd_valid, fwd_first and res_valid, where it
   cannot meet its budget (-2.38 ns at the tree of release 1.3). Sign-off
@@ -185,19 +188,24 @@ Open, and known weaknesses:
   slew and capacitance pins on the long stream write-data nets, which
   collect antenna diodes at every reroute (runs/release_1_3.rst).
 
-- Release 2.0 (psync32, runs/release_2_0.rst): clock slew is over 150 ps
-  at typical on 8 of 6,526 clock pins (worst 208.78 ps), on tree nets
-  that run round PB between sinks north and south of the macro; the
-  attempts that missed it are in runs/psync32_clock_slew.rst. Skew among
-  clk_core flops is 756 ps at slow against an aim of 0.5 ns.
-- psync32's timing ECO does not meet its stop rule in three rounds: setup
-  +0.481 ns against its 0.5 ns margin, and one fanout pin that each
-  reroute's antenna repair takes over the limit again with diodes. So
-  `make psync32-signoff` from a clean checkout does not run through by
-  itself: unless a round meets the rule, the ECO stage goes on to its
-  sixth round and fails (this pass stopped it in round 4), and the pass
-  goes on by `make eco-promote`; sign-off's slack and electrical checks
-  pass on the promoted round.
+- psync32's clock skew among clk_core flops is 588 ps at slow on release
+  2.1 against the plan's aim of 0.5 ns; the skew at the port registers,
+  which sign-off bounds, is 0.342 ns against 0.5 ns.
+- psync32's timing ECO does not meet its own stop rule: on release 2.1 the
+  path into u_regs.acc_rdata[19] ends each round at +0.377 or +0.450 ns in
+  turn against the rule's 0.5 ns, so `make psync32-signoff` from a clean
+  checkout stops after six rounds, and the pass goes on by `make
+  eco-promote` and `make -o eco DESIGN=psync32 signoff-psync32`;
+  sign-off's setup on the promoted round is +0.458 ns.
+- psync32's clock slew stage buffers each net once, and prints no slew
+  figure of its own after the edit, since in its session the slews read
+  after the new extraction kept values from before it (design review
+  CT34); the clock report at typical and sign-off judge its result.
+- The SRAM leads that psync32's tree step sets are measured by the clock
+  report but have no limit: on release 2.1 PB's macro comes 114 ps after
+  its earliest branch register at slow and the metric store's leads by 56
+  ps, against the step's aim of 300 ps; their read stages meet setup at
+  sign-off (design review CT12).
 - psync32: a placement region for the product unit's last stage stops
   timing-driven global placement in the resizer (RSZ-2008); without the
   timing-driven mode it meets global route but fails the stage report on
@@ -234,10 +242,12 @@ Open, and known weaknesses:
 
 Release 1.3 figures are from the sign-off run of `make signoff-base` at
 commit 199369a on the base that the flow built from commit 37303f9, with
-the timing ECO's round 5 (runs/release_1_3.rst); its clip ECO is not signed
-off. Release 2.0 (psync32) figures are from the sign-off run of `make
-psync32-signoff` at commit 4ba9f72 from a clean checkout, on its promoted
-ECO round 3 (runs/release_2_0.rst); release 2.0 is not signed off.
+the timing ECO's round 5, and its clip ECO's from `make signoff-clip` at
+commit 3582304 (runs/release_1_3.rst). Release 2.1 (psync32) figures are from the sign-off run of `make -o
+eco DESIGN=psync32 signoff-psync32` at commit f0469ac on the clock slew
+stage's database, whose timing ECO round 4 came from `make psync32-signoff`
+from a clean checkout of e84dbfd (runs/release_2_1.rst); release 2.0's are
+in runs/release_2_0.rst.
 Release 1.2 figures are from the sign-off runs of its release pass, `make
 signoff` at commit d3e9c73 (runs/release_1_2.rst): the base's and the
 ECO's; they equal the development pass's, whose databases the release
@@ -247,32 +257,32 @@ pass rebuilt bit for bit. Release
 first pass at 79d4983); release 1.0 figures are from the sign-off run on its
 ECO round 8 database (runs/clean_pass.rst, commit 8cb65a8).
 
-| target | limit | release 1.0 | release 1.1 | release 1.2 | release 1.3 (base signed off; clip ECO open) | release 2.0 (psync32, not signed off) | run |
+| target | limit | release 1.0 | release 1.1 | release 1.2 | release 1.3 (signed off: base and clip ECO) | release 2.1 (psync32, signed off) | run |
 |---|---|---|---|---|---| --- |---|
-| power at the workload | 12.0 mW (release 1.1) | 18.97 mW | 6.53 mW (clock network 3.65 mW) | base 7.40 mW; ECO 7.40 mW | base 7.37 mW (clock network 4.15 mW) | 7.835 mW (clock network 4.596 mW) | sign-off power, runs/power.rst |
-| clk_core setup | 100 MHz at slow | +0.580 ns | +0.527 ns (func, slow) | base +0.571 ns; ECO +0.555 ns | base +0.520 ns (func, slow) | +0.481 ns (func, slow) | sign-off slack |
-| hold, func and shift | 0 at every corner | +0.072 ns | +0.048 ns (shift, fast) | base +0.014 ns (removal, shift, fast); ECO +0.015 ns | base +0.067 ns (func, fast); shift +0.086 ns | +0.066 ns (func, fast); shift +0.100 ns | sign-off slack |
+| power at the workload | 12.0 mW (release 1.1) | 18.97 mW | 6.53 mW (clock network 3.65 mW) | base 7.40 mW; ECO 7.40 mW | base 7.37 mW (clock network 4.15 mW); ECO 7.38 mW | 7.554 mW (clock network 4.343 mW) | sign-off power, runs/power.rst |
+| clk_core setup | 100 MHz at slow | +0.580 ns | +0.527 ns (func, slow) | base +0.571 ns; ECO +0.555 ns | base +0.520 ns; ECO +0.511 ns (func, slow) | +0.458 ns (func, slow) | sign-off slack |
+| hold, func and shift | 0 at every corner | +0.072 ns | +0.048 ns (shift, fast) | base +0.014 ns (removal, shift, fast); ECO +0.015 ns | base and ECO +0.067 ns (func, fast); shift +0.086 ns | +0.075 ns (func and shift, fast) | sign-off slack |
 | clk_ahb | 50 MHz, asynchronous | met | met | met | met | met | sign-off slack |
-| port registers near the mean clock | 0.5 ns | met | 0.290 ns | 0.338 ns | 0.291 ns | 0.436 ns | sign-off clocks |
-| clock slew | 150 ps at typ | met | 109 ps | 100 ps | 94 ps | open: 208.78 ps, 8 of 6,526 pins over 150 ps | sign-off clocks |
+| port registers near the mean clock | 0.5 ns | met | 0.290 ns | 0.338 ns | 0.291 ns (base and ECO) | 0.342 ns | sign-off clocks |
+| clock slew | 150 ps at typ | met | 109 ps | 100 ps | 94 ps (base and ECO) | 104 ps; 0 of 6,527 pins over 150 ps | sign-off clocks |
 | search time | 4,600 + 150 x (32 - lanes) cycles | 6,454 at 16 lanes | 6,454 at 16 lanes (goal value 4,054) | 6,454 at 16 lanes | 6,454 at 16 lanes | 3,990 at 32 lanes (goal 4,600) | testbench workload |
 | forwarded stream | at most 4 cycles, fixed | 3 cycles | 3 cycles, every beat checked | 3 cycles | 3 cycles, every beat checked | testbench, every run (bench passes) | testbench, every run |
 | buffer read to lane accumulator | at most 7 cycles | 5 cycles | 5 cycles, RTL assertion | 5 cycles | RTL assertion (bench passes) | RTL assertion (bench passes) | testbench, every run |
 | drain to survivor list | at most 8 cycles | 6 cycles | 6 cycles, RTL assertion | 6 cycles | RTL assertion (bench passes) | RTL assertion (bench passes) | testbench, every run |
-| stage balance | spread at most 4.0 ns | 3.203 / 3.386 ns | 3.327 ns correlation, 3.205 ns metric | 2.537 ns correlation, 3.121 ns metric | 2.274 ns after the SRAM read, 2.742 ns over six stages | 0.856 ns correlation, 2.300 ns metric | make stage-report |
-| register replication | at most 8 lanes per register | 1,137 registers, 35 copies | 1,203 registers, 35 copies | 1,203 registers, 35 copies | 1,201 registers, 35 copies | 2,402 registers, 114 copies | runs/clones.rst |
-| cells | about 31,000 | 43,673 | 43,629 after synthesis, 4,660 flops, 60 clock gates | 43,629 after synthesis; 504 spares and 144 ties | 43,413 after synthesis, 4,662 registers | 95,337 after synthesis, 45,321 logic cells, 6,325 registers | sign-off |
+| stage balance | spread at most 4.0 ns | 3.203 / 3.386 ns | 3.327 ns correlation, 3.205 ns metric | 2.537 ns correlation, 3.121 ns metric | 2.274 ns after the SRAM read, 2.742 ns over six stages | 2.392 ns correlation after the SRAM read, 2.105 ns metric | make stage-report |
+| register replication | at most 8 lanes per register | 1,137 registers, 35 copies | 1,203 registers, 35 copies | 1,203 registers, 35 copies | 1,201 registers, 35 copies | 2,381 registers, 113 copies | runs/clones.rst |
+| cells | about 31,000 | 43,673 | 43,629 after synthesis, 4,660 flops, 60 clock gates | 43,629 after synthesis; 504 spares and 144 ties | 43,413 after synthesis, 4,662 registers | 95,007 after synthesis, 45,147 logic cells, 6,327 registers | sign-off |
 | starting utilization | 52% | 52.04% | frozen outline 2,387.52 x 1,595.16 um | frozen outline | frozen outline | frozen outline 2,495.52 x 1,663.20 um (goals 10 of 10) | check_floorplan |
-| static IR drop | 3% per rail | 0.12% | 0.050% | 0.060% | 0.051% | 0.043% | sign-off ir |
+| static IR drop | 3% per rail | 0.12% | 0.050% | 0.060% | 0.051% | 0.038% | sign-off ir |
 | slew, capacitance, fanout | Liberty limits | met | electrical 19 of 19 | electrical 19 of 19 (base and ECO) | electrical 19 of 19 (base) | electrical 19 of 19 | sign-off |
-| routing | no DRC, no antenna | met | router 0 violations, antenna passes | 0 violations, antenna passes (base and ECO) | 0 violations, antenna passes (base); clip ECO: 3 antenna nets | 0 violations, antenna passes | sign-off |
-| DRC and LVS | clean | pass | pass (main rules; SRAMs as the kit's black boxes) | pass (base and ECO) | pass (base) | pass | sign-off |
-| netlist against RTL | rtl and equiv pass | pass | pass | pass; ECO: equiv against the patched RTL passes | pass (rtl, equiv, gatesim) | pass (rtl, equiv, gatesim) | sign-off |
+| routing | no DRC, no antenna | met | router 0 violations, antenna passes | 0 violations, antenna passes (base and ECO) | 0 violations, antenna passes (base and ECO) | 0 violations, antenna passes | sign-off |
+| DRC and LVS | clean | pass | pass (main rules; SRAMs as the kit's black boxes) | pass (base and ECO) | pass (base and ECO) | pass | sign-off |
+| netlist against RTL | rtl and equiv pass | pass | pass | pass; ECO: equiv against the patched RTL passes | pass (rtl, equiv, gatesim); ECO: equiv against the patched RTL passes | pass (rtl, equiv, gatesim) | sign-off |
 | four-state reset check | no control output unknown | pass | pass on the final netlist | pass (base and ECO) | pass on the views' netlist (default slave); open with HREADY tied to HREADYOUT | pass on the views' netlist | make xcheck |
-| scan | every chain shifts | 8 chains, 4,687 flops | 8 chains, 4,695 flops, 1 lockup latch | 8 chains, 4,767 flops (base and ECO) | 8 chains, 4,769 flops, 1 lockup latch | 8 chains, 6,525 flops, 1 lockup latch | make scan-flush |
-| hand-off views | agree with the flat block | pass | pass | pass (base and ECO) | pass (base) | pass | make check-views |
-| mutants | 26 of 30, 14 of 20 | 29/30, 17/20 | 29/30, 16/20 | pass (base and patched sources) | 28/30, 16/20 | 29/30, 16/20 | sign-off mutants |
-| sign-off | SIGNOFF PASS | PASS, 29 checks; release run PASS | PASS, 29 checks; release run PASS, 30 checks | base PASS, 29 checks, release run PASS, 30 checks; ECO PASS, 30 checks, release run PASS, 31 checks | base PASS, 29 checks; clip ECO not signed off (antenna); no release run | OPEN (clocks), 28 checks pass; release run FAIL on clocks alone (29 pass, record 18 of 18, goals 10 of 10) | sign-off |
+| scan | every chain shifts | 8 chains, 4,687 flops | 8 chains, 4,695 flops, 1 lockup latch | 8 chains, 4,767 flops (base and ECO) | 8 chains, 4,769 flops, 1 lockup latch | 8 chains, 6,526 flops, 1 lockup latch | make scan-flush |
+| hand-off views | agree with the flat block | pass | pass | pass (base and ECO) | pass (base and ECO) | pass | make check-views |
+| mutants | 26 of 30, 14 of 20 | 29/30, 17/20 | 29/30, 16/20 | pass (base and patched sources) | base 28/30, 16/20; ECO 28/30, 18/20 | 28/30, 17/20 | sign-off mutants |
+| sign-off | SIGNOFF PASS | PASS, 29 checks; release run PASS | PASS, 29 checks; release run PASS, 30 checks | base PASS, 29 checks, release run PASS, 30 checks; ECO PASS, 30 checks, release run PASS, 31 checks | base PASS, 29 checks, release run PASS, 30 checks; ECO PASS, 30 checks, release run PASS, 31 checks | PASS, 29 checks; release run PASS, 30 checks | sign-off |
 
 The function checks' figures come from `make ci`. The SRAM timing rests on
 the kit's Liberty views of the macros, whose fast view is characterized at
@@ -281,8 +291,9 @@ the kit's Liberty views of the macros, whose fast view is characterized at
 CI runs psync32's function and flow through global placement, and of
 psync only the netlist hash, the testbench without coverage and mutants,
 the clip taps and the four-state check. On a clean clone of commit
-5798570 at NUM_CORES=3, beside release 1.3's clip ECO and its sign-off run,
-it passed its 19 steps in 11 min 52 s. On a clean clone of commit
+8300eb0 at NUM_CORES=3, beside psync32's 12-thread sign-off run, it passed
+its 19 steps in 10 min 14 s; at commit 5798570, beside release 1.3's clip
+ECO and its sign-off run, in 11 min 52 s. On a clean clone of commit
 6eee320, alone on the machine, it passed its 19 steps in 13 min 11 s
 (791 s), and at commit a79187b in 16 min 21 s; at commits 4ba9f72 and
 a51631f, with NUM_CORES=3 beside a 12-thread flow or sign-off run, in 21
@@ -312,7 +323,8 @@ KLayout and Python 3.
 | `make ci` | the test command: model self-checks, regenerated cases; for psync32 its sources, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan and stage checks; for psync the netlist hash, `signoff run --only lock,design,bench`, the tap proofs of the clip ECO and the four-state check |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages into build/flow |
 | `make DESIGN=psync32 synth` (and every flow, view and check target) | the same for psync32, from its sources in build/psync32/src, into build/psync32 |
-| `make psync32-signoff` | psync32 from a clean checkout through its timing ECO, views, own checks, spare report, `signoff run --record` of signoff/psync32.toml and power table |
+| `make psync32-signoff` | psync32 from a clean checkout through its timing ECO and clock slew stage, views, own checks, spare report, `signoff run --record` of signoff/psync32.toml and power table |
+| `make DESIGN=psync32 clock-slew` | psync32's clock slew stage on the timing ECO's database: one buffer on each clock net with a sink over 130 ps at typical, into flow variant clock, which psync32's views, checks and sign-off read; redone when its inputs' md5 changes |
 | `make psync32-sources` | release 1.2's sources at 32 lanes in build/psync32 (scripts/clip_sources.sh 32) |
 | `make netlist-hash`, `make netlist-hash-bad` | the synthesized netlist, written without attributes, against the sha256 of release 1.3's in flow/psync.netlist.sha256; a netlist with one gate changed must fail |
 | `make cts`, `make route`, `make final` | the later stages into build/flow |
@@ -327,7 +339,7 @@ KLayout and Python 3.
 | `make spare-report`, `make spare-picture`, `make layer-changes` | spare groups of SPARE_DB with the spares in use, their picture, and the ECO's wires and vias against the base layer by layer |
 | `make signoff` | the base to GDS with its timing ECO, its views, own checks, spare report and `signoff run --record` of signoff/psync.toml, power tables and hold cells; then the clip ECO on its final database, the hand-off views of the ECO's database, the own checks on it and `signoff run --record` of signoff/psync_clip.toml, the integration figures and power table; names every check that failed |
 | `make xcheck`, `make xcheck-tied` | four-state reset check in Icarus with HREADY from a default slave; the same with HREADY tied to HREADYOUT from power-up, which fails (signoff/pending) |
-| `make scan-flush`, `make check-clones`, `make clock-report`, `make stage-report` | scan flush through all eight chains, lane copies (runs/clones.rst), clock insertion and skew, stage spread, on CHECK_DB |
+| `make scan-flush`, `make check-clones`, `make clock-report`, `make stage-report` | scan flush through all eight chains, lane copies (runs/clones.rst), clock insertion, skew and each SRAM's lead over its own branch registers, stage spread, on CHECK_DB |
 | `make check-views` | reads the hand-off views back and compares their port timing with the flat block |
 | `make integration-figures` | figures for the modem top from the final database, its views and its sign-off run (runs/integration.rst) |
 | `make power-table`, `make gate-duty`, `make hold-cells` | power by class, clock-tree level and cell, and clock gate (build/power), gate enable duty on the RTL workload, hold cells by endpoint class |
