@@ -182,4 +182,5 @@ release 2.1         ECO round 3   +0.377   0         +0.019   -          0     -
 release 2.1         ECO round 4   +0.450   0         +0.100   -          0     -            release_2_1.rst
 release 2.1         ECO round 5   +0.377   0         +0.100   -          0     -            release_2_1.rst
 release 2.1         ECO round 6   +0.450   0         +0.100   -          0     -            release_2_1.rst
+release 2.1         sign-off      +0.458   0         +0.075   -          0     2.40         release_2_1.rst
 =================== ============= ======== ========= ======== ========== ===== ============ ==========================
