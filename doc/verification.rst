@@ -99,10 +99,15 @@ and the reset at each run's random start.
 On a scratch copy of the RTL whose u_core_sync clears at once, as the core
 reset did before, every run of the bench fails on pin_change_check at its
 first core reset (core_reset, busy, ahb_reset, both and workload were run
-on it at 16 lanes). The bench's own table and result checks do not fail on
+on it at 16 lanes). At 32 lanes the same copy of psync32's top, built by
+scripts/bench_build.sh with the sources of build/psync32 (release 2.1's
+tree, Verilator seed 1), fails core_reset, busy and both on pin_change_check
+in u_buffer.u_sb0 at 489 ns, the first core reset, and the same three runs
+pass on the RTL. The bench's own table and result checks do not fail on
 that copy, because a zero-delay simulation never loads an incoherent access,
 so the assertion is what shows the fault in simulation. On the RTL every run
-of the bench passes at 16 lanes.
+of the bench passes at 16 lanes, and at 32 lanes in CI's psync32 function
+step.
 
 Clock-gating bench
 ------------------
