@@ -464,10 +464,12 @@ XCHECK_NETLIST ?=
 xcheck:
 	XCHECK_DIR=$(XCHECK_DIR) scripts/xcheck.sh $(XCHECK_NETLIST)
 
-# HREADY tied to HREADYOUT from power-up: fails, since the data phase flop
-# keeps its power-up value (design review S5, signoff/pending)
+# HREADY tied to HREADYOUT from power-up, twice: the data phase flop and the
+# two flops of the ERROR inside the AHB reset start at 0, then at 1, the rest
+# unknown (the RTL only: the start is forced by RTL names)
 xcheck-tied:
-	XCHECK_DIR=$(XCHECK_DIR)/tied XCHECK_HREADY=tied scripts/xcheck.sh $(XCHECK_NETLIST)
+	XCHECK_DIR=$(XCHECK_DIR)/tied0 XCHECK_HREADY=tied XCHECK_DEFINES=-DXCHECK_START=0 scripts/xcheck.sh
+	XCHECK_DIR=$(XCHECK_DIR)/tied1 XCHECK_HREADY=tied XCHECK_DEFINES=-DXCHECK_START=1 scripts/xcheck.sh
 
 # fwd_valid forced unknown well after the release must fail the check
 xcheck-bad:

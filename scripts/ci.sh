@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # the checks of every landing: model, psync32's function and flow through global placement with
-# its checks and early sign-off, psync's netlist hash, testbench, clip taps and four-state check
+# its checks and early sign-off, psync's netlist hash, testbench, clip taps and four-state checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -87,6 +87,7 @@ step stages_bad bash -c "! STAGE_DB=$placed STAGE_LIMIT_NS=0.1 \
   && grep -q 'FAIL: a stage spread exceeds 0.1 ns' $out/stages_bad.out"
 step xcheck make xcheck
 step xcheck_bad make xcheck-bad
+step xcheck_tied make xcheck-tied
 
 partial bench $bench_job $psync_start
 partial psync32_function $function_job $function_start

@@ -91,6 +91,24 @@ module psync_xcheck_tb;
     .scan_out      (scan_out)
   );
 
+`ifdef XCHECK_START
+  // The data phase flop and the two flops of the ERROR inside the AHB reset
+  // start at XCHECK_START (0 or 1) and keep it until the AHB reset asserts,
+  // the rest unknown. With HREADY tied to HREADYOUT an unknown start of these
+  // flops stays unknown, since every clk_ahb edge then sees an unknown HREADY.
+  // The RTL only.
+  initial begin
+    force dut.u_ahb.owned_q = 1'(`XCHECK_START);
+    force dut.u_ahb.reset_resp_q = 1'(`XCHECK_START);
+    force dut.u_ahb.reset_ready_q = 1'(`XCHECK_START);
+    wait (rst_ahb_n === 1'b0);
+    #(0.1);
+    release dut.u_ahb.owned_q;
+    release dut.u_ahb.reset_resp_q;
+    release dut.u_ahb.reset_ready_q;
+  end
+`endif
+
 `ifdef XCHECK_BAD
   // bad input: fwd_valid unknown for a few cycles well after the release
   initial begin
