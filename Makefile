@@ -94,7 +94,7 @@ check-floorplan-bad:
 	grep -q "^MISS layers: the flow routes signals on Metal1 to TopMetal1" $(BAD_LOG)
 	@echo "check_floorplan rejects the bad case"
 
-# the synthesized netlist against release 1.2's, both written without attributes
+# the synthesized netlist against the reference's hash, both written without attributes
 .PHONY: netlist-hash netlist-hash-bad
 NETLIST_HASH_BAD = $(CURDIR)/build/checks/netlist_hash_bad
 

@@ -167,17 +167,22 @@ Reset and crossing cases
    * - S5
      - With HREADY tied to HREADYOUT, HREADY is low at every edge of the
        AHB reset, so the flop that marks a data phase as the slave's own
-       keeps its power-up value, and after a power-up the slave can answer
-       ERROR to a master that presents IDLE.
+       keeps through the reset its power-up value, or a transfer that a
+       master reset with the slave has dropped, and an ERROR answered after
+       the release would reach a master that holds no transfer.
      - medium
-     - Open. During its reset with HREADY low the slave cannot tell a data
-       phase of its own, taken during the reset or in flight when it
-       asserted, from a bus left idle since power-up. Clearing the flop
-       then would answer such a transfer OKAY without performing it (a read
-       with stale data), so S3's behaviour is kept. The integration notes
-       describe the power-up case.
-     - make xcheck-tied (four-state check with HREADY tied to HREADYOUT)
-       fails on an unknown ahb_hresp after reset, a listed miss
+     - While rst_ahb_n is low the slave answers its own data phase with the
+       two-cycle ERROR from two flops without reset that load only during
+       the reset (HRESP from the next clk_ahb edge, HREADYOUT in the second
+       cycle), so only a transfer taken in the reset's last cycle is
+       answered after the release, and S3's rule that such a transfer is
+       never answered OKAY is kept.
+     - the testbench's checks in every run: no ERROR once rst_ahb_n is high
+       without a transfer of the master's in its data phase, HREADYOUT high
+       during the AHB reset only in an ERROR's second cycle, and test=readback's
+       read taken during the AHB reset answered ERROR; make xcheck-tied with
+       the data phase flop and both new flops starting at 0 and at 1, the
+       rest unknown (HREADY tied to HREADYOUT)
 
 Power recovery cases
 --------------------

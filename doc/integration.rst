@@ -210,10 +210,16 @@ rst_core_n alone    fwd_valid and res_valid are low from the fall of
                     is released at the second clk_core edge after rst_core_n
                     rises. The table and the metric store keep their
                     contents.
-rst_ahb_n alone     ahb_hreadyout is low until two clk_ahb edges after the
-                    release, and a transfer taken meanwhile gets ERROR after
-                    it. A core access already under way completes and its
-                    response is dropped. The engine and the streams carry on.
+rst_ahb_n alone     Until two clk_ahb edges after the release, a data phase
+                    of the slave's own (in flight at the assertion, taken
+                    meanwhile, or left from power-up) gets the two-cycle
+                    ERROR from the next clk_ahb edge, and ahb_hreadyout is
+                    high only in its second cycle. One taken in the last
+                    cycle before the release is answered after it. After
+                    the release a master that holds no transfer gets no
+                    ERROR. A core access already under way completes and
+                    its response is dropped. The engine and the streams
+                    carry on.
 =================== ==========================================================
 
 The psync interface description (sections Resets and When requests meet)
@@ -224,10 +230,9 @@ AHB-Lite slave
 
 The slave takes single aligned 32-bit transfers (HSIZE word) with HSEL,
 HTRANS NONSEQ or SEQ and HREADY high. IDLE and BUSY get the zero-wait OKAY
-response, except during the AHB reset, when HREADYOUT stays low. Where
-HREADY is tied to HREADYOUT, as on a bus with psync alone, the first cycles
-after a power-up may answer ERROR to a master that presents IDLE
-(specification, Clocks and resets). A transfer that the slave takes crosses to clk_core and back,
+response whatever the state at power-up, HREADY tied to HREADYOUT included;
+during the AHB reset HREADYOUT is high only in the second cycle of an ERROR.
+A transfer that the slave takes crosses to clk_core and back,
 through two clk_core flops for the request and two clk_ahb flops for the
 acknowledge, so HREADYOUT is low for several clk_ahb cycles. The count
 depends on the phase of the two clocks and on the target (the psync
@@ -239,9 +244,13 @@ transfer gets ERROR for an unsupported size or alignment, an address outside
 the map or an unmapped register offset, a write to the metric store, a
 table or metric store access while a search is busy, while the core is in
 reset (the AHB side's copy of the core's synchronized reset is low), and
-when it was accepted during the slave's own reset. Unlike the usual AHB-Lite slave, psync holds
-HREADYOUT low during its AHB reset. A transfer taken then is stalled and
-answered with ERROR, so it is never lost with OKAY.
+when it was taken during the slave's own reset or is cut by it. Unlike the
+usual AHB-Lite slave, psync answers a data phase of its own during its AHB
+reset: a transfer in flight when the reset asserts, or taken during it, gets
+the ERROR from the next clk_ahb edge, inside the reset when it was taken
+before the reset's last cycle, so it is never lost with OKAY and a master
+reset with the slave, which has dropped it, sees no ERROR after the
+release.
 
 Test
 ----

@@ -29,8 +29,9 @@ AHB-Lite
 
 The slave supports single aligned 32-bit transfers. A transfer is taken in
 an address phase with ``ahb_hsel``, ``ahb_htrans`` NONSEQ or SEQ and
-``ahb_hready`` high. IDLE and BUSY get the zero-wait OKAY response, except
-during the AHB reset, when ``ahb_hreadyout`` stays low (Resets). Each
+``ahb_hready`` high. IDLE and BUSY get the zero-wait OKAY response, whatever
+the state at power-up; during the AHB reset ``ahb_hreadyout`` is high only in
+the second cycle of an ERROR (Resets). Each
 access crosses to clk_core and back, so ``ahb_hreadyout`` is low for several
 clk_ahb cycles. ERROR takes two cycles: ``ahb_hresp`` high with
 ``ahb_hreadyout`` low, then both high.
@@ -44,8 +45,10 @@ A transfer gets ERROR when
 * the AHB side's copy of the core's synchronized reset is low,
 * the core reset asserts while it is in flight, unless the core completed it
   before the reset, in which case it may end OKAY within three clk_ahb
-  cycles of the assertion, or
-* it was accepted while the AHB side itself was in reset.
+  cycles of the assertion,
+* the AHB reset asserts while it is in flight, and the master still holds
+  it, or
+* it was taken while the AHB side itself was in reset.
 
 Wait states
 ~~~~~~~~~~~
@@ -74,7 +77,7 @@ eight, depending on the phase of the clocks.
 In the table, the shortest case has a request that does not wait, and the
 worst case is an address phase in the last cycle of the previous transfer.
 The measured figures are the least and the most over all eleven runs of
-``signoff run --only bench`` on the RTL. The testbench leaves at least one
+``signoff run --only bench`` on the RTL of commit 6fd747a. The testbench leaves at least one
 cycle between transfers and keeps one clock phase in each run, so it
 reaches neither worst case.
 
@@ -88,13 +91,15 @@ table write                8         11         8 to 9
 metric store read          7         11         7 to 9
 ERROR                      2         see below  2 to 9
 IDLE or BUSY               1         1          1
-across an AHB reset        see below see below  3 to 15
+across an AHB reset        see below see below  2 to 10
 ========================== ========= ========== ========
 
 An ERROR that the slave decides itself (size, alignment, core in reset)
 takes two cycles. One that the core decides takes one cycle more than a
-register access. A transfer taken during the AHB reset, or in flight when
-either reset asserts, ends with ERROR as given under Resets, so its length
+register access. A transfer in flight when the AHB reset asserts, or taken
+during it, gets its ERROR from the next clk_ahb edge, inside the reset, or
+after the release when it is taken in the reset's last cycle. One in flight
+when the core reset asserts ends as given under Resets, so its length
 follows the reset. The testbench fails a run in which any OKAY transfer has
 a data phase longer than 11 cycles.
 
@@ -190,10 +195,15 @@ rst_core_n alone    ``fwd_valid``, ``fwd_first`` and ``res_valid`` are low from 
                     synchronized reset, which is released at the second clk_core
                     edge after rst_core_n rises; the table and metric store keep
                     their contents
-rst_ahb_n alone     ``ahb_hreadyout`` is low until two clk_ahb edges after release;
-                    a transfer taken meanwhile gets ERROR after release; a core
-                    access already seen by the core completes and its response is
-                    dropped; the engine and the streams carry on
+rst_ahb_n alone     until two clk_ahb edges after release, a data phase of the
+                    slave's own (in flight at the assertion, taken meanwhile, or
+                    left from power-up) gets the two-cycle ERROR from the next
+                    clk_ahb edge, and ``ahb_hreadyout`` is high only in its second
+                    cycle; one taken in the last cycle before the release is
+                    answered after it; after the release a master that holds no
+                    transfer gets no ERROR; a core access already seen by the
+                    core completes and its response is dropped; the engine and
+                    the streams carry on
 both                as both rows above; the first access after both are released
                     and the AHB side's copy of the core reset is released completes
                     OKAY
@@ -214,6 +224,10 @@ res_ready held low                              busy stays high, later symbols a
 core reset during an AHB transfer               ERROR, unless the core completed it before the
                                                 reset; it may then end OKAY within three
                                                 clk_ahb cycles of the assertion
-AHB reset during an AHB transfer                the core completes it and drops the response
+AHB reset during an AHB transfer                ERROR from the next clk_ahb edge, inside the
+                                                reset, to a master that still holds it (a
+                                                master reset with the slave has dropped it);
+                                                never OKAY; a core access already seen by the
+                                                core completes and its response is dropped
 table write in the cycle of a core reset        may be lost, never answered OKAY
 =============================================== ==================================================

@@ -400,17 +400,28 @@ a whole access or none and static timing covers them as clk_core paths. A
 table write in the cycle of a core reset may be lost and is never answered
 OKAY.
 
-AHB reset idles the slave, holds HREADYOUT low until its synchronized release
-and answers a transfer accepted meanwhile with ERROR. The address, data and
-write flag registers of the handshake have no reset and load only when the
-slave's state machine, which the AHB reset clears, accepts a transfer. The
-flop that marks a data phase as the slave's own has no reset either and
-loads with HREADY high, so it records a transfer taken during the AHB reset
-and one in flight when the reset asserts. Where HREADY is low at every edge
-of the reset, as when it is tied to HREADYOUT, the flop keeps its power-up
-value, so after a power-up the first cycles after the release may answer
-ERROR to a master that presents IDLE. The core finishes a request that it has already seen from its own copy and
-drops the response.
+AHB reset idles the slave and answers, inside the reset, each data phase
+that the slave owns. The address, data and write flag registers of the
+handshake have no reset and load only when the slave's state machine, which
+the AHB reset clears, accepts a transfer. The flop that marks a data phase
+as the slave's own has no reset either and loads with HREADY high, so it
+holds a transfer in flight when the reset asserts, one taken during the
+reset, or its power-up value. Until the synchronized release (the second
+clk_ahb edge after rst_ahb_n rises) HREADYOUT and HRESP come from two more
+flops without reset, which load only while the reset is asserted and are
+therefore low when it asserts: an owned data phase gets HRESP high from the
+next clk_ahb edge, whatever the phase of the assertion, and HREADYOUT high
+one cycle later, so the master sees a whole first ERROR cycle before the
+second, and HREADYOUT is high in no other cycle. Within the 80 ns minimum
+reset the ERROR ends inside the reset, so after the release a master that
+holds no transfer gets no ERROR, whatever the state at power-up: IDLE and
+BUSY get the zero-wait OKAY. A transfer taken in the reset's last cycle is
+answered with ERROR after the release; an ERROR whose first cycle ends at
+the release edge gets its second cycle from the state machine. A transfer
+in flight when rst_ahb_n falls, or taken during the AHB reset, is never
+answered OKAY: a running master that keeps it gets the ERROR, and a master
+reset with the slave has dropped it. The core finishes a request that it
+has already seen from its own copy and drops the response.
 
 Minimum reset length is 80 ns (4 clk_ahb cycles) for each reset. This covers
 the two-flop synchronizers in both domains, a core access in flight (the core

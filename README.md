@@ -62,7 +62,7 @@ not signed off (clock slew).
 **psync32's passes.** psync32 is the same block at 32 lanes with
 release 1.2's function (the clip flags included) on an outline of its own,
 so that the search meets 4,600 cycles directly. psync's synthesized
-netlist, written without attributes, keeps release 1.3's sha256 (make
+netlist, written without attributes, keeps release 1.4's sha256 (make
 netlist-hash, in CI). psync32 is built from psync's sources,
 eco/ applied to copies in build/psync32 with PSYNC_LANES=32, by `make
 DESIGN=psync32 ...` and `make psync32-signoff`, against
@@ -170,14 +170,6 @@ and the density rules are left to the modem top, which fills the die.
 
 Open, and known weaknesses:
 
-- With HREADY tied to HREADYOUT, as on a bus with psync alone, the AHB
-  slave's data phase flop keeps its power-up value through the AHB reset,
-  so the first cycles after a power-up can answer ERROR to a master that
-  presents IDLE. `make xcheck-tied` fails on it (ahb_hreadyout and
-  ahb_hresp unknown from the release on), the row xcheck-tied of
-  signoff/pending. Clearing the flop during the reset would answer a
-  transfer taken during the AHB reset, or in flight when it asserts, with
-  OKAY without performing it, so it is not done (design review S5).
 - The flow's free-scan view times test_mode through u_core_reset's bypass
   into the port gates of fwd_valid, fwd_first and res_valid, where it
   cannot meet its budget (-2.38 ns at the tree of release 1.3). Sign-off
@@ -326,7 +318,7 @@ KLayout and Python 3.
 | `make psync32-signoff` | psync32 from a clean checkout through its timing ECO and clock slew stage, views, own checks, spare report, `signoff run --record` of signoff/psync32.toml and power table |
 | `make DESIGN=psync32 clock-slew` | psync32's clock slew stage on the timing ECO's database: one buffer on each clock net with a sink over 130 ps at typical, into flow variant clock, which psync32's views, checks and sign-off read; redone when its inputs' md5 changes |
 | `make psync32-sources` | release 1.2's sources at 32 lanes in build/psync32 (scripts/clip_sources.sh 32) |
-| `make netlist-hash`, `make netlist-hash-bad` | the synthesized netlist, written without attributes, against the sha256 of release 1.3's in flow/psync.netlist.sha256; a netlist with one gate changed must fail |
+| `make netlist-hash`, `make netlist-hash-bad` | the synthesized netlist, written without attributes, against the sha256 of release 1.4's in flow/psync.netlist.sha256; a netlist with one gate changed must fail |
 | `make cts`, `make route`, `make final` | the later stages into build/flow |
 | `make eco` | the timing ECO on the routed database: rounds until its figures are met (at most 6), the met round as flow variant eco; redone when its inputs' md5 changes |
 | `make eco-promote ECO_ROUND=N` | for a first pass: ECO round N becomes variant eco without meeting the stop rule, its misses in eco/NOT_MET; `make -o eco signoff-psync32` then goes on from it |
@@ -338,7 +330,7 @@ KLayout and Python 3.
 | `make psync32-bench-bad`, `make psync32-expect-bad` | the same on the 32-lane sources of build/psync32, built with PSYNC_LANES=32 (about 21 min); the 32-lane cases run against the 16-lane beats of tie_halves must fail |
 | `make spare-report`, `make spare-picture`, `make layer-changes` | spare groups of SPARE_DB with the spares in use, their picture, and the ECO's wires and vias against the base layer by layer |
 | `make signoff` | the base to GDS with its timing ECO, its views, own checks, spare report and `signoff run --record` of signoff/psync.toml, power tables and hold cells; then the clip ECO on its final database, the hand-off views of the ECO's database, the own checks on it and `signoff run --record` of signoff/psync_clip.toml, the integration figures and power table; names every check that failed |
-| `make xcheck`, `make xcheck-tied` | four-state reset check in Icarus with HREADY from a default slave; the same with HREADY tied to HREADYOUT from power-up, which fails (signoff/pending) |
+| `make xcheck`, `make xcheck-tied` | four-state reset check in Icarus with HREADY from a default slave; the same twice on the RTL with HREADY tied to HREADYOUT from power-up, the AHB slave's data phase flop and its two reset ERROR flops starting at 0, then at 1, the rest unknown |
 | `make scan-flush`, `make check-clones`, `make clock-report`, `make stage-report` | scan flush through all eight chains, lane copies (runs/clones.rst), clock insertion, skew and each SRAM's lead over its own branch registers, stage spread, on CHECK_DB |
 | `make check-views` | reads the hand-off views back and compares their port timing with the flat block |
 | `make integration-figures` | figures for the modem top from the final database, its views and its sign-off run (runs/integration.rst) |
