@@ -196,7 +196,7 @@ scripts/xcheck.sh            Icarus from an all-X state: every control output
                              known after both resets, on the RTL or a netlist,
                              with HREADY from a default slave (make xcheck) or
                              tied to HREADYOUT from power-up (make
-                             xcheck-tied, which fails, see below)
+                             xcheck-tied, see below)
 scripts/scan_flush.sh        runs and a walking one through all eight chains of
                              a placed or routed database in Verilator
 scripts/check_clones.tcl     no register drives loads in more than eight lanes
@@ -374,16 +374,23 @@ Known weaknesses
   states, so the longest OKAY data phase measured is two cycles below the
   bound that the bench enforces, and a memory access two cycles slower
   would still pass.
-* The flop that records an AHB address phase taken during the AHB reset has
-  no reset, as the design requires. With HREADY tied to HREADYOUT through
-  the whole power-up reset it keeps its unknown power-up value, and ``make
-  xcheck-tied`` fails with ``ahb_hreadyout`` and ``ahb_hresp`` unknown from
-  the release on (design review S5). ``make xcheck`` drives HREADY high
-  outside data phases, as an interconnect's default slave does, and passes.
-  A scratch copy whose flop clears while the slave is in reset with HREADY
-  low passes both modes but fails the ahb_reset, both and readback runs:
-  a transfer taken during the AHB reset, or in flight when it asserts, then
-  ends with OKAY after the release without being performed.
+* The flop that records an AHB address phase has no reset, as the design
+  requires, and neither have the two flops that answer it inside the AHB
+  reset. With HREADY tied to HREADYOUT from power-up, an unknown start of
+  them stays unknown in a four-state simulation, since every clk_ahb edge
+  then sees an unknown HREADY. ``make xcheck-tied`` therefore runs twice on
+  the RTL, with the three flops forced to 0 and then to 1 until the AHB
+  reset asserts and every other flop unknown; both runs pass (at 6fd747a,
+  13 transfers answered, 3 with ERROR). It cannot run on a netlist, whose
+  flop names differ. ``make xcheck`` drives HREADY high outside data
+  phases, as an interconnect's default slave does, and passes from an
+  all-unknown start.
+* The testbench checks HREADYOUT during the AHB reset and the ERROR after
+  it at the clock phases and reset times of its eleven runs. No test
+  asserts the AHB reset at every phase of clk_ahb, so the rule that the
+  master sees a whole first ERROR cycle before the second, whatever the
+  phase of the assertion, rests on the RTL's structure: both flops load
+  only while the reset is asserted.
 * The case generator uses floating-point noise before quantization. The
   files were identical under both installed Python versions.
 * The reset values of CTRL (prod_shift 8, acc_shift 4) saturate the
