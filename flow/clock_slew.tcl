@@ -9,8 +9,10 @@
 # the limit (runs/psync32_clock_slew.rst), so they are mended here, on the
 # extracted parasitics of the routed database, where the long wires are
 # known. Each clock net with a sink over CLOCK_SLEW_TARGET ps at typical gets
-# one buffer halfway between its driver and the centre of those sinks, and
-# the buffer drives them. The other sinks keep their wires; new and changed
+# one buffer for each group of those sinks that lie close together, halfway
+# between its driver and the centre of the group, and the buffer drives
+# them. A clock buffer with more sinks than the fanout limit is then split
+# in two on its input net. The other sinks keep their wires; new and changed
 # nets are routed, the antenna repair runs on them, and the result is the
 # flow variant of this stage with its own parasitics.
 
@@ -118,9 +120,13 @@ dict for {name pins} $over {
     lassign [psync_pin_xy [lindex $entry 0]] x y
     set reach [expr { max($reach, abs($x - $dx) + abs($y - $dy)) }]
   }
-  set sum_x 0
-  set sum_y 0
-  set loads {}
+  # The far sinks are grouped by place, each within GROUP_UM of the first
+  # sink of its group, and each group gets a buffer of its own: on the
+  # layout with the AHB reset ERROR one buffer for two far sinks of
+  # clknet_2_1_0_clk_core, 880 um apart on either side of the driver, raised
+  # one of them from 138 to 170 ps.
+  set group_reach [expr { 200 * $dbu }]
+  set groups {}
   set worst 0.0
   foreach entry $pins {
     lassign $entry iterm slew
@@ -129,24 +135,107 @@ dict for {name pins} $over {
     if { abs($x - $dx) + abs($y - $dy) < $reach / 2 } {
       continue
     }
-    incr sum_x $x
-    incr sum_y $y
-    lappend loads $iterm
+    set placed 0
+    for { set k 0 } { $k < [llength $groups] } { incr k } {
+      lassign [lindex $groups $k] gx gy members
+      if { abs($x - $gx) + abs($y - $gy) <= $group_reach } {
+        lappend members [list $iterm $x $y]
+        lset groups $k [list $gx $gy $members]
+        set placed 1
+        break
+      }
+    }
+    if { !$placed } {
+      lappend groups [list $x $y [list [list $iterm $x $y]]]
+    }
   }
-  set cx [expr { $sum_x / [llength $loads] }]
-  set cy [expr { $sum_y / [llength $loads] }]
-  set x [expr { ($dx + $cx) / 2 }]
-  set y [expr { ($dy + $cy) / 2 }]
-  set buffer [psync_buffer_loads $net $loads $buffer_cell $x $y]
-  lappend changed $net [[$buffer findITerm X] getNet]
-  puts [format "clock_slew: %s (driver %s, %d of %d sinks over the target, worst %.1f ps): %d of them to %s at %.1f %.1f um, %.0f um from the driver" \
-    $name [[$driver getInst] getName] [llength $pins] $sinks [expr { $worst * 1000 }] [llength $loads] \
-    [$buffer getName] [expr { double($x) / $dbu }] [expr { double($y) / $dbu }] \
-    [expr { (abs($x - $dx) + abs($y - $dy)) / double($dbu) }]]
+  foreach group $groups {
+    set members [lindex $group 2]
+    set sum_x 0
+    set sum_y 0
+    set loads {}
+    foreach member $members {
+      lassign $member iterm x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend loads $iterm
+    }
+    set cx [expr { $sum_x / [llength $loads] }]
+    set cy [expr { $sum_y / [llength $loads] }]
+    set x [expr { ($dx + $cx) / 2 }]
+    set y [expr { ($dy + $cy) / 2 }]
+    set buffer [psync_buffer_loads $net $loads $buffer_cell $x $y]
+    lappend changed $net [[$buffer findITerm X] getNet]
+    puts [format "clock_slew: %s (driver %s, %d of %d sinks over the target, worst %.1f ps): %d of them to %s at %.1f %.1f um, %.0f um from the driver" \
+      $name [[$driver getInst] getName] [llength $pins] $sinks [expr { $worst * 1000 }] [llength $loads] \
+      [$buffer getName] [expr { double($x) / $dbu }] [expr { double($y) / $dbu }] \
+      [expr { (abs($x - $dx) + abs($y - $dy)) / double($dbu) }]]
+  }
 }
 if { ![llength $changed] } {
   puts "clock_slew: no clock pin over the target"
 }
+
+# Clock buffers over the SDC's fanout limit of 8 get a twin on their input
+# net, which takes the half of the sinks on the far side (flow/hooks/
+# electrical.tcl). The tree step splits wide buffers of clk_core only; on the
+# layout with the AHB reset ERROR the clk_ahb register sinks lie within 160
+# um of each other, the builder's level segments are too short to buffer,
+# and the tree's root clkbuf_0_clk_ahb drives its 16 level buffers itself.
+set fanout_limit 8
+# A twin adds a sink to the net above, so the search is repeated until no
+# clock buffer is over the limit.
+proc split_wide_clock_buffers { block limit } {
+  set found {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver [psync_net_driver $net]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    if { $loads <= $limit } {
+      continue
+    }
+    set inst [$driver getInst]
+    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      fail "clock net [$net getName] has $loads sinks on [$inst getName] ([[$inst getMaster] getName]), which is not a buffer"
+    }
+    set in_net NULL
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        set in_net [$iterm getNet]
+      }
+    }
+    if { ![psync_split_clock_buffer $inst $limit] } {
+      fail "clock buffer [$inst getName] with $loads sinks was not split"
+    }
+    set twin [$block findInst "[$inst getName]_twin"]
+    lappend found $net $in_net [[$twin findITerm X] getNet]
+    puts "clock_slew: fanout: [$net getName] had $loads sinks on [$inst getName]: half of them to [$twin getName]"
+  }
+  return $found
+}
+set split 0
+for { set pass 1 } { 1 } { incr pass } {
+  set nets [split_wide_clock_buffers $block $fanout_limit]
+  if { ![llength $nets] } {
+    break
+  }
+  if { $pass > 4 } {
+    fail "clock buffers are still over the fanout limit after 4 passes"
+  }
+  lappend changed {*}$nets
+  incr split [expr { [llength $nets] / 3 }]
+}
+puts "clock_slew: $split clock buffers over the fanout limit of $fanout_limit split"
 
 # legalize the new buffers alone
 set locked {}
