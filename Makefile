@@ -242,7 +242,15 @@ check-views-bad:
 # run. Every round has the same settings. The met round becomes the variant
 # eco, whose final report and GDS are the flow's own steps. The stage is
 # redone when the md5 of its inputs changes, not from file dates.
+# ECO_RESUME=N goes on from round N of a run that stopped on ECO_ROUNDS.
+# psync takes eight rounds: on release 1.4 rounds 5 and 6 met setup and
+# every electrical figure and missed hold at fast by 17 and 1 ps, each
+# round's reroute moving the path.
+ifeq ($(DESIGN),psync32)
 ECO_ROUNDS ?= 6
+else
+ECO_ROUNDS ?= 8
+endif
 ECO_SETUP_MARGIN = 0.5
 ECO_SETTINGS = SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) ECO_DESIGN_MARGIN=5 ECO_CHECK_MARGIN=0.5
 ECO_INPUTS = flow/eco.tcl flow/hooks/electrical.tcl flow/hooks/repair.tcl flow/hooks/clock_leaves.tcl \
@@ -254,7 +262,7 @@ ECO_BASE_ODB ?= $(FLOW_RESULTS)/6_final.odb
 ECO_BASE_SPEF ?= $(FLOW_RESULTS)/6_final_
 ECO_BASE_DRC ?= $(FLOW_WORK)/reports/ihp-sg13g2/psync/$(FLOW_MAIN)/5_route_drc.rpt
 ECO_STAGE = ECO_ORFS="$(ORFS)" ECO_WORK=$(FLOW_WORK) ECO_BASE_ODB=$(ECO_BASE_ODB) \
-  ECO_BASE_SPEF=$(ECO_BASE_SPEF) ECO_BASE_DRC=$(ECO_BASE_DRC) ECO_ROUNDS=$(ECO_ROUNDS) \
+  ECO_BASE_SPEF=$(ECO_BASE_SPEF) ECO_BASE_DRC=$(ECO_BASE_DRC) ECO_ROUNDS=$(ECO_ROUNDS) ECO_RESUME=$(ECO_RESUME) \
   ECO_SETTINGS="$(ECO_SETTINGS)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_INPUTS="$(ECO_INPUTS)" \
   scripts/eco_stage.sh
 

@@ -25,8 +25,29 @@ odb=$ECO_BASE_ODB
 spef=$ECO_BASE_SPEF
 drc=$ECO_BASE_DRC
 met=0
+# ECO_RESUME=N keeps rounds 1 to N of an earlier run of the stage, which
+# stopped on ECO_ROUNDS without meeting the stop rule: each must still be
+# there, with the decision not met, and the stage goes on from round N + 1.
+resume=${ECO_RESUME:-0}
 for round in $(seq 1 $ECO_ROUNDS); do
   variant=eco_round$round
+  if [ $round -le $resume ]; then
+    status=0
+    [ -f $results/$variant/6_1_fill.odb ] && [ -f $logs/$variant/6_0_eco.log ] || {
+      echo "eco: FAIL: round $round cannot be kept: its results are missing"
+      exit 1
+    }
+    tclsh scripts/eco_decide.tcl $logs/$variant/6_0_eco.log $ECO_SETUP_MARGIN || status=$?
+    if [ $status -ne 1 ]; then
+      echo "eco: FAIL: round $round cannot be kept: eco_decide gave $status, not 1 (not met)"
+      exit 1
+    fi
+    echo "eco: round $round kept from the earlier run"
+    odb=$results/$variant/6_1_fill.odb
+    spef=$objects/$variant/eco_
+    drc=$reports/$variant/eco_route_drc.rpt
+    continue
+  fi
   rm -rf $results/$variant $objects/$variant $reports/$variant $logs/$variant
   echo "eco: round $round from $odb"
   $ECO_ORFS FLOW_VARIANT=$variant run RUN_SCRIPT=$(pwd)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
