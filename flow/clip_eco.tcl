@@ -328,19 +328,29 @@ while {[dict size $placed] < [dict size $patch_cells]} {
     if {[dict exists $placed $name]} {
       continue
     }
+    # A flop stands by the gate that drives its D once that gate is placed:
+    # its Q side has the rest of the cycle. Placed between its D gate and
+    # its Q loads, release 1.4's metric_capture left the D gate, an a21oi_1,
+    # to drive 575 um with a late tap and the new path at -0.920 ns.
+    set flop [expr {[dict get $cell master] eq "sg13g2_sdfrbp_1"}]
     set points {}
-    dict for {pin net} [dict get $cell pins] {
-      if {$net eq "clk_core" || [dict get $cell master] eq "sg13g2_sdfrbp_1" && $pin eq "RESET_B"} {
-        continue
-      }
-      if {[dict exists $fixed_points $net]} {
-        lappend points [dict get $fixed_points $net]
-      }
-      foreach other [dict get $net_pins $net] {
-        lassign $other other_name
-        if {$other_name ne $name && [dict exists $placed $other_name]} {
-          lappend points [clip::center [dict get $placed $other_name]]
+    foreach d_only [expr {$flop ? {1 0} : {0}}] {
+      dict for {pin net} [dict get $cell pins] {
+        if {$net eq "clk_core" || $flop && $pin eq "RESET_B" || $d_only && $pin ne "D"} {
+          continue
         }
+        if {[dict exists $fixed_points $net]} {
+          lappend points [dict get $fixed_points $net]
+        }
+        foreach other [dict get $net_pins $net] {
+          lassign $other other_name
+          if {$other_name ne $name && [dict exists $placed $other_name]} {
+            lappend points [clip::center [dict get $placed $other_name]]
+          }
+        }
+      }
+      if {[llength $points]} {
+        break
       }
     }
     if {$choice eq "" || [llength $points] > [llength $choice_points]} {
