@@ -776,3 +776,17 @@ every sink. The cases below are the stage's, each with what covers it.
      - It runs only in psync32's sign-off target (``make DESIGN=psync32
        psync32-signoff``); psync's targets read the timing ECO's variant.
      - the Makefile's FINAL_VARIANT by design
+   * - CT37
+     - One buffer for far sinks on either side of the driver drives two
+       long wires of its own and can leave them slower than before.
+     - medium
+     - The far sinks are grouped within 200 um of each group's first
+       sink, one buffer per group (commit 4fbffb1).
+     - sign-off clock slew at typical; the clock report
+   * - CT38
+     - A clock buffer over the SDC's fanout limit of 8 fails sign-off's
+       electrical check, and the timing ECO leaves clock nets to the tree.
+     - medium
+     - The stage splits each such buffer in two on its input net, with
+       no new level, until none is over the limit (commit 4fbffb1).
+     - sign-off electrical at both corners
