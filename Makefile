@@ -282,6 +282,10 @@ ECO_ROUND ?=
 # typical, into the flow variant clock
 CLOCK_SLEW_TARGET = 130
 CLOCK_SLEW_CELL = sg13g2_buf_8
+# tie nets of the routed database whose wire the extraction splits, as
+# NET:CELL,CELL: the cells' pins on the net get a tie cell of their own
+# (flow/clock_slew.tcl; sign-off parasitics on release 2.2's timing ECO)
+CLOCK_SLEW_TIE_SPLIT = spare_x5y3_low_2:spare_x5y3_o21ai_1_0,spare_x5y3_dlygate4sd3_1_1
 CLOCK_SLEW_INPUTS = flow/clock_slew.tcl flow/hooks/electrical.tcl flow/psync32.mk flow/psync_func.sdc scripts/clock_slew_stage.sh
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/psync/eco
 .PHONY: clock-slew clock-slew-stage
@@ -291,7 +295,8 @@ clock-slew: eco
 clock-slew-stage:
 	CLOCK_SLEW_ORFS="$(ORFS)" CLOCK_SLEW_WORK=$(FLOW_WORK) CLOCK_SLEW_ODB=$(ECO_RESULTS)/6_final.odb \
 	  CLOCK_SLEW_SPEF=$(FLOW_WORK)/objects/ihp-sg13g2/psync/eco/eco.spef CLOCK_SLEW_TARGET=$(CLOCK_SLEW_TARGET) \
-	  CLOCK_SLEW_CELL=$(CLOCK_SLEW_CELL) CLOCK_SLEW_INPUTS="$(CLOCK_SLEW_INPUTS)" scripts/clock_slew_stage.sh
+	  CLOCK_SLEW_CELL=$(CLOCK_SLEW_CELL) CLOCK_SLEW_TIE_SPLIT="$(CLOCK_SLEW_TIE_SPLIT)" \
+	  CLOCK_SLEW_INPUTS="$(CLOCK_SLEW_INPUTS)" scripts/clock_slew_stage.sh
 
 .PHONY: eco-promote
 eco-promote:

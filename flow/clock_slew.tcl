@@ -237,7 +237,72 @@ for { set pass 1 } { 1 } { incr pass } {
 }
 puts "clock_slew: $split clock buffers over the fanout limit of $fanout_limit split"
 
-# legalize the new buffers alone
+# Tie nets named in CLOCK_SLEW_TIE_SPLIT, as NET:INST,INST..., give the named
+# cells' pins on them a new tie cell of their own, placed at their centre.
+# On the layout with the AHB reset ERROR the base's detailed route gave
+# spare_x5y3_low_2 a Metal2 path that ends, rather than starts, on the via
+# stack at the tie cell's pin, and the extraction, sign-off's included,
+# leaves that path and the four pins below it (spare_x5y3_o21ai_1_0 A1, A2,
+# B1, spare_x5y3_dlygate4sd3_1_1 A) apart from the driver: sign-off
+# parasitics reads no or partial parasitics on the net at every corner,
+# while LVS passes. Routed again on its guides, with Metal2 as its top layer
+# too, the net came out the same.
+foreach entry [expr { [info exists ::env(CLOCK_SLEW_TIE_SPLIT)] ? $::env(CLOCK_SLEW_TIE_SPLIT) : {} }] {
+  lassign [split $entry :] name cells
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    fail "no tie net $name"
+  }
+  set driver [psync_net_driver $net]
+  if { $driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] } {
+    fail "$name is not driven by a tie cell"
+  }
+  set tie_master [[$driver getInst] getMaster]
+  set moved {}
+  foreach cell [split $cells ,] {
+    set inst [$block findInst $cell]
+    if { $inst eq "NULL" } {
+      fail "no cell $cell on $name"
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] eq $net && [$iterm isInputSignal] } {
+        lappend moved $iterm
+      }
+    }
+  }
+  if { ![llength $moved] } {
+    fail "no pin of $cells on $name"
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $moved {
+    lassign [psync_pin_xy $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set tie [odb::dbInst_create $block $tie_master "${name}_split_tie"]
+  set tie_net [odb::dbNet_create $block "${name}_split"]
+  # spare cells are dont_touch; each keeps the flag once reconnected
+  foreach iterm $moved {
+    set inst [$iterm getInst]
+    set keep [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $tie_net
+    $inst setDoNotTouch $keep
+  }
+  foreach iterm [$tie getITerms] {
+    if { [$iterm isOutputSignal] } {
+      $iterm connect $tie_net
+    }
+  }
+  $tie setLocation [expr { $sum_x / [llength $moved] }] [expr { $sum_y / [llength $moved] }]
+  $tie setPlacementStatus PLACED
+  lappend changed $net $tie_net
+  puts "clock_slew: tie split: [llength $moved] pins of $cells from $name to [$tie getName]"
+}
+
+# legalize the new cells alone
 set locked {}
 foreach inst [$block getInsts] {
   if { [dict exists $masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
