@@ -10,9 +10,9 @@ The figures that move with each build (pin positions, straps, insertion
 delay, power, drop and the views' differences from the flat block) are
 written by ``make integration-figures`` into runs/integration.rst, from the
 final database, the views built from it and the sign-off run on it. The
-figures below are from that record for release 1.3's clip ECO database, the
-block with the clip flags (``make signoff-clip`` at commit 3582304 on the
-base of release 1.3, runs/release_1_3.rst).
+figures below are from that record for release 1.4's clip ECO database, the
+block with the clip flags (``make signoff-clip`` at commit 4fb02ea on the
+base of release 1.4, runs/release_1_4.rst).
 
 Views
 -----
@@ -87,14 +87,14 @@ and east edges and on Metal2 on the north and south edges.
 ========== ===== ====== ==== ============================
 ports      edge  layer  pins position of centres, um
 ========== ===== ====== ==== ============================
-fft_*      west  Metal3 52   y 678.30 to 823.62
-res_*      east  Metal3 34   y 413.70 to 590.94
+fft_*      west  Metal3 52   y 678.30 to 826.98
+res_*      east  Metal3 34   y 420.42 to 590.94
 fwd_*      east  Metal3 52   y 1,008.42 to 1,051.26
-ahb_*      north Metal2 90   x 1,443.36 to 1,582.56
-clk_core   north Metal2 1    x 1,500.96
+ahb_*      north Metal2 90   x 1,452.00 to 1,582.56
+clk_core   north Metal2 1    x 1,500.00
 clk_ahb    north Metal2 1    x 1,502.88
-rst_core_n north Metal2 1    x 1,448.16
-rst_ahb_n  north Metal2 1    x 1,578.72
+rst_core_n north Metal2 1    x 1,537.44
+rst_ahb_n  north Metal2 1    x 1,547.04
 scan_*     south Metal2 17   x 1,443.36 to 1,458.72
 test_mode  south Metal2 1    x 1,459.68
 ========== ===== ====== ==== ============================
@@ -120,16 +120,16 @@ top runs its TopMetal2 grid west to east across the straps and joins every
 crossing with TopVia2.
 
 The static IR-drop limit is 3% per rail for the block and the top together.
-At the workload the block's own drop from its TopMetal1 pins is 0.62 mV on
-VDD and 0.56 mV on VSS (0.051% and 0.047% of 1.2 V), so at least 2.94%
+At the workload the block's own drop from its TopMetal1 pins is 0.58 mV on
+VDD and 0.58 mV on VSS (0.048% of 1.2 V each), so at least 2.95%
 remains for the top's grid.
 
 Power
 -----
 
-The sign-off run gives 7.38 mW at typ (1.20 V, 25 C) with the activity of
-the testbench's workload run. Of that, 4.16 mW is in the clock network,
-2.60 mW in registers, 0.08 mW in the macros and 0.014 mW is leakage. Most
+The sign-off run gives 7.27 mW at typ (1.20 V, 25 C) with the activity of
+the testbench's workload run. Of that, 4.06 mW is in the clock network,
+2.61 mW in registers, 0.08 mW in the macros and 0.014 mW is leakage. Most
 of the engine's registers and all eight macros sit behind clock gates that
 are open in 0.5 to 5% of the workload's cycles, so the figure rises with the
 share of time the block spends searching. The
@@ -143,9 +143,9 @@ Clocks
 pin        frequency relation                 pin capacitance insertion, slow
                                               (slow)          / fast
 ========== ========= ======================== =============== ================
-clk_core   100 MHz   FFT stream, forwarded    0.226 pF        2.905 / 1.238 ns
+clk_core   100 MHz   FFT stream, forwarded    0.172 pF        2.969 / 1.258 ns
                      stream, results, engine
-clk_ahb    50 MHz    AHB-Lite, asynchronous   0.105 pF        0.545 / 0.242 ns
+clk_ahb    50 MHz    AHB-Lite, asynchronous   0.057 pF        0.421 / 0.179 ns
                      to clk_core
 ========== ========= ======================== =============== ================
 
@@ -154,8 +154,8 @@ the edge at the pin, measured when the Liberty views were written. The
 views contain the whole tree, so each clock-to-output arc and each setup and
 hold arc of a port includes it. Measured from the input of the sg13g2_buf_4
 that the SDC puts on the clock port, as sign-off does, the mean arrival is
-3.242 ns (clk_core) and 0.747 ns (clk_ahb) at slow, and 1.328 ns and
-0.300 ns at fast.
+3.238 ns (clk_core) and 0.551 ns (clk_ahb) at slow, and 1.329 ns and
+0.217 ns at fast.
 
 Every port budget counts from that mean arrival, so the top must balance its
 tree to it. The edge must reach psync's clock pin earlier than the top's

@@ -183,4 +183,16 @@ release 2.1         ECO round 4   +0.450   0         +0.100   -          0     -
 release 2.1         ECO round 5   +0.377   0         +0.100   -          0     -            release_2_1.rst
 release 2.1         ECO round 6   +0.450   0         +0.100   -          0     -            release_2_1.rst
 release 2.1         sign-off      +0.458   0         +0.075   -          0     2.40         release_2_1.rst
+release 1.4         clock tree    +0.186   0         +0.100   -          -     -            release_1_4.rst
+release 1.4         global route  -0.094   -0.170    -0.000   0          -     -            release_1_4.rst
+release 1.4         finish        -2.011   -40.559   -0.152   -          0     -            release_1_4.rst
+release 1.4         ECO round 1   -1.075   -80.989   -0.047   -          0     -            release_1_4.rst
+release 1.4         ECO round 2   -0.243   -1.930    -0.031   -          0     -            release_1_4.rst
+release 1.4         ECO round 3   +0.230   0         -0.042   -          0     -            release_1_4.rst
+release 1.4         ECO round 4   +0.482   0         +0.053   -          0     -            release_1_4.rst
+release 1.4         ECO round 5   +0.574   0         -0.017   -          0     -            release_1_4.rst
+release 1.4         ECO round 6   +0.574   0         -0.001   -          0     -            release_1_4.rst
+release 1.4         ECO round 7   +0.574   0         +0.048   -          0     -            release_1_4.rst
+release 1.4 base    sign-off      +0.574   0         +0.048   -          0     2.17         release_1_4.rst
+release 1.4 clip    sign-off      +0.359   0         +0.048   -          0     2.17         release_1_4.rst
 =================== ============= ======== ========= ======== ========== ===== ============ ==========================

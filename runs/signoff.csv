@@ -1,20 +1,20 @@
 name,figure,value
 psync,bench_lanes,16
 psync,bench_search_cycles,6454
-psync,cell_area_um2,765827
+psync,cell_area_um2,759889
 psync,core_area_um2,3.74811e+06
 psync,die_area_um2,3.80848e+06
 psync,excepted_endpoints,184
 psync,exceptions,11
-psync,hold_slack_ns,0.067358
+psync,hold_slack_ns,0.047628
 psync,max_delays_ns,10
 psync,period_ns,10
-psync,power_mw,7.3749
+psync,power_mw,7.26952
 psync,search_cycles_at_32_lanes,4054
-psync,setup_slack_ns,0.519618
-psync,synth_cells,43413
-psync,timed_endpoints,16569
-psync,wire_length_um,4.29342e+06
+psync,setup_slack_ns,0.574158
+psync,synth_cells,43491
+psync,timed_endpoints,16575
+psync,wire_length_um,4.38771e+06
 psync32,bench_lanes,32
 psync32,bench_search_cycles,3990
 psync32,cell_area_um2,994796
@@ -33,17 +33,17 @@ psync32,timed_endpoints,21990
 psync32,wire_length_um,4.93277e+06
 psync_clip,bench_lanes,16
 psync_clip,bench_search_cycles,6454
-psync_clip,cell_area_um2,765827
+psync_clip,cell_area_um2,759889
 psync_clip,core_area_um2,3.74811e+06
 psync_clip,die_area_um2,3.80848e+06
 psync_clip,excepted_endpoints,184
 psync_clip,exceptions,11
-psync_clip,hold_slack_ns,0.067358
+psync_clip,hold_slack_ns,0.047906
 psync_clip,max_delays_ns,10
 psync_clip,period_ns,10
-psync_clip,power_mw,7.37651
+psync_clip,power_mw,7.26999
 psync_clip,search_cycles_at_32_lanes,4054
-psync_clip,setup_slack_ns,0.51143
-psync_clip,synth_cells,43506
-psync_clip,timed_endpoints,16581
-psync_clip,wire_length_um,4.30244e+06
+psync_clip,setup_slack_ns,0.359366
+psync_clip,synth_cells,43454
+psync_clip,timed_endpoints,16587
+psync_clip,wire_length_um,4.39408e+06

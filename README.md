@@ -8,36 +8,38 @@ integer frequency offset with the eight strongest cell IDs. The FFT stream is
 forwarded east with a fixed latency of three cycles. The block is hardened
 flat on IHP SG13G2 at 100 MHz with eight SRAM macros.
 
-![routed layout](runs/release_1_3_routed.png)
+![routed layout](runs/release_1_4_routed.png)
 
-**Status: release 1.3 is signed off, with its clip ECO.** Release 1.3 is
-release 1.2's function with the core reset taken as data by two clk_core
-flops (u_core_sync), so that every core flop, every macro clock gate and
-every input of the SRAM wrappers' pin registers changes only at a clk_core
-edge and the pin registers load a whole access or none. u_core_reset still
-clears at once, and drops the stream and result valids at the ports and the
-AHB side's view of the core reset as before. The base flow ran from a clean
-checkout of commit 37303f9 into an empty build folder at 12 threads (51 min
-to the finish report). The timing ECO, with the flow fixes of commits
-222af45, 7a39252 and 199369a, which the base flow does not read, met its
-stop rule in round 5, and `make signoff-base` at 199369a got SIGNOFF PASS
-for the base (signoff/psync.toml, 29 checks: setup +0.520 ns, hold +0.067
-ns, power 7.37 mW against 12.0 mW), with every own check passing. The
-metal-only clip ECO that adds the STATUS clip flags (`make clip-eco`) maps
-its 18 patch cells and 3 repeaters onto spares; its antenna rounds (commit
-9a00089) route the three nets that its first route leaves over the antenna
-rule on Metal4 again with Metal4 as the top layer. `make signoff-clip` at
-commit 3582304 got SIGNOFF PASS (signoff/psync_clip.toml, 30 checks:
-antenna, frozen 9 of 9, goals 12 of 12, setup +0.511 ns, hold +0.067 ns,
-7.38 mW), with every own check passing, and `signoff run --release` on the
-same databases got SIGNOFF PASS for the base (30 checks) and for the clip
-ECO (31 checks, record 18 of 18), all in runs/release_1_3.rst.
+**Status: release 1.4 is signed off, with its clip ECO.** Release 1.4 is
+release 1.3's function with the AHB slave's reset rule of commit 6fd747a: a
+data phase that the slave owns while rst_ahb_n is low (in flight at the
+assertion, taken during the reset, or the data phase flop's power-up value)
+is answered with the two-cycle ERROR inside the reset, so a master that
+holds no transfer gets no ERROR after the release, and HREADYOUT is high
+during the reset only in the second cycle of such an ERROR. The base flow
+ran from a clean checkout of commit 6fd747a into an empty build folder at 7
+threads (36 min to the finish report). Its timing ECO stopped after six
+rounds with hold missed by 1 ps at fast; commit 02f3f82 lets psync's ECO
+take eight rounds and go on from a stopped run, and round 7 (`make eco
+ECO_RESUME=6` at commit 4fb02ea) met the stop rule. `make signoff-base` at
+commit 4fb02ea got SIGNOFF PASS for the base (signoff/psync.toml, 29
+checks: setup +0.574 ns, hold +0.048 ns, power 7.27 mW against 12.0 mW),
+with every own check passing. The metal-only clip ECO that adds the STATUS
+clip flags (`make clip-eco`) maps its 18 patch cells and 5 repeaters onto
+spares, each spare flop by the gate that drives its D (commit 4fb02ea), and
+its antenna round takes the three nets that its first route leaves over the
+antenna rule up to Metal3 only. `make signoff-clip` at commit 4fb02ea got
+SIGNOFF PASS (signoff/psync_clip.toml, 30 checks: antenna, frozen 9 of 9,
+goals 12 of 12, setup +0.359 ns, hold +0.048 ns, 7.27 mW), with every own
+check passing, and `signoff run --release` on the same databases got SIGNOFF PASS for the
+base (30 checks, record 18 of 18) and for the clip ECO (31 checks, frozen 9
+of 9, record 18 of 18), all in runs/release_1_4.rst.
 
-Release 1.2 (commit d3e9c73, runs/release_1_2.rst) was the signed-off
-release before it: SIGNOFF PASS for its base and its clip ECO, and
-SIGNOFF PASS of `signoff run --release` on both. Its RTL has the core
-reset that clears every core flop at once, so at any phase of clk_core,
-and `make signoff` at this commit no longer rebuilds it.
+Release 1.3 (commits 37303f9, 199369a and 3582304, runs/release_1_3.rst)
+was the signed-off release before it, with SIGNOFF PASS of `signoff run
+--release` on its base and clip ECO. Its AHB slave kept an owned data phase
+through the reset and answered it after the release, and `make signoff` at
+this commit no longer rebuilds it.
 
 **Release 2.1 (psync32) is signed off.** Release 2.1 is psync32, the same
 block at 32 lanes, with release 1.3's core reset (runs/release_2_1.rst).
@@ -176,9 +178,18 @@ Open, and known weaknesses:
   holds test_mode by case analysis and the flow repairs setup in the
   functional view, so nothing acts on it, but the SDC's free-scan exclusion
   names only the AHB outputs.
-- Release 1.3's timing ECO needed five rounds: each reroute leaves a few
-  slew and capacitance pins on the long stream write-data nets, which
-  collect antenna diodes at every reroute (runs/release_1_3.rst).
+- Release 1.4's timing ECO needed seven rounds: round 1 fell from +0.543
+  ns estimated to -1.075 ns after its reroute, with 22 slew and 22
+  capacitance pins on nets that collect antenna diodes, and rounds 5 and 6
+  missed hold at fast by 17 and 1 ps, each reroute moving the path. The
+  stage then allowed six rounds; rounds 1 to 6 and round 7 ran in two runs
+  of the stage (ECO_RESUME), and a single run of eight rounds from a clean
+  checkout has not been made (runs/release_1_4.rst).
+- Release 1.4's clip database has less setup margin than its base: its
+  worst path, from u_sequencer.drain_select[5] through a fanout buffer
+  (175.7 fF on the register's Q) to u_metric.a_q_q[3], reads +0.359 ns,
+  where the base's worst path reads +0.574 ns. Which of the clip ECO's
+  changes slowed it has not been traced.
 
 - psync32's clock skew among clk_core flops is 588 ps at slow on release
   2.1 against the plan's aim of 0.5 ns; the skew at the port registers,
