@@ -280,8 +280,23 @@ foreach entry [expr { [info exists ::env(CLOCK_SLEW_TIE_SPLIT)] ? $::env(CLOCK_S
     incr sum_x $x
     incr sum_y $y
   }
-  set tie [odb::dbInst_create $block $tie_master "${name}_split_tie"]
-  set tie_net [odb::dbNet_create $block "${name}_split"]
+  # A spare group's tie nets are named spare_GROUP_low_N (or high), and
+  # the spare report and the clip ECO take a spare as free while its inputs
+  # sit on such nets, so the new tie cell and net take the group's next N.
+  if { [regexp {^(spare_[a-z0-9]+)_(high|low)_[0-9]+$} $name -> group level] } {
+    set cell_kind [expr { $level eq "low" ? "tielo" : "tiehi" }]
+    set index 0
+    while { [$block findNet ${group}_${level}_$index] ne "NULL" || [$block findInst ${group}_${cell_kind}_$index] ne "NULL" } {
+      incr index
+    }
+    set tie_net_name ${group}_${level}_$index
+    set tie_name ${group}_${cell_kind}_$index
+  } else {
+    set tie_net_name "${name}_split"
+    set tie_name "${name}_split_tie"
+  }
+  set tie [odb::dbInst_create $block $tie_master $tie_name]
+  set tie_net [odb::dbNet_create $block $tie_net_name]
   # spare cells are dont_touch; each keeps the flag once reconnected
   foreach iterm $moved {
     set inst [$iterm getInst]
@@ -299,7 +314,7 @@ foreach entry [expr { [info exists ::env(CLOCK_SLEW_TIE_SPLIT)] ? $::env(CLOCK_S
   $tie setLocation [expr { $sum_x / [llength $moved] }] [expr { $sum_y / [llength $moved] }]
   $tie setPlacementStatus PLACED
   lappend changed $net $tie_net
-  puts "clock_slew: tie split: [llength $moved] pins of $cells from $name to [$tie getName]"
+  puts "clock_slew: tie split: [llength $moved] pins of $cells from $name to [$tie getName] on [$tie_net getName]"
 }
 
 # legalize the new cells alone
