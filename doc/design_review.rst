@@ -790,3 +790,13 @@ every sink. The cases below are the stage's, each with what covers it.
      - The stage splits each such buffer in two on its input net, with
        no new level, until none is over the limit (commit 4fbffb1).
      - sign-off electrical at both corners
+   * - CT39
+     - A tie net whose wire the extraction splits fails sign-off's
+       parasitics check although LVS passes, and rerouting it on the same
+       guides gives the same wire.
+     - medium
+     - The stage gives the cells below the split a tie cell of their own,
+       named as the spare group's next tie, so their spares stay free
+       (commits e1b168e and f5d7fec; CLOCK_SLEW_TIE_SPLIT names the cells).
+     - sign-off parasitics at every corner; the spare report's count of
+       spares in use

@@ -272,10 +272,10 @@ psync32
 -------
 
 psync32 is the 32-lane derivative on an outline of its own, released as
-release 2.1, which is signed off. The figures below are from release 2.1's
-database (the clock slew stage on the promoted timing ECO round 4 of ``make
-psync32-signoff`` from a clean checkout of e84dbfd, with ``make -o eco
-DESIGN=psync32 signoff-psync32`` at commit f0469ac; runs/release_2_1.rst)
+release 2.2, which is signed off. The figures below are from release 2.2's
+database (the clock slew stage on the promoted timing ECO round 6 of ``make
+psync32-signoff`` from a clean checkout of 6fd747a, with ``make -o eco
+DESIGN=psync32 signoff-psync32`` at commit f5d7fec; runs/release_2_2.rst)
 as ``make integration-figures`` wrote them there.
 
 ======================= ==============================================
@@ -283,20 +283,20 @@ item                    psync32
 ======================= ==============================================
 die                     2,495.52 x 1,663.20 um (4.150 mm2)
 core                    5,167 sites by 436 rows, margins as psync's
-fft_*                   west, Metal3, y 711.90 to 843.78 um
-res_*                   east, Metal3, y 424.62 to 624.54 um
+fft_*                   west, Metal3, y 711.90 to 842.94 um
+res_*                   east, Metal3, y 416.22 to 624.54 um
 fwd_*                   east, Metal3, y 1,042.02 to 1,084.86 um
-ahb_*, clocks, resets   north, Metal2, x 1,572.96 to 1,690.08 um
+ahb_*, clocks, resets   north, Metal2, x 1,600.80 to 1,690.08 um
 scan_*, test_mode       south, Metal2, x 1,443.36 to 1,459.68 um
 supplies                33 VDD and 33 VSS straps on TopMetal1, 75.60 um
                         pitch, 2.20 um wide, south to north
-static IR drop          0.40 mV VDD, 0.45 mV VSS (limit 3% of 1.2 V)
-clk_core pin            0.050 pF slow; insertion 3.012 ns slow, 1.223 ns
+static IR drop          0.43 mV VDD, 0.49 mV VSS (limit 3% of 1.2 V)
+clk_core pin            0.046 pF slow; insertion 3.035 ns slow, 1.236 ns
                         fast (sign-off, mean)
-clk_core skew           588 ps slow among flops (sign-off)
-clk_ahb pin             0.010 pF slow, one buffer at the pin; insertion
-                        0.936 ns slow, 0.387 ns fast
-port skew               0.342 ns (sign-off port_skew_ns)
+clk_core skew           654 ps slow among flops (make clock-report)
+clk_ahb pin             0.055 pF slow, the tree's root buffer and its two
+                        twins; insertion 0.396 ns slow, 0.161 ns fast
+port skew               0.245 ns (sign-off port_skew_ns)
 power at the workload   7.554 mW at typical (goal 12.0 mW)
 ======================= ==============================================
 

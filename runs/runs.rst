@@ -195,4 +195,14 @@ release 1.4         ECO round 6   +0.574   0         -0.001   -          0     -
 release 1.4         ECO round 7   +0.574   0         +0.048   -          0     -            release_1_4.rst
 release 1.4 base    sign-off      +0.574   0         +0.048   -          0     2.17         release_1_4.rst
 release 1.4 clip    sign-off      +0.359   0         +0.048   -          0     2.17         release_1_4.rst
+release 2.2         clock tree    +0.043   0         +0.100   -          -     -            release_2_2.rst
+release 2.2         global route  -0.863   -10.179   -0.050   0          -     -            release_2_2.rst
+release 2.2         finish        -0.431   -3.008    -0.057   -          0     -            release_2_2.rst
+release 2.2         ECO round 1   +0.011   0         +0.029   -          0     -            release_2_2.rst
+release 2.2         ECO round 2   +0.057   0         +0.075   -          0     -            release_2_2.rst
+release 2.2         ECO round 3   +0.274   0         +0.075   -          0     -            release_2_2.rst
+release 2.2         ECO round 4   +0.291   0         +0.075   -          0     -            release_2_2.rst
+release 2.2         ECO round 5   +0.274   0         +0.075   -          0     -            release_2_2.rst
+release 2.2         ECO round 6   +0.296   0         +0.075   -          0     -            release_2_2.rst
+release 2.2         sign-off      +0.296   0         +0.009   -          0     2.42         release_2_2.rst
 =================== ============= ======== ========= ======== ========== ===== ============ ==========================

@@ -17,20 +17,20 @@ psync,timed_endpoints,16575
 psync,wire_length_um,4.38771e+06
 psync32,bench_lanes,32
 psync32,bench_search_cycles,3990
-psync32,cell_area_um2,994796
+psync32,cell_area_um2,1.00712e+06
 psync32,core_area_um2,4.0875e+06
 psync32,die_area_um2,4.15055e+06
 psync32,excepted_endpoints,184
 psync32,exceptions,11
-psync32,hold_slack_ns,0.074889
+psync32,hold_slack_ns,0.009491
 psync32,lanes_built,32
 psync32,max_delays_ns,10
 psync32,period_ns,10
-psync32,power_mw,7.55382
-psync32,setup_slack_ns,0.458205
-psync32,synth_cells,95007
-psync32,timed_endpoints,21990
-psync32,wire_length_um,4.93277e+06
+psync32,power_mw,7.55419
+psync32,setup_slack_ns,0.296346
+psync32,synth_cells,95798
+psync32,timed_endpoints,21986
+psync32,wire_length_um,5.09444e+06
 psync_clip,bench_lanes,16
 psync_clip,bench_search_cycles,6454
 psync_clip,cell_area_um2,759889

@@ -41,25 +41,25 @@ was the signed-off release before it, with SIGNOFF PASS of `signoff run
 through the reset and answered it after the release, and `make signoff` at
 this commit no longer rebuilds it.
 
-**Release 2.1 (psync32) is signed off.** Release 2.1 is psync32, the same
-block at 32 lanes, with release 1.3's core reset (runs/release_2_1.rst).
-`make psync32-signoff` from a clean checkout of commit e84dbfd into an
-empty build folder at 12 threads reached the end of its timing ECO in 1 h
-09 min; its rounds 2 to 6 ended at +0.450 or +0.377 ns in turn against
-the stop rule's 0.5 ns, every electrical pin clean from round 3, so round 4
-was promoted (`make DESIGN=psync32 eco-promote ECO_ROUND=4`). Sign-off on
-it read SIGNOFF OPEN on clock slew alone (9 of 6,527 clock pins over 150
-ps at typical, worst 271.43 ps at the scan lockup latch, 1.1 mm from its
-clk_ahb tree buffer). The clock slew stage (commit a9e31b5, `make
-clock-slew`) then put one buffer on each of the 11 clock nets with a sink
-over 130 ps on the routed database, and `make -o eco DESIGN=psync32
-signoff-psync32` at commit f0469ac on its result got SIGNOFF PASS
-(signoff/psync32.toml, 29 checks: setup +0.458 ns, hold +0.075 ns, clock
-slew 104.39 ps at worst, power 7.554 mW against 12.0 mW, goals 10 of 10),
-with every own check passing, and `signoff run --release` on the same
-database got SIGNOFF PASS (30 checks, record 18 of 18). Release 2.0 (commit 4ba9f72,
-runs/release_2_0.rst) was psync32 before the core reset change, and was
-not signed off (clock slew).
+**Release 2.2 (psync32) is signed off.** Release 2.2 is psync32, the same
+block at 32 lanes, with release 1.4's AHB slave (runs/release_2_2.rst).
+`make psync32-signoff` from a clean checkout of commit 6fd747a into an
+empty build folder at 8 threads reached the end of its timing ECO in 1 h
+29 min; its rounds 3 to 6 ended at +0.274 to +0.296 ns against the stop
+rule's 0.5 ns, and every round counted two fanout pins on the clk_ahb
+tree's root, which drives its 16 level buffers itself, so round 6 was
+promoted (`make DESIGN=psync32 eco-promote ECO_ROUND=6`). The clock slew
+stage now also splits clock buffers over the fanout limit of 8 and gives
+far sinks on either side of a driver a buffer each (commit 4fbffb1), and
+gives the spare cells under a tie net that the extraction splits a tie cell
+of their own (commits e1b168e and f5d7fec). `make -o eco DESIGN=psync32
+signoff-psync32` at commit f5d7fec on its result got SIGNOFF PASS
+(signoff/psync32.toml, 29 checks: setup +0.296 ns, hold +0.009 ns, clock slew 125.81 ps at
+worst, power 7.554 mW against 12.0 mW, goals 10 of 10), with every own check
+passing, and `signoff run --release` on the same database got SIGNOFF PASS (30
+checks, record 18 of 18).
+Release 2.1 (commits e84dbfd and f0469ac, runs/release_2_1.rst) was psync32
+with release 1.3's AHB slave, signed off with a release run.
 
 **psync32's passes.** psync32 is the same block at 32 lanes with
 release 1.2's function (the clip flags included) on an outline of its own,
@@ -144,6 +144,11 @@ The fifth pass is release 2.1 (runs/release_2_1.rst, commit e84dbfd and the
 clock slew stage of a9e31b5). Global route reads +0.047 ns with no
 overflow, the routed database -0.460 ns, and detailed routing took 18 min.
 
+The sixth pass is release 2.2 (runs/release_2_2.rst, commit 6fd747a and
+the clock slew stage of f5d7fec). Global route reads -0.863 ns with no
+overflow, after its antenna repair (-0.375 ns before it), the routed
+database -0.431 ns, and detailed routing took 27 min at 8 threads.
+
 Release 1.1 is built from commit 0cb1d42:
 `make signoff` from a clean checkout of that commit into an empty build
 folder (12 threads, 3 h 05 min for the whole target), then, on the same
@@ -191,23 +196,31 @@ Open, and known weaknesses:
   where the base's worst path reads +0.574 ns. Which of the clip ECO's
   changes slowed it has not been traced.
 
-- psync32's clock skew among clk_core flops is 588 ps at slow on release
-  2.1 against the plan's aim of 0.5 ns; the skew at the port registers,
-  which sign-off bounds, is 0.342 ns against 0.5 ns.
-- psync32's timing ECO does not meet its own stop rule: on release 2.1 the
-  path into u_regs.acc_rdata[19] ends each round at +0.377 or +0.450 ns in
-  turn against the rule's 0.5 ns, so `make psync32-signoff` from a clean
-  checkout stops after six rounds, and the pass goes on by `make
-  eco-promote` and `make -o eco DESIGN=psync32 signoff-psync32`;
-  sign-off's setup on the promoted round is +0.458 ns.
+- psync32's clock skew among clk_core flops is 654 ps at slow on release
+  2.2 against the plan's aim of 0.5 ns; the skew at the port registers,
+  which sign-off bounds, is 0.245 ns against 0.5 ns.
+- psync32's timing ECO does not meet its own stop rule: on release 2.2 its
+  rounds 3 to 6 end at +0.274 to +0.296 ns against the rule's 0.5 ns, on
+  the path from u_ahb.acc_addr[2] into u_regs.acc_rdata[4], and each
+  counts the clk_ahb tree root's fanout, which the ECO leaves to the tree.
+  `make psync32-signoff` from a clean checkout stops after six rounds, and
+  the pass goes on by `make eco-promote` and `make -o eco DESIGN=psync32
+  signoff-psync32`. The tree step splits wide buffers of clk_core only; the
+  clock slew stage splits clk_ahb's.
 - psync32's clock slew stage buffers each net once, and prints no slew
   figure of its own after the edit, since in its session the slews read
   after the new extraction kept values from before it (design review
-  CT34); the clock report at typical and sign-off judge its result.
+  CT34); the clock report at typical and sign-off judge its result. Its
+  tie split names the cells it mends (CLOCK_SLEW_TIE_SPLIT in the
+  Makefile), so it serves this layout only.
+- Hold at fast on release 2.2 is +0.009 ns, on the scan path from
+  u_stream.count_q[6] into u_buffer.u_pb.addr_q[1]/SCD, whose capture clock
+  comes later on PB's branch; the clock slew stage runs after the timing
+  ECO's hold repair and put buffers on two of PB's clock nets.
 - The SRAM leads that psync32's tree step sets are measured by the clock
-  report but have no limit: on release 2.1 PB's macro comes 114 ps after
-  its earliest branch register at slow and the metric store's leads by 56
-  ps, against the step's aim of 300 ps; their read stages meet setup at
+  report but have no limit: on release 2.2 PB's macro comes 3 ps after its
+  earliest branch register at slow and the metric store leads by 80 ps,
+  against the step's aim of 300 ps; their read stages meet setup at
   sign-off (design review CT12).
 - psync32: a placement region for the product unit's last stage stops
   timing-driven global placement in the resizer (RSZ-2008); without the
@@ -243,14 +256,15 @@ Open, and known weaknesses:
 
 ## Targets and results
 
-Release 1.3 figures are from the sign-off run of `make signoff-base` at
-commit 199369a on the base that the flow built from commit 37303f9, with
-the timing ECO's round 5, and its clip ECO's from `make signoff-clip` at
-commit 3582304 (runs/release_1_3.rst). Release 2.1 (psync32) figures are from the sign-off run of `make -o
-eco DESIGN=psync32 signoff-psync32` at commit f0469ac on the clock slew
-stage's database, whose timing ECO round 4 came from `make psync32-signoff`
-from a clean checkout of e84dbfd (runs/release_2_1.rst); release 2.0's are
-in runs/release_2_0.rst.
+Release 1.4 figures are from the sign-off runs of `make signoff-base` and
+`make signoff-clip` at commit 4fb02ea on the base that the flow built from
+commit 6fd747a, with the timing ECO's round 7 (runs/release_1_4.rst);
+release 1.3's are in runs/release_1_3.rst. Release 2.2 (psync32) figures
+are from the sign-off run of `make -o eco DESIGN=psync32 signoff-psync32`
+at commit f5d7fec on the clock slew stage's database, whose timing ECO
+round 6 came from `make psync32-signoff` from a clean checkout of 6fd747a
+(runs/release_2_2.rst); release 2.1's and 2.0's are in
+runs/release_2_1.rst and runs/release_2_0.rst.
 Release 1.2 figures are from the sign-off runs of its release pass, `make
 signoff` at commit d3e9c73 (runs/release_1_2.rst): the base's and the
 ECO's; they equal the development pass's, whose databases the release
@@ -260,31 +274,31 @@ pass rebuilt bit for bit. Release
 first pass at 79d4983); release 1.0 figures are from the sign-off run on its
 ECO round 8 database (runs/clean_pass.rst, commit 8cb65a8).
 
-| target | limit | release 1.0 | release 1.1 | release 1.2 | release 1.3 (signed off: base and clip ECO) | release 2.1 (psync32, signed off) | run |
+| target | limit | release 1.0 | release 1.1 | release 1.2 | release 1.4 (signed off: base and clip ECO) | release 2.2 (psync32, signed off) | run |
 |---|---|---|---|---|---| --- |---|
-| power at the workload | 12.0 mW (release 1.1) | 18.97 mW | 6.53 mW (clock network 3.65 mW) | base 7.40 mW; ECO 7.40 mW | base 7.37 mW (clock network 4.15 mW); ECO 7.38 mW | 7.554 mW (clock network 4.343 mW) | sign-off power, runs/power.rst |
-| clk_core setup | 100 MHz at slow | +0.580 ns | +0.527 ns (func, slow) | base +0.571 ns; ECO +0.555 ns | base +0.520 ns; ECO +0.511 ns (func, slow) | +0.458 ns (func, slow) | sign-off slack |
-| hold, func and shift | 0 at every corner | +0.072 ns | +0.048 ns (shift, fast) | base +0.014 ns (removal, shift, fast); ECO +0.015 ns | base and ECO +0.067 ns (func, fast); shift +0.086 ns | +0.075 ns (func and shift, fast) | sign-off slack |
+| power at the workload | 12.0 mW (release 1.1) | 18.97 mW | 6.53 mW (clock network 3.65 mW) | base 7.40 mW; ECO 7.40 mW | base 7.27 mW (clock network 4.06 mW); ECO 7.27 mW | 7.554 mW (clock network 4.318 mW) | sign-off power, runs/power.rst |
+| clk_core setup | 100 MHz at slow | +0.580 ns | +0.527 ns (func, slow) | base +0.571 ns; ECO +0.555 ns | base +0.574 ns; ECO +0.359 ns (func, slow) | +0.296 ns (func, slow) | sign-off slack |
+| hold, func and shift | 0 at every corner | +0.072 ns | +0.048 ns (shift, fast) | base +0.014 ns (removal, shift, fast); ECO +0.015 ns | base and ECO +0.048 ns (func, fast); shift +0.069 ns | +0.009 ns (func and shift, fast) | sign-off slack |
 | clk_ahb | 50 MHz, asynchronous | met | met | met | met | met | sign-off slack |
-| port registers near the mean clock | 0.5 ns | met | 0.290 ns | 0.338 ns | 0.291 ns (base and ECO) | 0.342 ns | sign-off clocks |
-| clock slew | 150 ps at typ | met | 109 ps | 100 ps | 94 ps (base and ECO) | 104 ps; 0 of 6,527 pins over 150 ps | sign-off clocks |
+| port registers near the mean clock | 0.5 ns | met | 0.290 ns | 0.338 ns | 0.302 ns (base and ECO) | 0.245 ns | sign-off clocks |
+| clock slew | 150 ps at typ | met | 109 ps | 100 ps | 97 ps (base and ECO) | 126 ps; 0 of 6,527 pins over 150 ps | sign-off clocks |
 | search time | 4,600 + 150 x (32 - lanes) cycles | 6,454 at 16 lanes | 6,454 at 16 lanes (goal value 4,054) | 6,454 at 16 lanes | 6,454 at 16 lanes | 3,990 at 32 lanes (goal 4,600) | testbench workload |
 | forwarded stream | at most 4 cycles, fixed | 3 cycles | 3 cycles, every beat checked | 3 cycles | 3 cycles, every beat checked | testbench, every run (bench passes) | testbench, every run |
 | buffer read to lane accumulator | at most 7 cycles | 5 cycles | 5 cycles, RTL assertion | 5 cycles | RTL assertion (bench passes) | RTL assertion (bench passes) | testbench, every run |
 | drain to survivor list | at most 8 cycles | 6 cycles | 6 cycles, RTL assertion | 6 cycles | RTL assertion (bench passes) | RTL assertion (bench passes) | testbench, every run |
-| stage balance | spread at most 4.0 ns | 3.203 / 3.386 ns | 3.327 ns correlation, 3.205 ns metric | 2.537 ns correlation, 3.121 ns metric | 2.274 ns after the SRAM read, 2.742 ns over six stages | 2.392 ns correlation after the SRAM read, 2.105 ns metric | make stage-report |
-| register replication | at most 8 lanes per register | 1,137 registers, 35 copies | 1,203 registers, 35 copies | 1,203 registers, 35 copies | 1,201 registers, 35 copies | 2,381 registers, 113 copies | runs/clones.rst |
-| cells | about 31,000 | 43,673 | 43,629 after synthesis, 4,660 flops, 60 clock gates | 43,629 after synthesis; 504 spares and 144 ties | 43,413 after synthesis, 4,662 registers | 95,007 after synthesis, 45,147 logic cells, 6,327 registers | sign-off |
+| stage balance | spread at most 4.0 ns | 3.203 / 3.386 ns | 3.327 ns correlation, 3.205 ns metric | 2.537 ns correlation, 3.121 ns metric | 2.366 ns after the SRAM read, 2.918 ns over six stages | 1.909 ns correlation after the SRAM read, 2.173 ns metric | make stage-report |
+| register replication | at most 8 lanes per register | 1,137 registers, 35 copies | 1,203 registers, 35 copies | 1,203 registers, 35 copies | 1,185 registers, 35 copies | 2,395 registers, 111 copies | runs/clones.rst |
+| cells | about 31,000 | 43,673 | 43,629 after synthesis, 4,660 flops, 60 clock gates | 43,629 after synthesis; 504 spares and 144 ties | 43,491 after synthesis, 4,664 registers | 95,798 after synthesis, 45,517 logic cells, 6,329 registers | sign-off |
 | starting utilization | 52% | 52.04% | frozen outline 2,387.52 x 1,595.16 um | frozen outline | frozen outline | frozen outline 2,495.52 x 1,663.20 um (goals 10 of 10) | check_floorplan |
-| static IR drop | 3% per rail | 0.12% | 0.050% | 0.060% | 0.051% | 0.038% | sign-off ir |
-| slew, capacitance, fanout | Liberty limits | met | electrical 19 of 19 | electrical 19 of 19 (base and ECO) | electrical 19 of 19 (base) | electrical 19 of 19 | sign-off |
+| static IR drop | 3% per rail | 0.12% | 0.050% | 0.060% | 0.048% | 0.041% | sign-off ir |
+| slew, capacitance, fanout | Liberty limits | met | electrical 19 of 19 | electrical 19 of 19 (base and ECO) | electrical 19 of 19 (base and ECO) | electrical 19 of 19 | sign-off |
 | routing | no DRC, no antenna | met | router 0 violations, antenna passes | 0 violations, antenna passes (base and ECO) | 0 violations, antenna passes (base and ECO) | 0 violations, antenna passes | sign-off |
 | DRC and LVS | clean | pass | pass (main rules; SRAMs as the kit's black boxes) | pass (base and ECO) | pass (base and ECO) | pass | sign-off |
 | netlist against RTL | rtl and equiv pass | pass | pass | pass; ECO: equiv against the patched RTL passes | pass (rtl, equiv, gatesim); ECO: equiv against the patched RTL passes | pass (rtl, equiv, gatesim) | sign-off |
-| four-state reset check | no control output unknown | pass | pass on the final netlist | pass (base and ECO) | pass on the views' netlist (default slave); open with HREADY tied to HREADYOUT | pass on the views' netlist | make xcheck |
-| scan | every chain shifts | 8 chains, 4,687 flops | 8 chains, 4,695 flops, 1 lockup latch | 8 chains, 4,767 flops (base and ECO) | 8 chains, 4,769 flops, 1 lockup latch | 8 chains, 6,526 flops, 1 lockup latch | make scan-flush |
+| four-state reset check | no control output unknown | pass | pass on the final netlist | pass (base and ECO) | pass on the views' netlist (default slave); on the RTL with HREADY tied to HREADYOUT from both forced starts (make xcheck-tied) | pass on the views' netlist | make xcheck |
+| scan | every chain shifts | 8 chains, 4,687 flops | 8 chains, 4,695 flops, 1 lockup latch | 8 chains, 4,767 flops (base and ECO) | 8 chains, 4,771 flops, 1 lockup latch | 8 chains, 6,526 flops, 1 lockup latch | make scan-flush |
 | hand-off views | agree with the flat block | pass | pass | pass (base and ECO) | pass (base and ECO) | pass | make check-views |
-| mutants | 26 of 30, 14 of 20 | 29/30, 17/20 | 29/30, 16/20 | pass (base and patched sources) | base 28/30, 16/20; ECO 28/30, 18/20 | 28/30, 17/20 | sign-off mutants |
+| mutants | 26 of 30, 14 of 20 | 29/30, 17/20 | 29/30, 16/20 | pass (base and patched sources) | base 28/30, 16/20; ECO 28/30, 17/20 | 28/30, 17/20 | sign-off mutants |
 | sign-off | SIGNOFF PASS | PASS, 29 checks; release run PASS | PASS, 29 checks; release run PASS, 30 checks | base PASS, 29 checks, release run PASS, 30 checks; ECO PASS, 30 checks, release run PASS, 31 checks | base PASS, 29 checks, release run PASS, 30 checks; ECO PASS, 30 checks, release run PASS, 31 checks | PASS, 29 checks; release run PASS, 30 checks | sign-off |
 
 The function checks' figures come from `make ci`. The SRAM timing rests on
@@ -293,7 +307,9 @@ the kit's Liberty views of the macros, whose fast view is characterized at
 
 CI runs psync32's function and flow through global placement, and of
 psync only the netlist hash, the testbench without coverage and mutants,
-the clip taps and the four-state check. On a clean clone of commit
+the clip taps and the four-state checks. On a clean clone of commit
+e1b168e at NUM_CORES=4, beside psync32's sign-off target, it passed its 20
+steps in 10 min 18 s. On a clean clone of commit
 8300eb0 at NUM_CORES=3, beside psync32's 12-thread sign-off run, it passed
 its 19 steps in 10 min 14 s; at commit 5798570, beside release 1.3's clip
 ECO and its sign-off run, in 11 min 52 s. On a clean clone of commit
