@@ -343,12 +343,12 @@ KLayout and Python 3.
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages into build/flow |
 | `make DESIGN=psync32 synth` (and every flow, view and check target) | the same for psync32, from its sources in build/psync32/src, into build/psync32 |
 | `make psync32-signoff` | psync32 from a clean checkout through its timing ECO and clock slew stage, views, own checks, spare report, `signoff run --record` of signoff/psync32.toml and power table |
-| `make DESIGN=psync32 clock-slew` | psync32's clock slew stage on the timing ECO's database: one buffer on each clock net with a sink over 130 ps at typical, into flow variant clock, which psync32's views, checks and sign-off read; redone when its inputs' md5 changes |
+| `make DESIGN=psync32 clock-slew` | psync32's clock slew stage on the timing ECO's database: a buffer for each group of close sinks over 130 ps at typical on a clock net, clock buffers over 8 sinks split in two, and the tie nets named in CLOCK_SLEW_TIE_SPLIT split, into flow variant clock, which psync32's views, checks and sign-off read; redone when its inputs' md5 changes |
 | `make psync32-sources` | release 1.2's sources at 32 lanes in build/psync32 (scripts/clip_sources.sh 32) |
 | `make netlist-hash`, `make netlist-hash-bad` | the synthesized netlist, written without attributes, against the sha256 of release 1.4's in flow/psync.netlist.sha256; a netlist with one gate changed must fail |
 | `make cts`, `make route`, `make final` | the later stages into build/flow |
-| `make eco` | the timing ECO on the routed database: rounds until its figures are met (at most 6), the met round as flow variant eco; redone when its inputs' md5 changes |
-| `make eco-promote ECO_ROUND=N` | for a first pass: ECO round N becomes variant eco without meeting the stop rule, its misses in eco/NOT_MET; `make -o eco signoff-psync32` then goes on from it |
+| `make eco` | the timing ECO on the routed database: rounds until its figures are met (at most 8 for psync, 6 for psync32), the met round as flow variant eco; redone when its inputs' md5 changes; `ECO_RESUME=N` keeps rounds 1 to N of a run that stopped and goes on from there |
+| `make eco-promote ECO_ROUND=N` | for a first pass: ECO round N becomes variant eco without meeting the stop rule, its misses in eco/NOT_MET; `make -o eco signoff-psync32` (or signoff-base) then goes on from it |
 | `make views` | the hand-off views of VIEW_DB (the timing ECO's database unless given) into build/views |
 | `make clip-sources`, `make clip-synth` | the release 1.2 RTL, model and testbench: the patches of eco/ applied to copies in build/clip, and the patched RTL synthesized for the equivalence check |
 | `make clip-taps`, `make clip-taps-bad` | the nets of the base that the gate patch eco/clip_gates.v reads, each proved on the synthesized netlist; a wrong tap must fail |
